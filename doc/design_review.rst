@@ -1,0 +1,146 @@
+============================
+Hawfinch-ECC design review
+============================
+
+The plan was reviewed by reading, against the requirements, before any
+design work. Each fault below was shown with a concrete failing case, and
+the fix is now part of Hawfinch-ECC specification. The run names are those
+of the top-level testbench (plusarg +test=NAME).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 35 27
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A burst fills rows 68 to 135 of one column. In pass 1 half the rows
+       need a search, but all sit in pairs 34 to 67, so the search falls
+       behind the scan, the pass grows to about 3,120 cycles and six passes
+       miss the block time.
+     - High
+     - Pairs are taken from different parts of the block in turn (now the
+       quarters order), a queue of key-equation results (now 4 deep) feeds
+       the search, and at 6 positions the search packs positions across
+       codewords.
+     - Run burst (pass_cycles) and run workload (turnaround_cycles)
+   * - Pass 1 fails one row in every four. In pass 2 every column then
+       writes a flag word per cycle while the deinterleaver needs 0.2 per
+       cycle, so the pass stretches or incoming erasure flags are lost.
+     - High
+     - One outcome bit per codeword, each flag word written once per pass
+       when all its rows or columns are decided (at most 0.25 writes per
+       cycle), and the deinterleaver first on port B.
+     - Run flags, with that failure pattern while the next block arrives,
+       checking the drained data and pass_cycles
+   * - A flag word is read and written in the same cycle, which the macro
+       does not resolve and its model hides.
+     - Medium
+     - Grouped flag writes leave no such overlap. A write that meets a read
+       of its word still waits one cycle, and every memory wrapper asserts
+       that no read and write of one address share a cycle.
+     - The wrapper assertions, live in every run on RTL and netlists
+   * - A host-interface reset in mid-drain clears one FIFO pointer and not
+       the other, so the host sees stale and repeated words and perhaps a
+       second host_last. A decoder reset also cleared the register that
+       held it.
+     - High
+     - Each FIFO is reset as a unit and its port stays not ready until both
+       sides are out of reset. The deinterleaver drops the block in flight,
+       the drain abandons its block and flags it, CONTROL is outside every
+       soft reset, and each reset has a minimum length.
+     - Runs soft_reset (each soft reset alone in mid-block and mid-drain,
+       then an access in the first cycle after) and reset_length, and the
+       four-state simulation after reset
+   * - spi_cs_n held the whole SPI domain in reset. A frame that ends 25 ns
+       after its last edge loses its held word, the request toggle falling
+       back reads as a second write, the first frame after rst_n loses
+       bits, and in shift spi_cs_n holds flip-flops in reset.
+     - High
+     - spi_cs_n clears only the bit counter and shift register, and not in
+       test mode. The held word and toggles are cleared by rst_n alone with
+       spi_sclk stopped.
+     - Run spi (back-to-back frames with spi_cs_n raised right after the
+       last edge, a first frame right after rst_n) and the scan shift
+       simulation
+   * - host_clk stood west of the north centre line, and host_ready taken
+       against host_clk_out missed its cycle by about 0.55 ns.
+     - Medium
+     - The host pads take the east half of north, with host_clk at the
+       corner beside host_clk_out. The host launches host_ready on
+       host_clk, and it is timed against host_clk.
+     - CI floorplan check (pad sides) and the port budgets of the sign-off
+       run
+   * - After a 90 degree turn, the Metal4 supply pins of the four rotated
+       macros run parallel to the horizontal Metal5 straps, so none reaches
+       the grid.
+     - High
+     - The rotated macros are fed from vertical TopMetal1 straps through
+       stacked vias. Metal5 straps stay over the north and south macros.
+     - CI floorplan check (macro supply connections) and the grid check of
+       the sign-off run
+   * - The east column needs 2,442 um against a 2,430 um core, the pad ring
+       had no room for the seal ring, bond pads and core ring, and the pass
+       tail was about 120 cycles, not 70.
+     - Medium
+     - Channels of 80 to 100 um, a core of at least 2.45 mm, a first die of
+       3.15 mm, and the cycle budget re-derived at 2,160 cycles per pass.
+     - CI floorplan check (die size), and the die derivation at RTL freeze
+
+The review also worked through these cases and found that they held: the
+bank, flag and burst-indicator address maps, two banks per scan cycle, the
+3-cycle correction loop and its interlock (measured by the loop latency
+test at the bank pins, in row and column passes), the stop rule, the SRAM read
+path, the read-channel and host windows, SPI and scan-shift timing, the
+pad and supply counts, and the 2% and 1% IR split.
+
+A second review of the plan found five more failing cases. Their fixes are
+now rules of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 35 27
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The host launches host_ready on host_clk but captures data on
+       host_clk_out, which arrives later. A ready/valid handshake then
+       spans two clock phases, and one word can be taken twice.
+     - High
+     - Every rising edge of host_clk_out with host_valid high is exactly
+       one transfer, whatever host_ready is. host_ready low stops the
+       words after at most two more.
+     - Run host
+   * - A block still wrong after pass 6 is drained like a good one. With
+       rows 0 to 16 destroyed, every column has 17 flags, is decoded for
+       errors alone and fails, and later passes change nothing.
+     - High
+     - Every drained block gets a result (VERIFIED, UNVERIFIED or FAILED)
+       in RESULT, with its sequence number, readable for the whole of the
+       next drain.
+     - Run failure
+   * - Scan capture (test_mode 1, scan_en 0) belonged to neither mode, so
+       its clocks were undefined and its hold unchecked.
+     - Medium
+     - Clock muxes, the reset bypass and the spi_cs_n reset mask follow
+       test_mode alone. The shift-mode constraints leave scan_en free, so
+       capture paths between domains are timed at 20 MHz at both corners.
+     - Shift-mode timing of the sign-off run, and the scan shift
+       simulation
+   * - Two bursts, rows 0 to 33 of one column and rows 68 to 101 of a later
+       one, defeat the alternating halves order. Pairs 0 to 16 and 34 to 50
+       come first, the queue fills, and the pass takes about 3,000 cycles.
+     - High
+     - Pairs are taken from the four quarters in turn (row pairs 0, 34, 17,
+       51, column pairs 0, 30, 15, 45, and so on), and the queue of
+       key-equation results is sized from multi-burst tests (4 deep).
+     - Run burst (pass_cycles)
+   * - A block start before the current block is complete had no defined
+       outcome.
+     - Medium
+     - rc_block_start always begins symbol 0. The incomplete block is
+       discarded, STATUS.cut_block is set, and its buffer is reused.
+     - Run blocks
