@@ -1,0 +1,30 @@
+// Simulation models of the kit cells that the RTL instantiates
+
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input  GATE,
+  input  CLK,
+  input  SCE
+);
+
+  reg enable_latch;
+
+  always @(CLK or GATE or SCE) begin
+    if (!CLK)
+      enable_latch = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
+
+module sg13g2_mux2_2 (
+  output X,
+  input  A0,
+  input  A1,
+  input  S
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
