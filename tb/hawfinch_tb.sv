@@ -1,0 +1,1251 @@
+// Hawfinch-ECC chip testbench
+
+`timescale 1ns / 1ps
+
+module hawfinch_tb;
+
+  // Block and limits
+  localparam int BLOCK_SYMBOLS = 16560;
+  localparam int DRAIN_WORDS = 6600;
+  localparam int TURNAROUND_LIMIT = 20700;
+  localparam int PASS_LIMIT = 2300;
+  localparam int PASS_ZERO_ALLOWANCE = 300;
+
+  // Case storage
+  localparam int MAX_SYMBOLS = 131072;
+  localparam int MAX_WORDS = 65536;
+  localparam int MAX_BLOCKS = 32;
+  localparam int MAX_INSTANCES = 256;
+
+  // Registers
+  localparam logic [6:0] REG_ID = 7'h00;
+  localparam logic [6:0] REG_CONTROL = 7'h01;
+  localparam logic [6:0] REG_STATUS = 7'h02;
+  localparam logic [6:0] REG_IRQ_ENABLE = 7'h03;
+  localparam logic [6:0] REG_RESULT = 7'h04;
+  localparam logic [6:0] REG_CORRECTED = 7'h05;
+  localparam logic [6:0] REG_FAILED = 7'h06;
+  localparam logic [6:0] REG_DROPPED = 7'h07;
+  localparam logic [15:0] ID_VALUE = 16'h4845;
+
+  localparam int ST_OVERFLOW = 0;
+  localparam int ST_CUT_BLOCK = 1;
+  localparam int ST_LONG_BLOCK = 2;
+  localparam int ST_DRAIN_ABANDONED = 3;
+  localparam int ST_BLOCK_DECODED = 4;
+  localparam int ST_BLOCK_DRAINED = 5;
+  localparam logic [15:0] STATUS_BITS = 16'h003f;
+  localparam logic [15:0] EVENT_BITS = 16'h000f;
+
+  localparam logic [15:0] CONTROL_RC = 16'h0001;
+  localparam logic [15:0] CONTROL_HOST = 16'h0002;
+  localparam logic [15:0] CONTROL_DECODER = 16'h0004;
+
+  // Pin timing
+  localparam realtime RC_PERIOD = 12.5;
+  localparam realtime HOST_PERIOD = 10.014;
+  localparam realtime SPI_HALF = 25.0;
+  localparam realtime SPI_LEAD = 30.0;
+  localparam realtime SPI_GAP = 50.0;
+  localparam realtime LAUNCH = 2.0;
+  localparam realtime RESET_MIN = 150.0;
+  localparam realtime CROSSING_WINDOW = 200.0;
+
+  // Host ready modes
+  localparam int HOST_READY = 0;
+  localparam int HOST_STALLED = 1;
+  localparam int HOST_RANDOM = 2;
+
+  // Pins
+  logic core_clk = 1'b0;
+  // Start rst_n high and pull it low at once, so that every asynchronous reset sees its falling edge
+  logic rst_n = 1'b1;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic rc_clk = 1'b0;
+  logic [7:0] rc_data = 8'h00;
+  logic rc_erasure = 1'b0;
+  logic rc_valid = 1'b0;
+  logic rc_block_start = 1'b0;
+  logic host_clk = 1'b0;
+  wire host_clk_out;
+  wire [15:0] host_data;
+  wire host_valid;
+  wire host_last;
+  logic host_ready = 1'b1;
+  logic spi_sclk = 1'b0;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
+  wire spi_miso;
+  wire irq;
+
+  hawfinch_chip dut (
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .rc_clk(rc_clk),
+    .rc_data(rc_data),
+    .rc_erasure(rc_erasure),
+    .rc_valid(rc_valid),
+    .rc_block_start(rc_block_start),
+    .host_clk(host_clk),
+    .host_clk_out(host_clk_out),
+    .host_data(host_data),
+    .host_valid(host_valid),
+    .host_last(host_last),
+    .host_ready(host_ready),
+    .spi_sclk(spi_sclk),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .irq(irq)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  realtime core_period = 10.0;
+  int seed = 1;
+
+  // Report and stop
+  task automatic fail(input string reason);
+    $display("BENCH FAIL: %s (at %0.1f ns, run %s)", reason, $realtime, test_name);
+    $error("%s", reason);
+    $finish;
+  endtask
+
+  task automatic note(input string message);
+    $display("%10.1f ns  %s: %s", $realtime, test_name, message);
+  endtask
+
+  // Count core_clk periods between two pin events, rounding up
+  function automatic int core_cycles(input realtime first, input realtime last);
+    return int'($ceil((last - first) / core_period - 0.001));
+  endfunction
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial forever #(RC_PERIOD / 2.0) rc_clk = ~rc_clk;
+
+  // Start host_clk a quarter period late. Its period is 0.14% long, so its phase against
+  // core_clk sweeps a whole period every 7 us.
+  initial begin
+    #(HOST_PERIOD / 4.0);
+    forever #(HOST_PERIOD / 2.0) host_clk = ~host_clk;
+  end
+
+  // Case files
+  logic [11:0] case_symbols [MAX_SYMBOLS];
+  logic [16:0] case_words [MAX_WORDS];
+  logic [64:0] case_status [MAX_BLOCKS];
+  int symbol_count = 0;
+  int word_count = 0;
+  int block_count = 0;
+  int block_first [MAX_BLOCKS];
+  int block_end [MAX_BLOCKS];
+  int block_words [MAX_BLOCKS];
+
+  // Read a case. Unread entries keep a value that no line can give, which counts the lines.
+  task automatic load_case(input string name);
+    string stem;
+    int drained_blocks;
+
+    stem = {"tests/cases/", name};
+    foreach (case_symbols[k]) case_symbols[k] = 12'hfff;
+    foreach (case_words[k]) case_words[k] = 17'h10000;
+    foreach (case_status[k]) case_status[k] = {1'b1, 64'h0};
+    $readmemh({stem, ".in.hex"}, case_symbols);
+    $readmemh({stem, ".out.hex"}, case_words);
+    $readmemh({stem, ".status.hex"}, case_status);
+
+    symbol_count = 0;
+    while (symbol_count < MAX_SYMBOLS && case_symbols[symbol_count] != 12'hfff) symbol_count++;
+    word_count = 0;
+    while (word_count < MAX_WORDS && !case_words[word_count][16]) word_count++;
+    if (symbol_count == 0) fail({"no symbols read from ", stem, ".in.hex"});
+    if (symbol_count == MAX_SYMBOLS) fail({stem, ".in.hex is larger than the testbench store"});
+
+    // Find the blocks
+    block_count = 0;
+    for (int k = 0; k < symbol_count; k++) begin
+      if (case_symbols[k][11:10] != 2'b00) fail($sformatf("%s.in.hex line %0d is not a symbol", stem, k + 1));
+      if (case_symbols[k][9]) begin
+        if (block_count == MAX_BLOCKS) fail({stem, " has more blocks than the testbench store"});
+        if (block_count > 0) block_end[block_count - 1] = k;
+        block_first[block_count] = k;
+        block_count++;
+      end
+    end
+    if (block_count == 0) fail({stem, ".in.hex holds no block start"});
+    block_end[block_count - 1] = symbol_count;
+
+    // Place each drained block's words
+    drained_blocks = 0;
+    for (int b = 0; b < block_count; b++) begin
+      if (case_status[b][64]) fail($sformatf("%s.status.hex has %0d lines for %0d blocks", stem, b, block_count));
+      if (case_status[b][5]) begin
+        block_words[b] = -1;
+      end else begin
+        block_words[b] = drained_blocks * DRAIN_WORDS;
+        drained_blocks++;
+      end
+    end
+    if (!case_status[block_count][64]) fail({stem, ".status.hex has more lines than blocks"});
+    if (word_count != drained_blocks * DRAIN_WORDS)
+      fail($sformatf("%s.out.hex has %0d words, %0d expected", stem, word_count, drained_blocks * DRAIN_WORDS));
+    note($sformatf("case %s: %0d symbols, %0d blocks, %0d drained words", name, symbol_count, block_count,
+                   word_count));
+  endtask
+
+  function automatic bit block_whole(input int block);
+    return block_end[block] - block_first[block] >= BLOCK_SYMBOLS;
+  endfunction
+
+  function automatic int block_passes(input int block);
+    return int'(case_status[block][4:2]);
+  endfunction
+
+  function automatic logic [15:0] expected_result(input int block, input int number);
+    return {8'(number), 3'b000, case_status[block][4:2], case_status[block][1:0]};
+  endfunction
+
+  // Block instances, one for every block start sent
+  int instance_count = 0;
+  int instance_block [MAX_INSTANCES];
+  int instance_number [MAX_INSTANCES];
+  realtime instance_last_symbol [MAX_INSTANCES];
+  realtime instance_decoded [MAX_INSTANCES];
+  realtime instance_last_word [MAX_INSTANCES];
+
+  int drain_queue [$];
+  int decode_queue [$];
+  int drain_position = 0;
+  int drained_count = 0;
+  int drained_since_reset = 0;
+  int drained_list [MAX_INSTANCES];
+  int last_drained = -1;
+  int host_words = 0;
+
+  task automatic new_instance(input int block, output int id);
+    if (instance_count == MAX_INSTANCES) fail("more block instances than the testbench store");
+    id = instance_count;
+    instance_count++;
+    instance_block[id] = block;
+    instance_number[id] = -1;
+    instance_last_symbol[id] = 0.0;
+    instance_decoded[id] = 0.0;
+    instance_last_word[id] = 0.0;
+  endtask
+
+  // Read channel. Inputs change LAUNCH after the rc_clk edge, as the board delays allow.
+  int rc_pending_last = -1;
+  bit rc_edge_taken = 1'b0;
+  realtime rc_stop_time = 1.0e9;
+  int rc_symbols_sent = 0;
+  bit rc_driven = 1'b0;
+
+  task automatic rc_edge();
+    if (rc_edge_taken) begin
+      rc_edge_taken = 1'b0;
+    end else begin
+      @(posedge rc_clk);
+      if (rc_pending_last >= 0) begin
+        instance_last_symbol[rc_pending_last] = $realtime;
+        rc_pending_last = -1;
+      end
+    end
+  endtask
+
+  task automatic rc_drive(input logic [9:0] symbol, input bit valid);
+    rc_edge();
+    #(LAUNCH);
+    rc_valid = valid;
+    {rc_block_start, rc_erasure, rc_data} = symbol;
+    rc_driven = 1'b1;
+    if (valid) rc_symbols_sent++;
+  endtask
+
+  // Drop rc_valid in every cycle that no task drives, so that a symbol is never repeated
+  always @(posedge rc_clk) begin
+    #(LAUNCH + 0.5);
+    if (!rc_driven) rc_valid = 1'b0;
+    rc_driven = 1'b0;
+  end
+
+  // Idle cycles carry random pins, block start included, which rc_valid at 0 must mask
+  task automatic rc_idle(input int cycles);
+    repeat (cycles) rc_drive(10'($urandom), 1'b0);
+  endtask
+
+  // A stoppable stream ends before the first symbol that would be taken at or after
+  // rc_stop_time, leaving that edge for the caller's next symbol
+  task automatic rc_send(input int first, input int last, input int gap_percent, input int id,
+                         input bit stoppable);
+    int last_of_block;
+    last_of_block = (id >= 0) ? block_first[instance_block[id]] + BLOCK_SYMBOLS - 1 : -1;
+    for (int k = first; k < last; k++) begin
+      while (gap_percent > 0 && $urandom_range(99) < gap_percent) rc_drive(10'($urandom), 1'b0);
+      if (stoppable) begin
+        rc_edge();
+        rc_edge_taken = 1'b1;
+        if ($realtime + RC_PERIOD >= rc_stop_time) return;
+      end
+      rc_drive(case_symbols[k][9:0], 1'b1);
+      if (k == last_of_block) rc_pending_last = id;
+    end
+  endtask
+
+  task automatic rc_send_stray(input int count);
+    repeat (count) rc_drive({1'b0, 9'($urandom)}, 1'b1);
+  endtask
+
+  // Send one block of the case, with any stray symbols that follow it
+  task automatic send_block(input int block, input bit drains, input int gap_percent, output int id);
+    new_instance(block, id);
+    if (drains) begin
+      if (!block_whole(block)) fail($sformatf("block %0d of the case is not whole and cannot drain", block));
+      drain_queue.push_back(id);
+      if (decode_timing) decode_queue.push_back(id);
+    end
+    note($sformatf("sending block %0d", block));
+    rc_send(block_first[block], block_end[block], gap_percent, id, 1'b0);
+  endtask
+
+  // Send the first count symbols of a block
+  task automatic send_partial(input int block, input int count);
+    int id;
+    new_instance(block, id);
+    note($sformatf("sending %0d symbols of block %0d", count, block));
+    rc_send(block_first[block], block_first[block] + count, 0, -1, 1'b0);
+  endtask
+
+  // Host ready, launched LAUNCH after the host_clk edge
+  int host_mode = HOST_READY;
+
+  initial forever begin
+    @(posedge host_clk);
+    #(LAUNCH);
+    case (host_mode)
+      HOST_READY: host_ready = 1'b1;
+      HOST_STALLED: host_ready = 1'b0;
+      default: if ($urandom_range(99) < 30) host_ready = ($urandom_range(99) < 60);
+    endcase
+  end
+
+  // Host monitor. A word launched on one host_clk_out edge transfers on the next, so the
+  // pins are read at the falling edge between the two. The chip launches a word on edge n
+  // only after sampling host_ready at 1 on edge n-1, so a transfer on edge k needs
+  // host_ready sampled at 1 on edge k-2.
+  logic seen_valid = 1'b0;
+  logic seen_last = 1'b0;
+  logic seen_ready = 1'b0;
+  logic seen_reset = 1'b0;
+  logic [15:0] seen_data = 16'h0;
+  bit monitor_armed = 1'b0;
+  logic ready_sampled [3] = '{1'b0, 1'b0, 1'b0};
+  bit host_discard = 1'b0;
+  bit host_quiet = 1'b0;
+  string host_quiet_reason = "";
+  int discarded_words = 0;
+  int mid_drain_count = 0;
+  int mid_drain_previous [MAX_INSTANCES];
+
+  always @(negedge host_clk_out) begin
+    seen_valid = host_valid;
+    seen_last = host_last;
+    seen_data = host_data;
+    seen_ready = host_ready;
+    seen_reset = !rst_n;
+  end
+
+  always @(posedge host_clk_out) begin
+    if (!monitor_armed) seen_valid = 1'b0;
+    ready_sampled[2] = ready_sampled[1];
+    ready_sampled[1] = ready_sampled[0];
+    ready_sampled[0] = seen_ready;
+    if (seen_reset && seen_valid !== 1'b0) fail("host_valid not 0 while rst_n is low");
+    if (seen_valid === 1'b1) host_transfer(seen_data, seen_last);
+    seen_valid = 1'b0;
+  end
+
+  task automatic host_transfer(input logic [15:0] data, input logic last);
+    int id;
+    int block;
+    logic [15:0] expected;
+
+    if (host_discard) begin
+      discarded_words++;
+      return;
+    end
+    if (host_quiet) fail({"host word transferred while ", host_quiet_reason});
+    if (ready_sampled[2] !== 1'b1) fail("host word transferred without host_ready sampled at 1 two edges before");
+    if (drain_queue.size() == 0) fail($sformatf("unexpected host word %04h, no block is due", data));
+    id = drain_queue[0];
+    block = instance_block[id];
+    expected = case_words[block_words[block] + drain_position][15:0];
+    if (data !== expected)
+      fail($sformatf("block %0d word %0d is %04h, expected %04h", block, drain_position, data, expected));
+    if (last !== (drain_position == DRAIN_WORDS - 1))
+      fail($sformatf("block %0d word %0d has host_last %0b", block, drain_position, last));
+    host_words++;
+    drain_position++;
+    if (drain_position == DRAIN_WORDS / 2) begin
+      mid_drain_previous[mid_drain_count] = last_drained;
+      mid_drain_count++;
+    end
+    if (drain_position == DRAIN_WORDS) begin
+      void'(drain_queue.pop_front());
+      drain_position = 0;
+      instance_last_word[id] = $realtime;
+      instance_number[id] = drained_since_reset;
+      drained_since_reset++;
+      drained_list[drained_count] = id;
+      drained_count++;
+      last_drained = id;
+      note($sformatf("block %0d drained as block %0d since reset, %0d words checked", block,
+                     instance_number[id], DRAIN_WORDS));
+    end
+  endtask
+
+  // Cut the drain at the head of the queue when a reset's setting frame reaches edge 24.
+  // Words in the next crossing window are discarded, and none may move after it until
+  // the reset is over.
+  bit spi_cuts_drain = 1'b0;
+
+  task automatic cut_drain();
+    int id;
+    if (drain_queue.size() == 0) fail("no drain in progress to cut");
+    id = drain_queue.pop_front();
+    note($sformatf("cutting the drain of block %0d after %0d words", instance_block[id], drain_position));
+    drain_position = 0;
+    discarded_words = 0;
+    host_discard = 1'b1;
+    fork
+      begin
+        #(CROSSING_WINDOW);
+        host_discard = 1'b0;
+        host_quiet = 1'b1;
+        if (discarded_words > 0) note($sformatf("%0d words discarded after the reset frame", discarded_words));
+      end
+    join_none
+  endtask
+
+  task automatic clear_expectations();
+    drain_queue.delete();
+    decode_queue.delete();
+    drain_position = 0;
+    drained_since_reset = 0;
+    last_drained = -1;
+    rc_pending_last = -1;
+  endtask
+
+  // SPI master, mode 0. spi_miso changes on a rising edge and is read just before the next.
+  semaphore spi_lock = new(1);
+  realtime spi_tail = SPI_HALF;
+  realtime spi_ready_time = 0.0;
+  realtime spi_last_edge = 0.0;
+  int spi_frames = 0;
+
+  task automatic spi_shift(input logic [39:0] mosi_bits, input int bits, output logic [39:0] miso_bits);
+    if ($realtime < spi_ready_time) #(spi_ready_time - $realtime);
+    if (spi_miso !== 1'b0) fail("spi_miso not 0 between frames");
+    miso_bits = '0;
+    spi_cs_n = 1'b0;
+    spi_mosi = mosi_bits[bits - 1];
+    #(SPI_LEAD);
+    for (int i = 0; i < bits; i++) begin
+      miso_bits = {miso_bits[38:0], spi_miso};
+      spi_sclk = 1'b1;
+      if (i < bits - 1) begin
+        #(SPI_HALF);
+        spi_sclk = 1'b0;
+        spi_mosi = mosi_bits[bits - 2 - i];
+        #(SPI_HALF);
+      end
+    end
+    spi_last_edge = $realtime;
+    if (spi_cuts_drain) begin
+      spi_cuts_drain = 1'b0;
+      cut_drain();
+    end
+
+    // Close the frame: spi_cs_n rises spi_tail after the last edge
+    if (spi_tail < SPI_HALF) begin
+      #(spi_tail);
+      spi_cs_n = 1'b1;
+      #(SPI_HALF - spi_tail);
+      spi_sclk = 1'b0;
+      spi_ready_time = $realtime + SPI_GAP - (SPI_HALF - spi_tail);
+    end else begin
+      #(SPI_HALF);
+      spi_sclk = 1'b0;
+      #(spi_tail - SPI_HALF);
+      spi_cs_n = 1'b1;
+      spi_ready_time = $realtime + SPI_GAP;
+    end
+    spi_mosi = 1'b0;
+    spi_frames++;
+  endtask
+
+  task automatic spi_write_frame(input logic [6:0] address, input logic [15:0] data);
+    logic [39:0] miso_bits;
+    spi_shift({16'h0, 1'b1, address, data}, 24, miso_bits);
+    if (miso_bits[23:0] !== 24'h0) fail($sformatf("spi_miso not 0 in a write frame (%06h)", miso_bits[23:0]));
+  endtask
+
+  task automatic spi_read_frame(input logic [6:0] address, output logic [15:0] data);
+    logic [39:0] miso_bits;
+    spi_shift({8'h0, 1'b0, address, 24'h0}, 32, miso_bits);
+    if (miso_bits[31:16] !== 16'h0)
+      fail($sformatf("read of %02h: spi_miso not 0 up to edge 16 (%04h)", address, miso_bits[31:16]));
+    if ($isunknown(miso_bits[15:0])) fail($sformatf("read of %02h: spi_miso unknown", address));
+    data = miso_bits[15:0];
+  endtask
+
+  task automatic spi_write(input logic [6:0] address, input logic [15:0] data);
+    spi_lock.get();
+    spi_write_frame(address, data);
+    spi_lock.put();
+  endtask
+
+  task automatic spi_read(input logic [6:0] address, output logic [15:0] data);
+    spi_lock.get();
+    spi_read_frame(address, data);
+    spi_lock.put();
+  endtask
+
+  // Wait until the last frame's access has crossed, and irq has followed it
+  task automatic wait_access();
+    realtime settled;
+    settled = spi_last_edge + CROSSING_WINDOW + 3.0 * core_period;
+    if ($realtime < settled) #(settled - $realtime);
+  endtask
+
+  task automatic expect_register(input logic [6:0] address, input logic [15:0] expected, input string what);
+    logic [15:0] value;
+    spi_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %02h reads %04h, expected %04h", what, address, value, expected));
+  endtask
+
+  task automatic expect_status(input logic [15:0] expected, input logic [15:0] mask, input string what);
+    logic [15:0] value;
+    spi_read(REG_STATUS, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: STATUS reads %04h, expected %04h in bits %04h", what, value, expected, mask));
+  endtask
+
+  task automatic expect_irq(input logic expected, input string what);
+    wait_access();
+    if (irq !== expected) fail($sformatf("%s: irq is %b, expected %b", what, irq, expected));
+  endtask
+
+  task automatic expect_reset_values(input string what);
+    expect_register(REG_ID, ID_VALUE, what);
+    expect_register(REG_CONTROL, 16'h0, what);
+    expect_register(REG_STATUS, 16'h0, what);
+    expect_register(REG_IRQ_ENABLE, 16'h0, what);
+    expect_register(REG_RESULT, 16'h0, what);
+    expect_register(REG_CORRECTED, 16'h0, what);
+    expect_register(REG_FAILED, 16'h0, what);
+    expect_register(REG_DROPPED, 16'h0, what);
+    if (irq !== 1'b0) fail({what, ": irq high"});
+  endtask
+
+  // Result registers after every drained block
+  bit register_checks = 1'b1;
+  int checked_count = 0;
+
+  initial forever begin
+    int id;
+    wait (checked_count < drained_count);
+    id = drained_list[checked_count];
+    if (register_checks) check_result_registers(id);
+    checked_count++;
+  end
+
+  task automatic check_result_registers(input int id);
+    logic [15:0] status;
+    logic [15:0] result;
+    logic [15:0] corrected;
+    logic [15:0] failed;
+    logic [15:0] expected;
+    int block;
+    int polls;
+
+    block = instance_block[id];
+    expected = expected_result(block, instance_number[id]);
+    spi_lock.get();
+    polls = 0;
+    do begin
+      spi_read_frame(REG_STATUS, status);
+      polls++;
+      if (!status[ST_BLOCK_DRAINED] && polls == 3) fail("STATUS.block_drained not set after host_last");
+    end while (!status[ST_BLOCK_DRAINED]);
+    spi_read_frame(REG_RESULT, result);
+    spi_read_frame(REG_CORRECTED, corrected);
+    spi_read_frame(REG_FAILED, failed);
+    spi_write_frame(REG_STATUS, 16'(1 << ST_BLOCK_DRAINED));
+    spi_lock.put();
+
+    if (result !== expected)
+      fail($sformatf("block %0d: RESULT %04h, expected %04h", block, result, expected));
+    if (corrected !== case_status[block][31:16])
+      fail($sformatf("block %0d: CORRECTED %0d, expected %0d", block, corrected, case_status[block][31:16]));
+    if (failed !== case_status[block][47:32])
+      fail($sformatf("block %0d: FAILED %0d, expected %0d", block, failed, case_status[block][47:32]));
+    note($sformatf("block %0d: RESULT %04h, CORRECTED %0d, FAILED %0d, as the model gives", block, result,
+                   corrected, failed));
+  endtask
+
+  // Halfway through a drain the result registers still describe the block before
+  bit mid_drain_checks = 1'b0;
+  int mid_checked = 0;
+
+  initial forever begin
+    int previous;
+    logic [15:0] result;
+    logic [15:0] corrected;
+    logic [15:0] failed;
+    wait (mid_checked < mid_drain_count);
+    previous = mid_drain_previous[mid_checked];
+    mid_checked++;
+    if (mid_drain_checks) begin
+      spi_lock.get();
+      spi_read_frame(REG_RESULT, result);
+      spi_read_frame(REG_CORRECTED, corrected);
+      spi_read_frame(REG_FAILED, failed);
+      spi_lock.put();
+      if (previous < 0) begin
+        if ({result, corrected, failed} !== 48'h0) fail("result registers not 0 during the first drain");
+      end else if (result !== expected_result(instance_block[previous], instance_number[previous]) ||
+                   corrected !== case_status[instance_block[previous]][31:16] ||
+                   failed !== case_status[instance_block[previous]][47:32]) begin
+        fail($sformatf("result registers changed before host_last (RESULT %04h)", result));
+      end
+    end
+  end
+
+  // Decode time from the block_decoded interrupt, which must be the only enabled bit
+  bit decode_timing = 1'b0;
+  int decoded_count = 0;
+
+  initial forever begin
+    int id;
+    logic [15:0] status;
+    @(posedge irq);
+    if (decode_timing) begin
+      if (decode_queue.size() == 0) fail("block_decoded interrupt with no block to decode");
+      id = decode_queue.pop_front();
+      instance_decoded[id] = $realtime;
+      decoded_count++;
+      note($sformatf("block %0d decoded, %0d cycles after its last symbol", instance_block[id],
+                     core_cycles(instance_last_symbol[id], instance_decoded[id])));
+      spi_lock.get();
+      spi_read_frame(REG_STATUS, status);
+      if (!status[ST_BLOCK_DECODED] || (status & EVENT_BITS) != 16'h0)
+        fail($sformatf("irq high with STATUS %04h", status));
+      spi_write_frame(REG_STATUS, 16'(1 << ST_BLOCK_DECODED));
+      wait_access();
+      if (irq !== 1'b0) fail("irq still high after block_decoded was cleared");
+      spi_lock.put();
+    end
+  end
+
+  // Waits with time-outs
+  task automatic wait_drained(input int count, input int cycles, input string what);
+    realtime deadline;
+    deadline = $realtime + cycles * core_period;
+    while (drained_count < count || checked_count < count) begin
+      if ($realtime > deadline)
+        fail($sformatf("%s: %0d of %0d blocks drained after %0d cycles", what, drained_count, count, cycles));
+      #(100.0);
+    end
+  endtask
+
+  task automatic wait_drain_position(input int id, input int words, input int cycles, input string what);
+    realtime deadline;
+    deadline = $realtime + cycles * core_period;
+    while (drain_queue.size() == 0 || drain_queue[0] != id || drain_position < words) begin
+      if ($realtime > deadline) fail({what, ": the drain did not get there"});
+      #(20.0);
+    end
+  endtask
+
+  task automatic wait_irq(input int cycles, input string what);
+    realtime deadline;
+    deadline = $realtime + cycles * core_period;
+    while (irq !== 1'b1) begin
+      if ($realtime > deadline) fail({what, ": no interrupt"});
+      #(10.0);
+    end
+  endtask
+
+  task automatic idle_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // Resets. spi_cs_n stays high for 50 ns after rst_n rises.
+  task automatic pulse_rst_n(input realtime length);
+    rst_n = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+    clear_expectations();
+    spi_ready_time = $realtime + SPI_GAP;
+  endtask
+
+  // Judge the host pins only once every clock has run under reset
+  task automatic start_chip();
+    note($sformatf("core_clk %0.3f ns, rc_clk %0.3f ns, host_clk %0.3f ns", core_period, RC_PERIOD, HOST_PERIOD));
+    #(1.0);
+    rst_n = 1'b0;
+    #(49.0);
+    monitor_armed = 1'b1;
+    pulse_rst_n(200.0);
+    idle_core(10);
+  endtask
+
+  // Hold a soft reset for the shortest time that SPI allows: the clearing frame follows
+  // the setting frame at once. It is over a crossing window after the clearing frame.
+  task automatic soft_reset(input logic [15:0] bits, input string what);
+    note({"soft reset: ", what});
+    spi_lock.get();
+    spi_write_frame(REG_CONTROL, bits);
+    spi_write_frame(REG_CONTROL, 16'h0);
+    spi_lock.put();
+  endtask
+
+  task automatic wait_soft_reset_over();
+    realtime over;
+    over = spi_last_edge + CROSSING_WINDOW;
+    if ($realtime < over) #(over - $realtime);
+  endtask
+
+  // Stream runs: the case's blocks back to back at the full line rate with host_ready at 1.
+  // The throughput limits hold only while no four consecutive pairs of the scan order hold
+  // more than four codewords that need decoding, which the workload and burst cases keep
+  // to, so the other cases report their times without a limit. The failure case is sent
+  // in the order 1, 0, 2: its block 0 runs six passes over every column, and block 2 would
+  // find no free buffer behind it.
+  task automatic run_stream(input string name, input bit limits);
+    int id;
+    int worst_turnaround;
+    int worst_pass;
+    int order [$];
+
+    load_case(name);
+    start_chip();
+    spi_write(REG_IRQ_ENABLE, 16'(1 << ST_BLOCK_DECODED));
+    decode_timing = 1'b1;
+    mid_drain_checks = 1'b1;
+    host_mode = HOST_READY;
+
+    for (int b = 0; b < block_count; b++) order.push_back(b);
+    if (name == "failure") order = '{1, 0, 2};
+    foreach (order[i]) send_block(order[i], 1'b1, 0, id);
+    rc_idle(1);
+    note("every block sent");
+    wait_drained(block_count, 30000, "last block");
+    if (decoded_count != block_count)
+      fail($sformatf("%0d block_decoded interrupts for %0d blocks", decoded_count, block_count));
+
+    // Throughput. Each block is decoded as soon as its last symbol arrives, so its decode
+    // time is that of its passes. pass_cycles is the mean pass of a block, as the interrupt
+    // allows it to be measured at the pins; the heavy workload block fails half its
+    // codewords in each of its six passes, so there the mean is also the longest pass.
+    worst_turnaround = 0;
+    worst_pass = 0;
+    for (int i = 0; i < instance_count; i++) begin
+      int block;
+      int turnaround;
+      int decode;
+      int passes;
+      int pass;
+      block = instance_block[i];
+      turnaround = core_cycles(instance_last_symbol[i], instance_last_word[i]);
+      decode = core_cycles(instance_last_symbol[i], instance_decoded[i]);
+      passes = block_passes(block);
+      pass = (decode - PASS_ZERO_ALLOWANCE + passes - 1) / passes;
+      note($sformatf("block %0d: %0d passes, decode_cycles %0d, pass_cycles %0d, turnaround_cycles %0d", block,
+                     passes, decode, pass, turnaround));
+      if (limits && turnaround > TURNAROUND_LIMIT)
+        fail($sformatf("block %0d: turnaround %0d cycles, limit %0d", block, turnaround, TURNAROUND_LIMIT));
+      if (limits && decode > PASS_ZERO_ALLOWANCE + PASS_LIMIT * passes)
+        fail($sformatf("block %0d: decode %0d cycles for %0d passes, limit %0d", block, decode, passes,
+                       PASS_ZERO_ALLOWANCE + PASS_LIMIT * passes));
+      if (turnaround > worst_turnaround) worst_turnaround = turnaround;
+      if (pass > worst_pass) worst_pass = pass;
+    end
+    if (limits) begin
+      $display("FIGURE turnaround_cycles %0d", worst_turnaround);
+      $display("FIGURE pass_cycles %0d", worst_pass);
+    end
+
+    // Nothing dropped or flagged
+    expect_status(16'h0, STATUS_BITS, "after the stream");
+    expect_register(REG_DROPPED, 16'h0, "after the stream");
+  endtask
+
+  // Host run: random backpressure and a block dropped for want of a buffer
+  task automatic run_host();
+    int id;
+
+    load_case("host");
+    start_chip();
+    spi_write(REG_IRQ_ENABLE, 16'(1 << ST_OVERFLOW));
+
+    // Fill both buffers with the host stalled
+    host_mode = HOST_STALLED;
+    send_block(1, 1'b1, 0, id);
+    send_block(0, 1'b1, 0, id);
+
+    // The next block start finds no free buffer
+    send_partial(1, 500);
+    rc_idle(1);
+    wait_irq(100, "block start with both buffers held");
+    expect_status(16'(1 << ST_OVERFLOW), EVENT_BITS, "overflow");
+    expect_register(REG_DROPPED, 16'h1, "overflow");
+    spi_write(REG_STATUS, 16'(1 << ST_OVERFLOW));
+    expect_irq(1'b0, "overflow cleared");
+    if (host_words != 0) fail("words transferred while host_ready was low");
+    note("overflow flagged, DROPPED is 1");
+
+    // Drain both under backpressure
+    host_mode = HOST_RANDOM;
+    wait_drained(2, 60000, "blocks under backpressure");
+    expect_status(16'h0, EVENT_BITS, "after the drains");
+    expect_register(REG_DROPPED, 16'h1, "after the drains");
+  endtask
+
+  // Block boundaries, with random idle cycles in the read channel
+  task automatic run_blocks();
+    int id;
+
+    load_case("blocks");
+    start_chip();
+    host_mode = HOST_READY;
+
+    // Cut short after 5,000 symbols, then a whole block
+    send_block(2, 1'b0, 3, id);
+    send_block(3, 1'b1, 3, id);
+    rc_idle(1);
+    expect_status(16'(1 << ST_CUT_BLOCK), EVENT_BITS, "block cut short");
+    spi_write(REG_STATUS, 16'(1 << ST_CUT_BLOCK));
+
+    // Stray symbols set long_block once for their block
+    rc_send_stray(20);
+    rc_idle(20);
+    expect_status(16'(1 << ST_LONG_BLOCK), EVENT_BITS, "stray symbols");
+    spi_write(REG_STATUS, 16'(1 << ST_LONG_BLOCK));
+    rc_send_stray(40);
+    rc_idle(20);
+    expect_status(16'h0, EVENT_BITS, "long_block once per block");
+
+    // A block after the strays, with 20 strays of its own
+    send_block(4, 1'b1, 3, id);
+    rc_idle(20);
+    expect_status(16'(1 << ST_LONG_BLOCK), EVENT_BITS, "stray symbols of the case");
+    spi_write(REG_STATUS, 16'(1 << ST_LONG_BLOCK));
+    wait_drained(2, 40000, "blocks after the cut and the strays");
+    expect_status(16'h0, EVENT_BITS, "after the blocks");
+    expect_register(REG_DROPPED, 16'h0, "after the blocks");
+  endtask
+
+  // SPI registers
+  task automatic run_spi();
+    logic [15:0] raised;
+    logic [15:0] value;
+    logic [39:0] miso_bits;
+    int id;
+
+    load_case("spi");
+
+    // First frame as soon as rst_n allows
+    start_chip();
+    expect_register(REG_ID, ID_VALUE, "first frame after rst_n");
+    note("frames right after rst_n");
+    pulse_rst_n(RESET_MIN);
+    expect_register(REG_ID, ID_VALUE, "first frame 50 ns after rst_n");
+    pulse_rst_n(RESET_MIN);
+    spi_write(REG_IRQ_ENABLE, 16'h002a);
+    expect_register(REG_IRQ_ENABLE, 16'h002a, "write 50 ns after rst_n");
+    spi_write(REG_IRQ_ENABLE, 16'h0000);
+
+    // Reset values and unmapped addresses
+    note("reset values");
+    expect_reset_values("reset values");
+    expect_register(7'h08, 16'h0, "unmapped address");
+    expect_register(7'h55, 16'h0, "unmapped address");
+    expect_register(7'h7f, 16'h0, "unmapped address");
+
+    // Read and write, read-only and unmapped writes
+    note("writes");
+    spi_write(REG_IRQ_ENABLE, 16'hffff);
+    expect_register(REG_IRQ_ENABLE, STATUS_BITS, "IRQ_ENABLE written with ones");
+    spi_write(REG_IRQ_ENABLE, 16'h0015);
+    expect_register(REG_IRQ_ENABLE, 16'h0015, "IRQ_ENABLE");
+    spi_write(REG_CONTROL, 16'hffff);
+    expect_register(REG_CONTROL, 16'h0007, "CONTROL written with ones");
+    spi_write(REG_CONTROL, 16'h0000);
+    expect_register(REG_CONTROL, 16'h0000, "CONTROL cleared");
+    spi_write(REG_ID, 16'hffff);
+    spi_write(REG_RESULT, 16'hffff);
+    spi_write(REG_CORRECTED, 16'hffff);
+    spi_write(REG_FAILED, 16'hffff);
+    spi_write(REG_DROPPED, 16'hffff);
+    spi_write(7'h08, 16'hffff);
+    spi_write(7'h7f, 16'hffff);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    expect_register(REG_RESULT, 16'h0, "RESULT after a write");
+    expect_register(REG_CORRECTED, 16'h0, "CORRECTED after a write");
+    expect_register(REG_FAILED, 16'h0, "FAILED after a write");
+    expect_register(REG_DROPPED, 16'h0, "DROPPED after a write");
+    expect_register(7'h08, 16'h0, "unmapped address after a write");
+    expect_register(7'h7f, 16'h0, "unmapped address after a write");
+    expect_register(REG_STATUS, 16'h0, "STATUS after the writes");
+    expect_register(REG_IRQ_ENABLE, 16'h0015, "IRQ_ENABLE after the other writes");
+
+    // Back to back, spi_cs_n rising right after the last edge and high for 50 ns
+    note("frames back to back");
+    spi_tail = 0.5;
+    spi_write(REG_IRQ_ENABLE, 16'h002a);
+    expect_register(REG_IRQ_ENABLE, 16'h002a, "read right after a write");
+    spi_write(REG_IRQ_ENABLE, 16'h0011);
+    spi_write(REG_IRQ_ENABLE, 16'h0022);
+    spi_write(REG_CONTROL, 16'h0000);
+    expect_register(REG_IRQ_ENABLE, 16'h0022, "two writes back to back");
+    expect_register(REG_ID, ID_VALUE, "ID back to back");
+    expect_register(REG_ID, ID_VALUE, "ID back to back");
+    spi_write(REG_CONTROL, 16'h0005);
+    spi_write(REG_CONTROL, 16'h0002);
+    expect_register(REG_CONTROL, 16'h0002, "CONTROL back to back");
+    spi_write(REG_CONTROL, 16'h0000);
+    expect_register(REG_IRQ_ENABLE, 16'h0022, "after frames back to back");
+    expect_register(REG_CONTROL, 16'h0000, "CONTROL after frames back to back");
+    expect_register(REG_STATUS, 16'h0000, "STATUS after frames back to back");
+
+    // Cut frames do nothing and bits after a frame are ignored
+    note("cut and long frames");
+    spi_lock.get();
+    spi_shift({16'h0, 1'b1, REG_IRQ_ENABLE, 16'h003f}, 23, miso_bits);
+    spi_shift({16'h0, 1'b1, REG_CONTROL, 16'h0007}, 23, miso_bits);
+    spi_shift({1'b1, REG_IRQ_ENABLE, 16'h0033, 1'b1, REG_CONTROL, 8'h07}, 40, miso_bits);
+    if (miso_bits !== 40'h0) fail($sformatf("spi_miso not 0 in a long write frame (%010h)", miso_bits));
+    spi_shift({8'h0, 1'b0, REG_ID, 24'h0}, 7, miso_bits);
+    spi_shift({1'b0, REG_ID, 32'h0}, 40, miso_bits);
+    if (miso_bits[39:24] !== 16'h0 || miso_bits[23:8] !== ID_VALUE || miso_bits[7:0] !== 8'h0)
+      fail($sformatf("read of ID in a 40-bit frame gave %010h", miso_bits));
+    spi_lock.put();
+    expect_register(REG_IRQ_ENABLE, 16'h0033, "after cut frames and a long frame");
+    expect_register(REG_CONTROL, 16'h0000, "after a cut CONTROL frame");
+    spi_tail = SPI_HALF;
+    spi_write(REG_IRQ_ENABLE, 16'h0000);
+
+    // Raise events: a cut block, a block that decodes and drains, stray symbols
+    note("events");
+    register_checks = 1'b0;
+    send_partial(0, 200);
+    send_block(1, 1'b1, 0, id);
+    rc_send_stray(20);
+    rc_idle(1);
+    wait_drained(1, 25000, "block of the SPI run");
+    raised = 16'(1 << ST_CUT_BLOCK) | 16'(1 << ST_LONG_BLOCK) | 16'(1 << ST_BLOCK_DECODED) |
+             16'(1 << ST_BLOCK_DRAINED);
+    expect_register(REG_STATUS, raised, "events of the SPI run");
+    expect_register(REG_RESULT, expected_result(1, 0), "RESULT");
+    expect_register(REG_CORRECTED, case_status[1][31:16], "CORRECTED");
+    expect_register(REG_FAILED, case_status[1][47:32], "FAILED");
+    expect_register(REG_DROPPED, 16'h0, "DROPPED");
+
+    // Interrupt of each bit alone
+    for (int number = 0; number < 6; number++) begin
+      spi_write(REG_IRQ_ENABLE, 16'(1 << number));
+      expect_irq(raised[number], $sformatf("IRQ_ENABLE bit %0d alone", number));
+    end
+    spi_write(REG_IRQ_ENABLE, 16'h003f);
+    expect_irq(1'b1, "every bit enabled");
+
+    // A write of 0 clears nothing; then clear one bit at a time, back to back with a read
+    spi_write(REG_STATUS, 16'h0000);
+    expect_register(REG_STATUS, raised, "write of 0 to STATUS");
+    value = raised;
+    spi_tail = 0.5;
+    for (int number = 0; number < 6; number++) begin
+      if (!value[number]) continue;
+      spi_write(REG_STATUS, 16'(1 << number));
+      value[number] = 1'b0;
+      expect_register(REG_STATUS, value, "one bit cleared");
+      expect_irq(value != 16'h0, $sformatf("STATUS %04h with every bit enabled", value));
+    end
+    spi_tail = SPI_HALF;
+    spi_write(REG_IRQ_ENABLE, 16'h0000);
+    expect_register(REG_RESULT, expected_result(1, 0), "RESULT after the STATUS writes");
+  endtask
+
+  // Soft resets. Each is held while a block arrives and another drains, and the next
+  // block starts in the first rc_clk cycle after the reset is over.
+  task automatic stream_until_stopped(input int block);
+    int id;
+    new_instance(block, id);
+    note($sformatf("sending block %0d, to be cut by a reset", block));
+    rc_send(block_first[block], block_end[block], 0, -1, 1'b1);
+    rc_stop_time = 1.0e9;
+  endtask
+
+  // A soft reset with a read of CONTROL while it is held, since SPI works throughout. A
+  // reset that cuts a drain does so at edge 24 of its setting frame. A reset that stops a
+  // stream returns at the end of its clearing frame, so that the stream can end just in
+  // time for the next block start to be the first symbol taken after the reset.
+  task automatic held_soft_reset(input logic [15:0] bits, input bit cuts_drain, input bit stops_stream,
+                                 input string what);
+    logic [15:0] value;
+    note({"soft reset: ", what});
+    host_quiet_reason = {what, " is in reset"};
+    spi_lock.get();
+    spi_cuts_drain = cuts_drain;
+    spi_write_frame(REG_CONTROL, bits);
+    spi_read_frame(REG_CONTROL, value);
+    if (value !== bits) fail($sformatf("CONTROL reads %04h during a soft reset, expected %04h", value, bits));
+    spi_write_frame(REG_CONTROL, 16'h0);
+    spi_lock.put();
+    fork
+      begin
+        wait_soft_reset_over();
+        host_quiet = 1'b0;
+      end
+    join_none
+    if (stops_stream) rc_stop_time = spi_last_edge + CROSSING_WINDOW;
+    else wait_soft_reset_over();
+  endtask
+
+  task automatic run_soft_reset();
+    int id;
+    int victim;
+    int light;
+    int clean;
+
+    load_case("soft_reset");
+    start_chip();
+    host_mode = HOST_READY;
+    clean = 0;
+    light = 1;
+
+    // rc_reset while a block arrives and the one before drains
+    send_block(light, 1'b1, 0, victim);
+    fork
+      stream_until_stopped(clean);
+      begin
+        wait_drain_position(victim, 1000, 10000, "drain before rc_reset");
+        held_soft_reset(CONTROL_RC, 1'b0, 1'b1, "read channel");
+      end
+    join
+
+    // host_reset while that block arrives and the one before drains
+    fork
+      send_block(clean, 1'b1, 0, id);
+      begin
+        wait_drain_position(victim, 3000, 10000, "drain before host_reset");
+        expect_status(16'h0, EVENT_BITS, "rc_reset in mid-drain and mid-block");
+        held_soft_reset(CONTROL_HOST, 1'b1, 1'b0, "host interface");
+        expect_status(16'(1 << ST_DRAIN_ABANDONED), EVENT_BITS, "host_reset in mid-drain and mid-block");
+        spi_write(REG_STATUS, 16'(1 << ST_DRAIN_ABANDONED));
+      end
+    join
+
+    // decoder_reset while a block arrives and the one before drains
+    send_block(light, 1'b1, 0, victim);
+    fork
+      stream_until_stopped(clean);
+      begin
+        wait_drained(1, 25000, "block after rc_reset and host_reset");
+        wait_drain_position(victim, 3000, 25000, "drain before decoder_reset");
+        held_soft_reset(CONTROL_DECODER, 1'b1, 1'b1, "decoder");
+      end
+    join
+    send_block(clean, 1'b1, 0, id);
+    rc_idle(1);
+    expect_status(16'(1 << ST_DRAIN_ABANDONED), EVENT_BITS, "decoder_reset in mid-drain and mid-block");
+    spi_write(REG_STATUS, 16'(1 << ST_DRAIN_ABANDONED));
+    wait_drained(2, 30000, "block after decoder_reset");
+    expect_status(16'h0, EVENT_BITS, "after the soft resets");
+    expect_register(REG_CONTROL, 16'h0, "after the soft resets");
+  endtask
+
+  // Resets at their minimum length from random states
+  task automatic random_traffic();
+    host_mode = $urandom_range(2);
+    if ($urandom_range(1) == 1) spi_write(REG_IRQ_ENABLE, 16'($urandom_range(63)));
+    send_partial($urandom_range(1), $urandom_range(40, 1500));
+    rc_idle($urandom_range(1, 80));
+  endtask
+
+  task automatic run_reset_length();
+    bit in_progress;
+    logic [15:0] cut;
+    int id;
+
+    load_case("reset_length");
+    note($sformatf("seed %0d", seed));
+    start_chip();
+
+    // Random start: a whole block, with rst_n in a random cycle of its decode or drain
+    host_mode = HOST_RANDOM;
+    register_checks = 1'b0;
+    send_block(1, 1'b1, 0, id);
+    rc_idle(1);
+    idle_core($urandom_range(0, 10000));
+    note("rst_n at its minimum length in a random state");
+    pulse_rst_n(RESET_MIN);
+    expect_reset_values("rst_n at its minimum length");
+
+    // Each soft reset alone, all three together, and rst_n with all three set. A host
+    // reset alone leaves the block in progress for the next block start to cut. The
+    // clearing frame follows the setting frame as closely as SPI allows.
+    spi_tail = 0.5;
+    in_progress = 1'b0;
+    for (int round = 0; round < 5; round++) begin
+      logic [15:0] bits;
+      cut = in_progress ? 16'(1 << ST_CUT_BLOCK) : 16'h0;
+      random_traffic();
+      if (round == 4) begin
+        note("rst_n with every soft reset set");
+        spi_write(REG_CONTROL, 16'h0007);
+        #(SPI_HALF + 1.0 * $urandom_range(0, 300));
+        pulse_rst_n(RESET_MIN);
+        expect_reset_values("rst_n with every soft reset set");
+        break;
+      end
+      bits = (round < 3) ? 16'(1 << round) : 16'h0007;
+      soft_reset(bits, $sformatf("CONTROL %04h at its minimum length", bits));
+      wait_soft_reset_over();
+      expect_status(cut, EVENT_BITS, "soft reset in random traffic");
+      spi_write(REG_STATUS, EVENT_BITS);
+      in_progress = (bits == CONTROL_HOST);
+    end
+
+    // rst_n in each core cycle of a register write's crossing window. spi_sclk must be low
+    // before rst_n falls, 25 ns after the last edge.
+    note("rst_n across a register write's crossing");
+    for (int offset = 0; offset < 18; offset++) begin
+      if ($realtime < spi_ready_time) #(spi_ready_time - $realtime);
+      fork
+        spi_write(REG_IRQ_ENABLE, 16'h0030);
+        begin
+          #(SPI_LEAD + 23.0 * 2.0 * SPI_HALF + SPI_HALF + 1.0 + offset * core_period);
+          pulse_rst_n(RESET_MIN);
+        end
+      join
+      expect_register(REG_IRQ_ENABLE, 16'h0, $sformatf("rst_n %0d cycles after a write", offset));
+      if (irq !== 1'b0) fail("irq high after rst_n");
+      spi_write(REG_IRQ_ENABLE, 16'h000c);
+      expect_register(REG_IRQ_ENABLE, 16'h000c, "write after rst_n in a register crossing");
+    end
+
+    // rst_n, rc_reset and decoder_reset in each core cycle around a block start's crossing.
+    // The block start is taken 102 rc_clk periods after the fork, and a soft reset's setting
+    // frame reaches edge 24 from 8 core cycles before that to 19 after. STATUS is sticky,
+    // so it is read once for each kind.
+    for (int kind = 0; kind < 3; kind++) begin
+      note($sformatf("%s across a block start's crossing", kind == 0 ? "rst_n" : kind == 1 ? "rc_reset" :
+                     "decoder_reset"));
+      for (int offset = (kind == 0) ? 0 : -8; offset < ((kind == 0) ? 8 : 20); offset++) begin
+        if ($realtime < spi_ready_time) #(spi_ready_time - $realtime);
+        @(posedge rc_clk);
+        fork
+          begin
+            rc_idle(100);
+            rc_send(block_first[1], block_first[1] + 40, 0, -1, 1'b0);
+            rc_idle(1);
+          end
+          begin
+            if (kind == 0) begin
+              #(102.0 * RC_PERIOD + 1.0 + offset * core_period);
+              pulse_rst_n(RESET_MIN);
+            end else begin
+              #(102.0 * RC_PERIOD + 1.0 + offset * core_period - (SPI_LEAD + 23.0 * 2.0 * SPI_HALF));
+              spi_lock.get();
+              spi_write_frame(REG_CONTROL, (kind == 1) ? CONTROL_RC : CONTROL_DECODER);
+              spi_write_frame(REG_CONTROL, 16'h0);
+              spi_lock.put();
+            end
+          end
+        join
+        if (kind == 0) begin
+          expect_register(REG_STATUS, 16'h0, $sformatf("rst_n %0d cycles after a block start", offset));
+        end else begin
+          wait_soft_reset_over();
+        end
+      end
+      expect_status(16'h0, EVENT_BITS, "soft resets across a block start's crossing");
+    end
+    spi_tail = SPI_HALF;
+
+    // Test mode: host_clk_out carries core_clk, in capture and in shift. Whatever the
+    // shift leaves in the flip-flops, rst_n in func restores the chip.
+    note("test mode");
+    monitor_armed = 1'b0;
+    test_mode = 1'b1;
+    idle_core(4);
+    for (int step = 0; step < 40; step++) begin
+      if (step == 20) scan_en = 1'b1;
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      if (host_clk_out !== 1'b1) fail("host_clk_out does not follow core_clk in test mode");
+      @(negedge core_clk);
+      #(core_period / 4.0);
+      if (host_clk_out !== 1'b0) fail("host_clk_out does not follow core_clk in test mode");
+    end
+    scan_en = 1'b0;
+    idle_core(2);
+    test_mode = 1'b0;
+    idle_core(4);
+    rst_n = 1'b0;
+    idle_core(4);
+    monitor_armed = 1'b1;
+
+    // Finish with rst_n, then one good block
+    pulse_rst_n(RESET_MIN);
+    expect_reset_values("last rst_n");
+    register_checks = 1'b1;
+    host_mode = HOST_READY;
+    send_block(1, 1'b1, 0, id);
+    rc_idle(1);
+    wait_drained(drained_count + 1, 25000, "good block after the resets");
+  endtask
+
+  // Watchdog
+  initial begin
+    #(4.0e6);
+    fail("watchdog: the run is still going after 4 ms");
+  end
+
+  // Run
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    case (test_name)
+      "workload": run_stream("workload", 1'b1);
+      "basic": run_stream("basic", 1'b0);
+      "burst": run_stream("burst", 1'b1);
+      "flags": run_stream("flags", 1'b0);
+      "failure": run_stream("failure", 1'b0);
+      "host": run_host();
+      "blocks": run_blocks();
+      "spi": run_spi();
+      "soft_reset": run_soft_reset();
+      "reset_length": run_reset_length();
+      default: fail({"unknown run ", test_name});
+    endcase
+    if (drain_queue.size() != 0) fail($sformatf("%0d blocks never drained", drain_queue.size()));
+    if (drain_position != 0) fail("a drain stopped part way");
+    note($sformatf("%0d host words and %0d SPI frames checked", host_words, spi_frames));
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
