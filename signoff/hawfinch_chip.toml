@@ -36,12 +36,28 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "hawfinch_decoder"
-lef = "build/hawfinch_decoder/hawfinch_decoder.lef"
+lef = "build/hawfinch_decoder/views/hawfinch_decoder.lef"
 gds = "build/hawfinch_decoder/final.gds"
-lib = { slow = "build/hawfinch_decoder/hawfinch_decoder_slow.lib", typical = "build/hawfinch_decoder/hawfinch_decoder_typ.lib", fast = "build/hawfinch_decoder/hawfinch_decoder_fast.lib" }
+lib = { slow = "build/hawfinch_decoder/views/hawfinch_decoder_slow.lib", typical = "build/hawfinch_decoder/views/hawfinch_decoder_typ.lib", fast = "build/hawfinch_decoder/views/hawfinch_decoder_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; in RTL the chain ends are tied low"
+
+# Tester pins in test mode beyond the scan chains, against the core_clk pin
+[[timing.port]]
+name = ["rc_erasure", "rc_valid", "rc_block_start", "host_ready", "spi_cs_n", "spi_mosi", "scan_en", "rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["host_valid", "host_last", "spi_miso", "irq"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# Board drivers on every input pad
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_8"
