@@ -22,8 +22,8 @@ of the top-level testbench (plusarg +test=NAME).
      - High
      - Pairs are taken from different parts of the block in turn (now the
        quarters order), a queue of key-equation results (now 4 deep) feeds
-       the search, and at 6 positions the search packs positions across
-       codewords.
+       the search. Packing positions across codewords at 6 positions is not
+       built, because the design runs at 4 positions.
      - Run burst (pass_cycles) and run workload (turnaround_cycles)
    * - Pass 1 fails one row in every four. In pass 2 every column then
        writes a flag word per cycle while the deinterleaver needs 0.2 per

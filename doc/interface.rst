@@ -640,8 +640,8 @@ Where requests meet
      - Deinterleaver write and flag-update write
      - The deinterleaver goes first and the flag update takes the next free
        cycle. A flag write that meets a read of the same word in the same
-       cycle waits one cycle. No read and write of one address share a
-       cycle at any memory.
+       cycle waits for the next cycle in which that word is not read. No
+       read and write of one address share a cycle at any memory.
    * - Burst-indicator memory
      - Deinterleaver write and pass 0 read
      - Different buffers, so the order is free
@@ -650,9 +650,11 @@ Where requests meet
      - The correction waits until the write has been taken, then reads the
        corrected word
    * - Bank word in the correction loop
-     - Two corrections to one word that meet before its read is issued
-     - Merged into one read and one write, each symbol counted in
-       CORRECTED
+     - Two corrections to one word
+     - Both are written and each symbol counts in CORRECTED. The second is
+       merged into the first (one read and one write) when it arrives
+       while the first is still waiting to be issued, and otherwise waits
+       for the first one's write as above.
    * - Read channel
      - rc_block_start in mid-block
      - The current block is discarded (STATUS.cut_block) and the new block

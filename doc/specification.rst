@@ -182,26 +182,32 @@ Units
        burst-indicator symbols
    * - Syndrome unit
      - Partition
-     - Two lanes of four symbols per cycle, rows or columns
+     - Two lanes of four symbols per cycle, rows or columns, and a holding
+       register for the two results of a finished pair
    * - Erasure list
      - Partition
      - Locators of the flagged symbols of each codeword
    * - Key-equation solver
      - Partition
-     - Errors-and-erasures Berlekamp-Massey on 17 coefficient cells
+     - Berlekamp-Massey with erasures, with the evaluator computed beside
+       the locator
    * - Chien search and Forney evaluation
      - Partition
-     - CHIEN_POSITIONS positions per cycle, error values, fed by a queue of
-       key-equation results
+     - CHIEN_POSITIONS positions per cycle, two banks of correction slots
+       and a serial Forney division, fed by a queue of key-equation results
    * - Flag update
      - Partition
      - Writes each flag word once per pass
+   * - Burst-indicator status
+     - Partition
+     - Status bits of pass 0 and the row-group marks of pass 1
    * - Correction distributor
      - Core
-     - Turns each correction into a command for one bank station
+     - Queues the corrections in order, merges and interlocks them, and
+       turns each into a command for one bank station
    * - Bank stations
      - Core, at the macros
-     - Read-modify-write correction loop and its interlock
+     - Read-modify-write correction loop
    * - Pass controller
      - Core
      - Buffer ownership, passes, stop rule, counters
@@ -225,11 +231,23 @@ Erasure bits are gathered four rows at a time and written as one masked flag
 word (four bits of one column), which takes about 0.2 flag writes per core
 cycle. Every flag bit of the buffer is written during the fill, so no clear
 is needed. Burst-indicator symbols go to u_bis. The deinterleaver is never
-stalled, because the read channel cannot wait.
+stalled, because the read channel cannot wait. A symbol that meets the
+FIFO's write port while it is closed by a reset is dropped.
 
 The deinterleaver reports to the pass controller when a block claims a
-buffer, when its last symbol has been written, and when a block in progress
-is dropped, and it raises the events overflow, cut_block and long_block.
+buffer (fill_claim), when its last symbol has been written (fill_done), and
+when a block in progress is dropped by a read-channel reset (fill_abort), and
+it raises the events overflow, cut_block and long_block. The pass controller
+offers one buffer on fill_ready and fill_buffer. fill_claim is combinational
+and is high in the cycle in which the block start is taken with fill_ready
+at 1, and the controller marks the offered buffer FILLING on that clock
+edge. A cut block restarts in its own buffer with no new claim and no abort.
+fill_done follows the block's last memory writes by one cycle.
+
+A block start that directly follows the last symbol of a block is held in
+the deinterleaver's input register for 3 core cycles, until that block's
+fill_done has gone out, so the controller never sees the claim of a block
+before the end of the one before it. The FIFO absorbs the wait.
 
 Syndrome unit and erasure list
 ------------------------------
@@ -245,33 +263,60 @@ with the beat, and in pass 1 adds the marked row groups. It keeps the count f
 of flagged symbols and the locators of the first 16. A codeword with f > 2t
 is decoded for errors alone (f is set to 0).
 
+When the last beat of a pair has been taken, the syndromes, counts and
+locators of both lanes move into one holding register, and the lanes are
+free for the next pair. The holding register passes lane 0 and then lane 1
+to the solver, or reports a lane as clean without the solver. The partition
+raises rd_ready only while the lanes and the holding register together hold
+at most one pair. A finished pair can therefore wait in the holding
+register while the solver is busy.
+
 Key-equation solver
 -------------------
 
-One array of 17 coefficient cells computes the locator Lambda (degree at
-most 2t), its linear complexity L, and the evaluator
-Omega(x) = S(x)*Lambda(x) mod x^(2t). Every codeword takes exactly 2t
-iterations at one per cycle. The first f multiply in the erasure factors
-(1 - X*x), and the other 2t-f are Berlekamp-Massey updates. The
-discrepancy is registered and then broadcast to the 17 cells, which is the
-path that must close in one cycle across a fanout of 17. With one cycle to
-load, a codeword takes at most 2t+1 cycles, so both codewords of a column pair take 34
-cycles, exactly a column pair's scan time.
+The solver runs Berlekamp-Massey with erasures. It computes the locator
+Lambda (17 coefficients, degree at most 2t), its linear complexity L, and,
+in cells beside the locator that take the same updates, the evaluator
+Omega(x) = S(x)*Lambda(x) mod x^(2t). Coefficient 0 of Lambda is always 1
+and is not stored. Every codeword takes exactly 2t iterations at one per
+cycle. The first f multiply both polynomials by the erasure factors
+(1 - X*x), and the other 2t-f are Berlekamp-Massey updates. Because the
+evaluator holds S(x)*Lambda(x), the discrepancy of iteration r is its
+coefficient r, and no separate discrepancy sum is formed. The discrepancy
+and the inverse of the discrepancy at the last length change are
+registered, and their
+product is broadcast to the 16 locator and 16 evaluator cells. The path
+from these registers through the cell update back to the discrepancy
+register must close in one cycle. With one cycle to load, a codeword takes
+exactly 2t+1 cycles, so both codewords of a column pair take 34 cycles,
+less than a column pair's scan time.
 
 Chien search and Forney evaluation
 ----------------------------------
 
-The search tests CHIEN_POSITIONS positions per cycle (2 to 6, 4 planned)
-over the codeword's own positions i = 0 to n-1, looking for
-Lambda(X^-1) = 0. At each root the error value is
-Y = Omega(X^-1) / Lambda_odd(X^-1), where Lambda_odd is the odd-power part of
-Lambda. At 6 positions the search packs positions across codeword
-boundaries, so that a column takes 22 2/3 cycles and not 23.
+The search tests CHIEN_POSITIONS positions per cycle (2 to 6, default 4)
+over the codeword's own positions, from index n-1 down to 0, looking for
+Lambda(X^-1) = 0. Starting at n-1 puts X^-1 at alpha^0, and the
+coefficients need no scaling when they are loaded. A search takes
+n / CHIEN_POSITIONS cycles, rounded up. The next codeword can be loaded in
+the last cycle of the one before, and back-to-back searches leave no gap. At 6 positions
+the search does not pack positions across codeword boundaries, so a column
+search takes 23 cycles and not 22 2/3. This is a known limit of the
+design.
+
+At each root where Omega(X^-1) is non-zero, the search stores the index,
+Omega(X^-1) and Lambda_odd(X^-1) in a correction slot, where Lambda_odd is
+the odd-power part of Lambda. There are two banks of 16 slots. One
+codeword can be searched while the corrections of the one before are
+released. A bank is held from the load of its codeword until its last
+correction has been released, and a load waits for a free bank.
 
 The codeword succeeds when the number of roots equals L and
-2(L-f) + f <= 2t. Its corrections (roots with a non-zero Y) are held until
-the whole search has confirmed success and are then released one per cycle.
-On failure nothing is released.
+2(L-f) + f <= 2t. Its corrections are held in their bank until the whole
+search has confirmed success and are then released one per cycle. The
+Forney division Y = Omega(X^-1) / Lambda_odd(X^-1) is done serially at
+release, by an inverter and a multiplier in two register stages. On
+failure nothing is released and the bank is freed at once.
 
 A queue of QUEUE_DEPTH key-equation results (default 4) sits in front of
 the search. The depth comes from the case of two bursts in different
@@ -289,12 +334,19 @@ all 4 rows (row pass) or all 8 columns (column pass) that it covers are
 decided. A row pass writes 15 words per 4 rows and a column pass 34 words
 per 8 columns, at most 0.25 writes per cycle. Pass 0 writes no flags.
 
-Port B of u_flags takes the deinterleaver first and the flag update in any
-other cycle. A flag-update write that meets a scan read of the same word in
-the same cycle waits one cycle. With writes grouped this way no word is read
-after its write within one pass, and the next pass starts only after every
-write has been taken, so the wait is a safeguard that the wrapper assertion
-backs.
+The partition sends flag_wr_addr as the word within the buffer's half (0 to
+509), and the core adds 512*b. The flag port beside u_flags registers the
+incoming words once more and queues them in 16 entries. Port B of u_flags
+takes the deinterleaver first and the queued flag update in any other
+cycle. A flag-update write that meets a scan read of the same word in the
+same cycle waits for the next cycle in which that word is not read. With
+writes grouped this way no word is read after its write within one pass,
+and the next pass starts only after every write has been taken, so the wait
+is a safeguard that the wrapper assertion backs.
+
+The flag port lowers flag_wr_ready while it has fewer than 8 free entries.
+Because of its extra input register, up to 5 flag writes can still arrive
+after the ready falls, and they fit.
 
 Bank stations and the correction loop
 -------------------------------------
@@ -307,22 +359,31 @@ error values into the masked lanes and registers the word at E+2, and
 writes it through port B at E+3. The loop is 3 cycles at every bank in both
 pass directions and never crosses the die. It may take at most 7.
 
-The interlock at each station keeps a list of the words in flight. A
-correction to a word in flight waits until that word's write has been
-taken, and may read it from E+4 on. The scan never meets a word in flight,
-because the corrections of a pass fall only in pairs already scanned and a
-pass ends only when every write has been taken. The station asserts this.
+The interlock sits in the correction distributor, which tracks every
+command it issues until that command's write has been taken. A command to
+the word of a command issued in the last three cycles waits, so its read is
+sampled at E+4 or later, after the earlier write. The scan never meets a
+word in flight, because the corrections of a pass fall only in pairs
+already scanned and a pass ends only when every write has been taken. No
+station assertion checks this. Only the wrapper's check of a read and write
+of one address in one cycle would catch a breach.
 
 Correction distributor
 ----------------------
 
-The distributor takes the partition's corrections (row, column, value) and
-turns each into a command for the bank that holds the symbol, with the
-symbol's lane set in the mask. Two corrections to one word that meet in the
-distributor before the word's read is issued are merged into one command,
-with both lanes set (values for one lane are XORed). The distributor
-deasserts fix_ready while it has fewer than 8 free entries, so the four
-corrections still in flight after the ready falls always fit.
+The distributor keeps the partition's corrections (row, column, value) in a
+first-in first-out queue of 16 entries. The oldest becomes a command for the
+bank that holds the symbol, with the value in the symbol's lane of the
+pattern. A command is issued when its bank is free of the scan and the
+interlock allows it, and the pattern reaches the bank's stations two cycles
+later. While a command waits, a correction to the same word that reaches
+the head of the queue is merged into it, with both lanes set (values for
+one lane are XORed). Corrections to one word that are not next to each
+other in the queue are not merged, and the interlock orders them. The
+distributor deasserts fix_ready while it has fewer than 8 free entries, so
+the four corrections still in flight after the ready falls always fit. It
+reports itself empty only when the write of its last command has been
+taken.
 
 Pass controller
 ---------------
@@ -336,19 +397,28 @@ time. A buffer becomes FREE when its drain has sent host_last or is
 abandoned. A DRAINING buffer cannot receive.
 
 For each pass the controller starts the partition, runs the scan at the
-partition's pace, collects the codeword results, and ends the pass when the
-partition reports it done and its own queues and stations are empty. It
-then applies the stop rule, keeps the block's counters, and hands the
-buffer to the drain.
+partition's pace, and collects the codeword results. The partition raises
+cw_pass_done when every codeword is decided and its last correction and
+flag write have left it. The controller then waits a fixed 4 cycles, so
+that its registered copies of the busy flags of the scan, the distributor
+and the flag port include the partition's last outputs, and ends the pass
+once all three are idle. It then applies the stop rule, keeps the block's
+counters, and hands the buffer to the drain. The core uses cw_valid and
+cw_result of each codeword, and cw_index and cw_count are left unconnected.
 
 SPI registers and interrupt
 ---------------------------
 
 The SPI bridge shifts frames on spi_sclk. A complete frame leaves a held
 word (address, data and direction) and flips a request toggle, which the
-core synchronizes before it performs the access. Read data are held in the
-core and loaded into the shift register on spi_sclk during the turnaround
-byte, which covers the round trip. The register block is in the core domain.
+core synchronizes before it performs the access. The core then holds the
+read data and flips an acknowledge toggle one cycle later, which the SPI
+side synchronizes on spi_sclk. The read data are loaded into the shift
+register at edge 16 of the frame, the last edge of the turnaround byte, and
+a read whose acknowledge has not returned by then shifts out 0. The SPI
+side takes a new access only after the acknowledge of the one before has
+returned, which the frame timing of Hawfinch-ECC interface, section SPI
+frames, always allows. The register block is in the core domain.
 The interrupt is the OR of the enabled STATUS bits, from a core_clk register.
 Frames, registers and fields are given in Hawfinch-ECC interface, section
 Registers.
@@ -359,9 +429,20 @@ Host drain
 The drain reads the user data of a DECODED buffer through port A in row
 order and writes words of two symbols into an asynchronous FIFO of 16
 words. Bank data return 4 cycles after the read request, and the depth
-covers that latency and the pointer crossing at one word per host clock. The
-host side launches host_data, host_valid and host_last on host_clk, with
-host_clk_out forwarded on the same edge.
+covers that latency and the pointer crossing at one word per host clock.
+The FIFO never refuses a word, because a read is issued only while the FIFO
+level plus the reads in flight is below 16. The host side launches host_data,
+host_valid and host_last on host_clk, with host_clk_out forwarded on the
+same edge. The host side flips a toggle at the transfer of host_last, and
+the drain ends (drain_done) when the toggle has crossed back to core_clk.
+
+The drain's control state, drain_done and drain_abort are held in flops
+cleared by rst_n alone, so that a decoder reset in mid-drain can still be
+reported. A decoder reset is taken from the falling edge of a synchronized
+copy of the decoder reset, and a host reset from the FIFO's closed port
+once the drain has issued its first read. Either ends the drain with
+drain_abort, which sets STATUS.drain_abandoned directly. A drain that starts
+while the host side is in reset waits until the FIFO is up again.
 
 Every rising edge of host_clk_out at which host_valid is 1 is exactly one
 transfer, whatever host_ready is. The host launches host_ready on host_clk,
@@ -414,9 +495,12 @@ row r is also flagged when group 2c + (r >= 68 ? 1 : 0) is marked.
 
 Pass 0 scans three pairs (P = 0 to 2) of burst-indicator codewords 2P and
 2P+1 in 10 beats each. Symbol s of beat k is symbol 4k+s. A beat needs four
-u_bis words, so pass 0 beats come with gaps. The flag word is 0 in pass 0.
-In row and column passes the beats of one pair are sent on consecutive
-cycles, and a pair once started is sent whole.
+u_bis words and takes four cycles. The flag word is 0 in pass 0. In row
+and column passes the beats of one pair are sent on consecutive cycles, and
+a pair once started is sent whole. The scan leaves at least one cycle
+between two pairs, in which it checks its copy of rd_ready. A row pair
+therefore takes 31 cycles and a column pair 35 when the partition keeps
+up.
 
 
 Decoding schedule
@@ -479,12 +563,13 @@ Throughput
 ==========
 
 At CHIEN_POSITIONS = 4 the search takes 30 cycles for a row and 34 for a
-column, the time of one pair, so the decoder keeps pace while half of the
-codewords of a pass need a search (a quarter at 2 positions, three quarters
-at 6). If you build the partition with another CHIEN_POSITIONS, the share
-follows it. The key-equation solver keeps up with every
-codeword and is never the limit. The quarters scan order and the queue keep this true when the
-codewords that need a search are bunched by one or two bursts.
+column, one cycle less than a pair, so the decoder keeps pace while half of
+the codewords of a pass need a search (about a quarter at 2 positions and
+about three quarters at 6). If you build the partition with another
+CHIEN_POSITIONS, the share follows it. The key-equation solver keeps up
+with every codeword and is never the limit. The quarters scan order and the
+queue keep this true when the codewords that need a search are bunched by
+one or two bursts.
 
 .. list-table:: Cycle budget of one block (core cycles)
    :header-rows: 1
@@ -493,22 +578,27 @@ codewords that need a search are bunched by one or two bursts.
      - Cycles
    * - Pass 0
      - about 200
-   * - One pass (2,040 scan cycles and about 120 to empty the pipeline)
-     - about 2,160
+   * - Row pass (2,108 scan cycles and about 120 to empty the pipeline)
+     - about 2,230
+   * - Column pass (2,100 scan cycles and about 120 to empty the pipeline)
+     - about 2,220
    * - Six passes
-     - 12,960
+     - about 13,350
    * - Drain of 13,200 symbols, two per host clock
      - 6,600
    * - Last symbol in to last word out
-     - about 19,760
+     - about 20,150
    * - Arrival of the next block (16,560 symbols at 80 MHz)
      - 20,700
 
-The margin is 940 cycles. The block budget allows 300 cycles for pass 0 and
-the crossings, and 6,600 for the drain, which leaves 2,300 cycles per pass.
-That is the limit on the measured pass time, against a design value of
-2,160. A drain that the host slows with host_ready takes the margin, and
-beyond it the next block but one finds no free buffer.
+These are derived from the scan schedule of the RTL and have not been
+measured. The margin is about 550 cycles. The block budget allows 300
+cycles for pass 0 and the crossings, and 6,600 for the drain, which leaves
+2,300 cycles per pass. That is the limit on the measured pass time, against
+a design value of about 2,230. The gap cycle between pairs (see Scan order)
+takes about half of the per-pass margin. A drain that the host slows
+with host_ready takes the block margin, and beyond it the next block but
+one finds no free buffer.
 
 
 Error cases
@@ -601,14 +691,17 @@ hawfinch_clock_gate (sg13g2_slgcp_1) with the test enable on scan_en.
      - Held word qualified by a synchronized toggle
    * - core_clk to spi_sclk
      - Read data
-     - Held word, loaded during the turnaround byte
+     - Held word, loaded during the turnaround byte and qualified by a
+       synchronized acknowledge toggle
+   * - host_clk to core_clk
+     - Transfer of host_last
+     - Toggle through a synchronizer and one more register
    * - core_clk to rc_clk and host_clk
      - Soft resets
      - Reset synchronizer
    * - Between the sides of a FIFO
      - Reset
-     - Both sides' resets clear both sides, each released by its own
-       synchronizer
+     - Each side's alive flag through a synchronizer to the other side
 
 In func every crossing path is bounded by a maximum delay of the smaller of
 the two periods, without clock latency and with no hold check. No multicycle
@@ -627,8 +720,9 @@ synchronizer. Its held word and toggles are cleared by rst_n alone while
 spi_sclk is stopped, so no frame may run while rst_n is low.
 
 The CONTROL register holds three soft resets. CONTROL itself, the SPI
-bridge, IRQ_ENABLE, STATUS, RESULT, CORRECTED, FAILED, DROPPED and the
-block sequence counter are cleared by rst_n only.
+bridge, IRQ_ENABLE, STATUS, RESULT, CORRECTED, FAILED, DROPPED, the block
+sequence counter and the drain's control state (see Host drain) are cleared
+by rst_n only.
 
 .. list-table::
    :header-rows: 1
@@ -637,23 +731,36 @@ block sequence counter are cleared by rst_n only.
      - Clears
      - Lost
    * - rc_reset
-     - rc_clk domain, and the rc FIFO as a unit
+     - rc_clk domain, with the write side of the rc FIFO
      - The block being received (no status bit, since you asked for it)
    * - host_reset
-     - host_clk domain, and the host FIFO as a unit
+     - host_clk domain, with the read side of the host FIFO
      - The drain in progress (STATUS.drain_abandoned)
    * - decoder_reset
      - The core domain's decoding logic (pass controller, partition, bank
        stations, distributor, the core sides of the deinterleaver and the
-       drain, buffer ownership), and both FIFOs as units
+       drain, buffer ownership), with the core sides of both FIFOs
      - Every block held. A block being received is lost without a status
        bit and a drain in progress sets STATUS.drain_abandoned. Blocks that were full,
        decoding or waiting are lost without a status bit.
 
-An asynchronous FIFO is reset as a unit. A reset on either side clears both
-pointers and their synchronizers, and the port stays not ready until both
-sides are out of reset. No port accepts a transfer while the logic behind
-it is in reset. After a reset the deinterleaver waits for rc_block_start.
+Each asynchronous FIFO carries a reset across by itself, with no FIFO reset
+shared by its sides. Each side has an alive flop that its own reset clears
+and that rises once the side is out of reset, and each side sees the other
+side's flag through a synchronizer. The read side's flag rises only after
+it has seen the write side's, and the write side opens last. A side whose
+own flag or the other side's is low holds its pointer at zero and keeps its
+port closed (not ready, not valid). The pointer synchronizers have one more
+register than the alive synchronizers, so a reset of one side closes the
+other side's port before the jump of its pointer arrives. A reset on either
+side therefore clears both pointers, and the port stays closed until both
+sides are out of reset. While one side is in reset, the other side's clock
+must run for at least 3 of its periods, which every reset length here
+covers. No port accepts a transfer while the logic behind it is in reset.
+After a reset the deinterleaver waits for rc_block_start. The rc port opens
+a few periods of rc_clk and core_clk after its last reset has been
+released, well within the crossing window of Hawfinch-ECC interface,
+section Resets, and a block start that arrives earlier is dropped whole.
 
 A soft-reset bit stays set until it is written to 0, and a write frame takes
 24 spi_sclk periods, so a soft reset lasts at least 1.2 us. That is far more
@@ -702,7 +809,10 @@ Four balanced scan chains enter on rc_data[3:0] and leave on host_data[3:0]
 (host_data[3:0] carries the chain ends while test_mode is 1). Each chain
 runs from the west half of the core through the partition (scan_in[3:0] to
 scan_out[3:0]) to the east half. The tester drives and strobes the chains
-with 0 to 10 ns of input and output delay against the core_clk pin.
+with 0 to 10 ns of input and output delay against the core_clk pin. The
+chains are stitched after synthesis. Until then the RTL ties the
+partition's scan_in and scan_out to 0 and drives host_data[3:0] to 0 while
+test_mode is 1.
 
 
 Levels
@@ -714,7 +824,8 @@ the ten macros with their stations, the pass controller, the deinterleaver,
 the distributor, the drain, the SPI registers and the hardened partition
 hawfinch_decoder (u_core/u_decoder) at the die centre. The partition holds
 the syndrome unit, the erasure list, the key-equation solver, the Chien
-search and Forney evaluation, and the flag update, about 23,000 cells. The
+search and Forney evaluation, the flag update and the burst-indicator
+status bits, about 23,000 cells. The
 rest of the core is about 9,000 cells, 32,000 as placed.
 
 Every partition input is registered at the partition's edge and every
@@ -908,9 +1019,10 @@ Long buses
      - 4 x 32
      - Bank stations to the bank-pair select beside the partition's north
        edge
-   * - Correction, per buffer
+   * - Correction and port A command
      - 4 x (32 pattern, 10 address, control)
-     - Distributor to the bank stations
+     - Distributor and scan sequencer to the stations of both buffers,
+       which share these nets
    * - Flag read and write
      - 32 + 32
      - u_flags (west) to the partition, and the deinterleaver and flag
