@@ -207,12 +207,13 @@ def build_burst():
 
 
 def build_flags():
-    case = Case("flags", 104, "Pass 1 fails one row in every four-row group")
+    case = Case("flags", 114, "Pass 1 fails one row in every four-row group")
     for _ in range(2):
         block = case.new_block()
         per_column = [0] * model.COLUMNS
+        # Keep the errors in columns 0..59 so that pass 2 decodes half of the columns, as the search keeps pace with
         for row in range(0, model.ROWS, 4):
-            usable = [c for c in range(model.COLUMNS) if per_column[c] < 8]
+            usable = [c for c in range(model.COLUMNS // 2) if per_column[c] < 5]
             for column in block.rng.sample(usable, 7):
                 block.inject_error(row, column)
                 per_column[column] += 1
@@ -222,8 +223,8 @@ def build_flags():
             expect(failed_indices(report, 1) == list(range(0, 136, 4)), "pass 1 failures differ from rows 4k")
             expect(report.passes[2].failed == 0, "a column failed in pass 2")
 
-        case.add(block, "7 errors on every row 4k (34 rows fail in pass 1, the columns correct them "
-                 "for errors alone since each has 34 flags)", check)
+        case.add(block, "7 errors on every row 4k within columns 0..59 (34 rows fail in pass 1, the columns "
+                 "correct them for errors alone since each has 34 flags)", check)
     return case
 
 

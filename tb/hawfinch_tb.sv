@@ -1232,7 +1232,7 @@ module hawfinch_tb;
       "workload": run_stream("workload", 1'b1);
       "basic": run_stream("basic", 1'b0);
       "burst": run_stream("burst", 1'b1);
-      "flags": run_stream("flags", 1'b0);
+      "flags": run_stream("flags", 1'b1);
       "failure": run_stream("failure", 1'b0);
       "host": run_host();
       "blocks": run_blocks();
