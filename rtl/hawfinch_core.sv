@@ -272,7 +272,15 @@ module hawfinch_core (
   // Put the scan chain ends on the host data pads in test mode
   assign scan_chain_end = 4'b0000;
   assign host_data[15:4] = host_data_functional[15:4];
-  assign host_data[3:0] = test_mode ? scan_chain_end : host_data_functional[3:0];
+  // Keep the scan-out select as a cell so that the chain ends survive synthesis for the stitching step
+  for (genvar k = 0; k < 4; k++) begin : g_scan_out
+    sg13g2_mux2_1 u_scan_mux (
+      .A0 (host_data_functional[k]),
+      .A1 (scan_chain_end[k]),
+      .S  (test_mode),
+      .X  (host_data[k])
+    );
+  end
 
   // Return drain reads four cycles after the request
   always_ff @(posedge core_clk or negedge decoder_rst_n) begin

@@ -1,0 +1,15 @@
+run,level,stage,rtl,wns_ns,tns_ns,hold_ns,overflow,drc,cells,cell_area_um2,utilization_pct,record
+decoder-place-1,hawfinch_decoder,placed,rtl/,1.616,0.000,0.282,0,not run,31427,not recorded,56.1,
+decoder-place-2,hawfinch_decoder,placed,rtl/,1.874,0.000,0.296,0,not run,32333,596016,56.6,
+decoder-place-3,hawfinch_decoder,placed,rtl/,2.003,0.000,0.296,0,not run,32288,596279,61.8,placement-baseline.rst
+chip-place-1,hawfinch_chip,placed,rtl/ and the scan-out stand-in,-0.995,-2.164,-0.692,0,not run,20101,not recorded,65.3,chip-place-timing.rst
+chip-place-2,hawfinch_chip,placed,rtl/ and the scan-out stand-in,-0.498,-0.929,-0.693,0,not run,19812,not recorded,65.2,chip-place-timing.rst
+chip-place-3,hawfinch_chip,placed,rtl/ and the scan-out stand-in,1.204,0.000,-2.112,0,not run,19687,not recorded,65.2,chip-place-timing.rst
+chip-pdn-1,hawfinch_chip,placed,rtl/ and the scan-out stand-in,0.278,0.000,-2.063,0,not run,19768,not recorded,65.2,chip-pdn-macro-vias.rst
+chip-place-4,hawfinch_chip,placed,rtl/ and the scan-out stand-in,1.451,0.000,-2.002,0,not run,19729,not recorded,65.2,chip-place-stations.rst
+chip-place-5,hawfinch_chip,placed,rtl/ and the scan-out stand-in,1.193,0.000,-2.096,0,not run,19527,not recorded,65.2,chip-place-stations.rst
+chip-place-6,hawfinch_chip,placed,rtl/ and the scan-out stand-in,-1.616,-3.801,-2.190,0,not run,19321,not recorded,65.1,chip-place-stations.rst
+chip-place-7,hawfinch_chip,placed,rtl/ and the scan-out stand-in,1.368,0.000,-2.201,0,not run,19676,not recorded,65.2,chip-place-stations.rst
+chip-place-8,hawfinch_chip,placed,rtl/ and the scan-out stand-in,1.377,0.000,-2.289,0,not run,18320,399173,65.2,
+chip-place-9,hawfinch_chip,placed,rtl/ and the scan-out stand-in,1.495,0.000,-3.117,1,not run,18459,400924,63.7,placement-baseline.rst
+chip-place-10,hawfinch_chip,placed,rtl/ and the scan-out stand-in,1.407,0.000,-2.500,0,not run,18013,397205,63.7,placement-baseline.rst

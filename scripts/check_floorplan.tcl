@@ -1,0 +1,873 @@
+# Floorplan and scan check
+
+set level $::env(CHECK_LEVEL)
+set misses 0
+set checks 0
+
+proc pass {name detail} {
+  upvar #0 checks checks
+  incr checks
+  puts "check: pass $name: $detail"
+}
+
+proc miss {name detail} {
+  upvar #0 checks checks misses misses
+  incr checks
+  incr misses
+  puts "check: MISS $name: $detail"
+}
+
+proc verdict {name faults detail} {
+  if {[llength $faults] == 0} {
+    pass $name $detail
+  } else {
+    miss $name "[llength $faults] faults: [join [lrange $faults 0 9] {; }][expr {[llength $faults] > 10 ? { ...} : {}}]"
+  }
+}
+
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts "check: $level from $::env(CHECK_DEF)"
+
+proc um {value} {
+  return [expr {double($value) / $::units}]
+}
+
+# Look instances up by their names without escapes
+foreach inst [$block getInsts] {
+  set instance([string map {\\ {}} [$inst getName]]) $inst
+}
+proc inst {name} {
+  if {![info exists ::instance($name)]} {
+    return NULL
+  }
+  return $::instance($name)
+}
+
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A rectangle of a master as it stands in an instance
+proc placed_rect {inst x0 y0 x1 y1} {
+  set master [$inst getMaster]
+  set w [$master getWidth]
+  set h [$master getHeight]
+  set box [$inst getBBox]
+  set corners {}
+  foreach {x y} [list $x0 $y0 $x1 $y1] {
+    switch [$inst getOrient] {
+      R0    {lappend corners $x $y}
+      MX    {lappend corners $x [expr {$h - $y}]}
+      MY    {lappend corners [expr {$w - $x}] $y}
+      R180  {lappend corners [expr {$w - $x}] [expr {$h - $y}]}
+      R90   {lappend corners [expr {$h - $y}] $x}
+      R270  {lappend corners $y [expr {$w - $x}]}
+      MXR90 {lappend corners $y $x}
+      MYR90 {lappend corners [expr {$h - $y}] [expr {$w - $x}]}
+    }
+  }
+  lassign $corners ax ay bx by
+  return [list [expr {[$box xMin] + min($ax, $bx)}] [expr {[$box yMin] + min($ay, $by)}] \
+               [expr {[$box xMin] + max($ax, $bx)}] [expr {[$box yMin] + max($ay, $by)}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Side of a box that lies on the die edge, or of a point against a box
+proc die_side {box} {
+  set die [[ord::get_db_block] getDieArea]
+  set gaps [list \
+    west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+    south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+  set best ""
+  foreach {side gap} $gaps {
+    if {$best eq "" || $gap < [lindex $best 1]} {
+      set best [list $side $gap]
+    }
+  }
+  return [lindex $best 0]
+}
+
+source $::env(FLOW_DIR)/$::env(CHECK_FLOW)/settings.tcl
+
+# ---------------------------------------------------------------- routing layers
+
+# Signals on Metal1 to Metal5: the flow's setting, every signal port shape and any signal wire
+set tech [[ord::get_db] getTech]
+set top_signal [[$tech findLayer Metal5] getRoutingLevel]
+set faults {}
+if {$signal_layers ne "Metal1-Metal5"} {
+  lappend faults "the flow routes signals on $signal_layers"
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_signal} {
+        lappend faults "port [$bterm getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach shape [[$net getWire] getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
+      lappend faults "net [$net getName] on [[$shape getTechLayer] getName]"
+    }
+  }
+}
+verdict routing_layers $faults "signal ports and wires stay on Metal1 to Metal5"
+
+# ---------------------------------------------------------------- utilization
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master isCore]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+
+# ---------------------------------------------------------------- scan chains
+
+# Follow a chain from a net through buffers to scan data pins, lockup latches and partition segments
+proc next_stage {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set inst [$iterm getInst]
+    set name [string map {\\ {}} [$inst getName]]
+    if {$pin eq "SCD" || ($pin eq "D" && [string match scan_lockup_* $name]) || [string match scan_in* $pin]} {
+      lappend found $iterm
+    } elseif {[regexp {_(buf|inv|dlygate4sd[123])_[0-9]+$} [[$inst getMaster] getName]]} {
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          lappend found {*}[next_stage [$term getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {_(buf|inv|dlygate4sd[123])_[0-9]+$} $master]} {
+      foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} {
+          set net [$term getNet]
+        }
+      }
+    } elseif {[regexp {lgcp} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+  return unresolved
+}
+
+# Returns {flops lockups last_flop faults reached_net}; partition segments add their own lengths
+proc trace_chain {net end_test partition_lengths} {
+  set flops 0
+  set lockups 0
+  set faults {}
+  set last_flop NULL
+  set last_root ""
+  set seen 0
+  while {1} {
+    if {[{*}$end_test $net]} {
+      return [list $flops $lockups $last_flop $faults]
+    }
+    set stages [next_stage $net]
+    if {[llength $stages] != 1} {
+      lappend faults "net [$net getName] feeds [llength $stages] scan stages"
+      return [list $flops $lockups $last_flop $faults]
+    }
+    set iterm [lindex $stages 0]
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match scan_in* $pin]} {
+      regexp {\[(\d+)\]} $pin -> index
+      incr flops [lindex $partition_lengths $index]
+      set root segment
+      set out [$inst findITerm [string map {scan_in scan_out} $pin]]
+    } elseif {$pin eq "D"} {
+      incr lockups
+      set out [$inst findITerm Q]
+      set root $last_root
+    } else {
+      incr flops
+      set root [clock_root [$inst findITerm CLK]]
+      set out [$inst findITerm Q]
+      if {$last_root ne "" && $root ne $last_root && ![string match scan_lockup_* $previous]} {
+        lappend faults "no lockup latch between clocks $last_root and $root before [$inst getName]"
+      }
+      set last_flop $inst
+    }
+    if {$pin ne "D" && $last_root eq "segment" && $root ne "segment" && ![string match scan_lockup_* $previous]} {
+      lappend faults "no lockup latch after the partition before [$inst getName]"
+    }
+    if {[string match scan_in* $pin] && $last_root ne "" && ![string match scan_lockup_* $previous]} {
+      lappend faults "no lockup latch before the partition"
+    }
+    set last_root $root
+    set previous [string map {\\ {}} [$inst getName]]
+    set net [$out getNet]
+    if {$net eq "NULL"} {
+      lappend faults "[$inst getName] ends the chain unconnected"
+      return [list $flops $lockups $last_flop $faults]
+    }
+    if {[incr seen] > 200000} {
+      lappend faults "the chain does not end"
+      return [list $flops $lockups $last_flop $faults]
+    }
+  }
+}
+
+# A net and the nets that buffers drive from it
+proc buffered_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {_(buf|inv|dlygate4sd[123])_[0-9]+$} [[$inst getMaster] getName]]} {
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          lappend nets {*}[buffered_nets [$term getNet]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Nets that feed a net through buffers
+proc driver_nets {net} {
+  set nets {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {_(buf|inv|dlygate4sd[123])_[0-9]+$} [[$inst getMaster] getName]]} {
+      foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+          lappend nets [$term getNet] {*}[driver_nets [$term getNet]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc reaches_bterm {name net} {
+  foreach reached [buffered_nets $net] {
+    foreach bterm [$reached getBTerms] {
+      if {[$bterm getName] eq $name} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc reaches_iterm {iterm net} {
+  return [expr {[lsearch -exact [buffered_nets $net] [$iterm getNet]] >= 0}]
+}
+
+proc check_chains {chains partition_lengths} {
+  set lengths {}
+  set faults {}
+  set total_lockups 0
+  foreach {source end_test entry exit} $chains {
+    lassign [trace_chain $source $end_test $partition_lengths] flops lockups last faults_here
+    lappend lengths $flops
+    incr total_lockups $lockups
+    foreach fault $faults_here {
+      lappend faults "$entry: $fault"
+    }
+    if {$last ne "NULL"} {
+      set name [string map {\\ {}} [$last getName]]
+      foreach pattern $::scan_sync_patterns {
+        if {[string match $pattern $name]} {
+          lappend faults "$entry ends on the synchronizer stage $name"
+        }
+      }
+    }
+    puts "check: chain from $entry to $exit: $flops flip-flops, $lockups lockup latches"
+  }
+  return [list $lengths $faults $total_lockups]
+}
+
+# ---------------------------------------------------------------- partition
+
+if {$level eq "hawfinch_decoder"} {
+  # Utilization near the floorplan's target, after repair buffers
+  if {$utilization < $core_utilization - 0.05 || $utilization > $core_utilization + 0.15} {
+    miss utilization [format "%.1f%% against a floorplan target of %.0f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+  } else {
+    pass utilization [format "%.1f%% of the core, floorplan target %.0f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+  }
+
+  # Square-ish block
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  if {$aspect < 0.9 || $aspect > 1.1} {
+    miss shape [format "aspect ratio %.2f" $aspect]
+  } else {
+    pass shape [format "%.1f x %.1f um, aspect ratio %.2f" [um [$die dx]] [um [$die dy]] $aspect]
+  }
+
+  # Ports on the edges that face the data flow
+  set sides {
+    {^rd_}                 {north}
+    {^flag_}               {west}
+    {^fix_}                {east}
+    {^(cw_|pass_)}         {south}
+    {^scan_in}             {west}
+    {^scan_out}            {east}
+    {^(rst_n|scan_en)$}    {south}
+    {^core_clk$}           {south}
+  }
+  set faults {}
+  set counted 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set side [die_side [$bterm getBBox]]
+    foreach {pattern allowed} $sides {
+      if {[regexp $pattern $name]} {
+        incr counted
+        if {$side ni $allowed} {
+          lappend faults "$name on the $side edge, not [join $allowed { or }]"
+        }
+      }
+    }
+  }
+  set clock_x [lindex [center [[$block findBTerm core_clk] getBBox]] 0]
+  set middle [lindex [center $die] 0]
+  if {abs($clock_x - $middle) > 20 * $units} {
+    lappend faults [format "core_clk stands %.1f um from the middle of the south edge" [um [expr {$clock_x - $middle}]]]
+  }
+  verdict pin_sides $faults "$counted ports on the edges that face their core units, core_clk mid-south"
+
+  # Supply pins on TopMetal1 only
+  set faults {}
+  foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+      lappend faults "$name has no pins"
+      continue
+    }
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+          lappend faults "$name pin on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+  verdict supply_pins $faults "VDD and VSS pins on TopMetal1"
+
+  # Four balanced chains from scan_in to scan_out
+  set chains {}
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set source [[$block findBTerm scan_in\[$chain\]] getNet]
+    lappend chains $source [list reaches_bterm scan_out\[$chain\]] scan_in\[$chain\] scan_out\[$chain\]
+  }
+  lassign [check_chains $chains {}] lengths faults lockups
+  set scan_cells 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      incr scan_cells
+    }
+  }
+  set stitched [tcl::mathop::+ {*}$lengths]
+  if {$stitched != $scan_cells} {
+    lappend faults "$stitched of $scan_cells scan flip-flops are on the chains"
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  if {$spread > $scan_balance} {
+    lappend faults "chain lengths $lengths differ by $spread"
+  }
+  verdict scan_chains $faults "four chains of $lengths flip-flops, every scan flip-flop on one"
+}
+
+# ---------------------------------------------------------------- chip
+
+if {$level eq "hawfinch_chip"} {
+  # Die no smaller than the pad ring and the macro ring need
+  set pad_master [[ord::get_db] findMaster sg13g2_IOPadIn]
+  set corner_master [[ord::get_db] findMaster sg13g2_Corner]
+  set pad_width [um [$pad_master getWidth]]
+  set pad_height [um [$pad_master getHeight]]
+  set corner_size [um [$corner_master getWidth]]
+  set pads_per_side 20
+  set pad_need [expr {2 * $io_offset + 2 * $corner_size + $pads_per_side * $pad_width}]
+  set sram [[ord::get_db] findMaster RM_IHPSG13_2P_1024x32_c2_bm_bist]
+  set long [um [$sram getWidth]]
+  set short [um [$sram getHeight]]
+  set column_need [expr {2 * $short + 2 * $long + 3 * $channel_min}]
+  set row_need [expr {3 * $long + 2 * $channel_min}]
+  set ring_need [expr {$ring_core_offset + 2 * $ring_width + $ring_spacing}]
+  set macro_need [expr {max($column_need, $row_need) + 2 * ($io_offset + $pad_height + $ring_need)}]
+  set die_width [um [$die dx]]
+  if {[$die dx] != [$die dy]} {
+    miss die "not square: [um [$die dx]] x [um [$die dy]] um"
+  } elseif {$die_width < $pad_need || $die_width < $macro_need} {
+    miss die [format "%.0f um, the pad ring needs %.0f um and the macro ring %.0f um" $die_width $pad_need $macro_need]
+  } else {
+    pass die [format "%.0f um square; the pad ring needs %.0f um, the macro ring %.0f um" $die_width $pad_need $macro_need]
+  }
+
+  # The die at RTL freeze, by the specification's 52% rule; the first floorplan keeps 3.15 mm until then
+  set partition_cells 0.0
+  set metrics [open $::env(CHECK_PARTITION_METRICS)]
+  foreach line [split [read $metrics] \n] {
+    regexp {^cell_area_um2 (\S+)} $line -> partition_cells
+  }
+  close $metrics
+  set sram_area 0.0
+  set top_cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match RM_IHPSG13_* [$master getName]]} {
+      set sram_area [expr {$sram_area + $area}]
+    } elseif {[$master isCore]} {
+      set top_cells [expr {$top_cells + $area}]
+    }
+  }
+  set freeze_core [expr {max(sqrt(($sram_area + $top_cells + $partition_cells) / 0.52), 2450.0)}]
+  puts [format "check: note die_at_freeze: macros %.2f mm2 and cells %.2f mm2 give a core of %.0f um at 52%%, a die of about %.0f um" \
+    [expr {$sram_area / 1e6}] [expr {($top_cells + $partition_cells) / 1e6}] $freeze_core \
+    [expr {$freeze_core + $die_width - [um [$core dx]]}]]
+
+  # Pads on their sides in the specification's order
+  # As the specification lists them: west south to north, north and south west to east, east north to south
+  set pad_table {
+    west  {iovss vss rc_data[0] rc_data[1] rc_data[2] rc_data[3] vdd iovdd rc_erasure rc_clk rc_valid rc_block_start
+           iovdd vdd rc_data[4] rc_data[5] rc_data[6] rc_data[7] vss iovss}
+    north {vss iovss spi_sclk spi_cs_n spi_mosi spi_miso irq iovdd vdd vss host_data[15] host_data[14] host_data[13]
+           host_data[12] iovdd vdd host_last host_valid host_ready host_clk}
+    east  {host_clk_out vss iovss host_data[11] host_data[10] host_data[9] host_data[8] vdd host_data[7] host_data[6]
+           host_data[5] host_data[4] iovdd host_data[3] host_data[2] host_data[1] host_data[0] vdd iovss vss}
+    south {core_clk vss vdd iovdd iovss rst_n scan_en test_mode iovdd iovss iovdd iovss iovdd iovss iovdd iovss
+           iovdd iovss vdd vss}
+  }
+  set kinds {sg13g2_IOPadVdd vdd sg13g2_IOPadVss vss sg13g2_IOPadIOVdd iovdd sg13g2_IOPadIOVss iovss}
+  foreach side {west north east south} {
+    set found($side) {}
+  }
+  set pad_count 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_IOPad* $master]} {
+      continue
+    }
+    incr pad_count
+    set box [$inst getBBox]
+    set side [die_side $box]
+    if {[dict exists $kinds $master]} {
+      set label [dict get $kinds $master]
+    } else {
+      set label ""
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] eq "pad" && [$iterm getNet] ne "NULL"} {
+          foreach bterm [[$iterm getNet] getBTerms] {
+            set label [$bterm getName]
+          }
+        }
+      }
+    }
+    set along [expr {$side in {west east} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+    lappend found($side) [list $along $label [$inst getName] $box]
+  }
+  set faults {}
+  foreach side {west north east south} {
+    set order [expr {$side eq "east" ? "-decreasing" : "-increasing"}]
+    set placed [lsort -integer -index 0 $order $found($side)]
+    set labels [lmap entry $placed {lindex $entry 1}]
+    set expected [dict get $pad_table $side]
+    if {$labels ne $expected} {
+      for {set index 0} {$index < max([llength $labels], [llength $expected])} {incr index} {
+        if {[lindex $labels $index] ne [lindex $expected $index]} {
+          lappend faults "$side pad [expr {$index + 1}] is [lindex $labels $index], the specification has [lindex $expected $index]"
+          break
+        }
+      }
+    }
+  }
+  verdict pad_order $faults "$pad_count pads, each side in the specification's order"
+
+  # An I/O filler between supply pads that would abut
+  set faults {}
+  foreach side {west north east south} {
+    set placed [lsort -integer -index 0 $found($side)]
+    foreach first [lrange $placed 0 end-1] second [lrange $placed 1 end] {
+      set a [lindex $first 3]
+      set b [lindex $second 3]
+      set gap [expr {$side in {west east} ? [$b yMin] - [$a yMax] : [$b xMin] - [$a xMax]}]
+      if {$gap <= 0 && [lindex $first 1] in {vdd vss iovdd iovss} && [lindex $second 1] in {vdd vss iovdd iovss}} {
+        lappend faults "[lindex $first 2] abuts [lindex $second 2]"
+      }
+    }
+  }
+  verdict supply_pad_spacing $faults "no two supply pads abut"
+
+  # Corners and bond pads
+  set corners 0
+  set bonds 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_Corner"} {
+      incr corners
+    } elseif {[string match bondpad_* $master]} {
+      incr bonds
+    }
+  }
+  if {$corners != 4 || $bonds != $pad_count} {
+    miss pad_ring "$corners corner cells and $bonds bond pads for $pad_count pads"
+  } else {
+    pass pad_ring "4 corner cells, a bond pad on each of the $pad_count pads"
+  }
+
+  # Macros in the ring with their pins facing the centre
+  set ring {
+    north {u_core/u_buf0_bank0/u_macro u_core/u_buf0_bank1/u_macro u_core/u_buf0_bank2/u_macro}
+    south {u_core/u_buf1_bank0/u_macro u_core/u_buf1_bank1/u_macro u_core/u_buf1_bank2/u_macro}
+    east  {u_core/u_buf1_bank3/u_macro u_core/u_buf0_bank3/u_macro}
+    west  {u_core/u_bis/u_macro u_core/u_flags/u_macro}
+  }
+  set facing {north south south north east west west east}
+  set faults {}
+  set ring_insts {}
+  foreach {side names} $ring {
+    set previous ""
+    foreach name $names {
+      set inst [inst $name]
+      if {$inst eq "NULL"} {
+        lappend faults "$name is missing"
+        continue
+      }
+      lappend ring_insts $inst
+      set box [$inst getBBox]
+      set pins_x {}
+      set pins_y {}
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+          lassign [center [$iterm getBBox]] x y
+          lappend pins_x $x
+          lappend pins_y $y
+        }
+      }
+      set pin_x [expr {([tcl::mathfunc::min {*}$pins_x] + [tcl::mathfunc::max {*}$pins_x]) / 2}]
+      set pin_y [expr {([tcl::mathfunc::min {*}$pins_y] + [tcl::mathfunc::max {*}$pins_y]) / 2}]
+      set edge [lindex [lsort -real -index 1 [list \
+        [list west [expr {abs($pin_x - [$box xMin])}]] [list east [expr {abs([$box xMax] - $pin_x)}]] \
+        [list south [expr {abs($pin_y - [$box yMin])}]] [list north [expr {abs([$box yMax] - $pin_y)}]]]] 0 0]
+      if {$edge ne [dict get $facing $side]} {
+        lappend faults "$name ([$inst getOrient]) has its pins on its $edge edge, not facing the centre"
+      }
+      set reach [expr {200 * $units}]
+      set against [dict get {north yMax south yMin east xMax west xMin} $side]
+      if {abs([$box $against] - [$core $against]) > $reach} {
+        lappend faults "$name stands away from the core's $side edge"
+      }
+      if {$previous ne ""} {
+        set before [$previous getBBox]
+        if {($side in {north south} && [$before xMin] >= [$box xMin]) || ($side in {east west} && [$before yMin] >= [$box yMin])} {
+          lappend faults "$name is out of order on the $side side"
+        }
+      }
+      set previous $inst
+    }
+  }
+  verdict macro_ring $faults "ten macros on their sides in order, pins facing the centre"
+
+  # Partition at the die centre
+  set partition_inst [inst $partition]
+  set offset [distance [center [$partition_inst getBBox]] [center $die]]
+  if {$offset > 2 * $units} {
+    miss partition_centre "[um $offset] um from the die centre"
+  } else {
+    pass partition_centre "centre within [um $offset] um of the die centre"
+  }
+
+  # Channels between neighbouring macros
+  set faults {}
+  set channels 0
+  set macros [concat $ring_insts [list $partition_inst]]
+  foreach first $macros {
+    foreach second $macros {
+      if {[$first getName] >= [$second getName]} {
+        continue
+      }
+      set a [$first getBBox]
+      set b [$second getBBox]
+      set x_overlap [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
+      set y_overlap [expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])}]
+      if {$x_overlap > 0} {
+        set gap [expr {max([$a yMin], [$b yMin]) - min([$a yMax], [$b yMax])}]
+      } elseif {$y_overlap > 0} {
+        set gap [expr {max([$a xMin], [$b xMin]) - min([$a xMax], [$b xMax])}]
+      } else {
+        continue
+      }
+      set gap [um $gap]
+      if {$gap > 2 * $channel} {
+        continue
+      }
+      incr channels
+      if {$gap < $channel_min || $gap > $channel + 1.0} {
+        lappend faults [format "%s to %s: %.1f um" [$first getName] [$second getName] $gap]
+      }
+    }
+  }
+  verdict channels $faults "$channels channels between neighbouring macros, each $channel_min to $channel um"
+
+  # Keep-outs: no cell in a halo, channels no fuller than their blockages allow
+  set faults {}
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isCore]} {
+      lappend cells $inst
+    }
+  }
+  set halo [expr {round($macro_halo * $units) - 1}]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    foreach cell $cells {
+      set cell_box [$cell getBBox]
+      if {[$cell_box xMax] > [$box xMin] - $halo && [$cell_box xMin] < [$box xMax] + $halo &&
+          [$cell_box yMax] > [$box yMin] - $halo && [$cell_box yMin] < [$box yMax] + $halo} {
+        lappend faults "[$cell getName] inside the halo of [$macro getName]"
+      }
+    }
+  }
+  set channel_boxes 0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] <= 0 || [$blockage getMaxDensity] >= 100} {
+      continue
+    }
+    incr channel_boxes
+    set box [$blockage getBBox]
+    set used 0.0
+    foreach cell $cells {
+      set cell_box [$cell getBBox]
+      set dx [expr {min([$cell_box xMax], [$box xMax]) - max([$cell_box xMin], [$box xMin])}]
+      set dy [expr {min([$cell_box yMax], [$box yMax]) - max([$cell_box yMin], [$box yMin])}]
+      if {$dx > 0 && $dy > 0} {
+        set used [expr {$used + double($dx) * $dy}]
+      }
+    }
+    set density [expr {100.0 * $used / ([$box getDX] * double([$box getDY]))}]
+    if {$density > [$blockage getMaxDensity] + 10} {
+      lappend faults [format "channel at (%.0f, %.0f) is %.0f%% full" [um [$box xMin]] [um [$box yMin]] $density]
+    }
+  }
+  if {$channel_boxes == 0} {
+    lappend faults "no channel carries a placement blockage"
+  }
+  verdict keep_outs $faults "no cell in a $macro_halo um halo, $channel_boxes channel blockages kept"
+
+  # Utilization of the core by cells and macros
+  pass utilization [format "%.1f%% of the core, macros included" [expr {100 * $utilization}]]
+
+  # Station registers in a band in front of their macro's pin edge
+  set faults {}
+  set stations 0
+  foreach macro $ring_insts {
+    set box [$macro getBBox]
+    set edge [dict get {R0 yMin MX yMax R90 xMax R270 xMin} [$macro getOrient]]
+    foreach iterm [$macro getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [string match *CLK $pin] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [concat {*}[lmap reached [buffered_nets $net] {$reached getITerms}] {*}[lmap term [driver_nets $net] {$term getITerms}]] {
+        set role [[$other getMTerm] getName]
+        if {($role ne "D" && $role ne "Q") || [[[$other getInst] getMaster] findMTerm SCD] eq "NULL"} {
+          continue
+        }
+        incr stations
+        set cell [[$other getInst] getBBox]
+        switch $edge {
+          yMin {set depth [expr {[$box yMin] - [$cell yMin]}]; set inside [expr {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax]}]}
+          yMax {set depth [expr {[$cell yMax] - [$box yMax]}]; set inside [expr {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax]}]}
+          xMin {set depth [expr {[$box xMin] - [$cell xMin]}]; set inside [expr {[$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]}]}
+          xMax {set depth [expr {[$cell xMax] - [$box xMax]}]; set inside [expr {[$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]}]}
+        }
+        if {$depth > $station_reach * $units || $depth < 0 || !$inside} {
+          lappend faults [format "%s reaches %.1f um out from the pin edge of %s (%s)" [[$other getInst] getName] [um $depth] [$macro getName] $pin]
+        }
+      }
+    }
+  }
+  verdict stations $faults "$stations station registers within $station_reach um of their macro's pin edge"
+
+  # Every macro supply pin shape under a via of its net
+  set faults {}
+  set reached 0
+  foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        lappend faults "[$macro getName]/[$mterm getName] has no net"
+        continue
+      }
+      set vias {}
+      foreach wire [$net getSWires] {
+        foreach shape [$wire getWires] {
+          if {![$shape isVia]} {
+            continue
+          }
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getBlockVia]
+          }
+          lappend vias [list [[$via getBottomLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          set layer [$geometry getTechLayer]
+          if {$layer eq "NULL"} {
+            continue
+          }
+          lassign [placed_rect $macro [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]] left bottom_y right top
+          set joined 0
+          foreach via $vias {
+            lassign $via bottom x0 y0 x1 y1
+            if {$bottom eq [$layer getName] && $x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom_y} {
+              set joined 1
+              break
+            }
+          }
+          if {$joined} {
+            incr reached
+          } else {
+            lappend faults [format "%s/%s shape at (%.1f, %.1f) on %s has no via" [$macro getName] [$mterm getName] \
+              [um $left] [um $bottom_y] [$layer getName]]
+          }
+        }
+      }
+    }
+  }
+  verdict macro_supplies $faults "$reached supply pin shapes of [llength $macros] macros reached by the grid"
+
+  # Four balanced chains from rc_data[3:0] through the partition to host_data[3:0]
+  set partition_lengths {}
+  set report [open $::env(CHECK_PARTITION_CHAINS)]
+  foreach line [split [read $report] \n] {
+    if {[regexp {^chain (\d+) length (\d+)} $line -> index length]} {
+      lappend partition_lengths $length
+    }
+  }
+  close $report
+  set chains {}
+  set faults {}
+  foreach input $scan_inputs end $scan_ends output $scan_outputs {
+    lassign [split $input /] pad pin
+    set source [[inst $pad] findITerm $pin]
+    set split [string last / $end]
+    set sink [[inst [string range $end 0 [expr {$split - 1}]]] findITerm [string range $end [expr {$split + 1}] end]]
+    set pad_port ""
+    foreach bterm [[[[inst $pad] findITerm pad] getNet] getBTerms] {
+      set pad_port [$bterm getName]
+    }
+    set exit_pad "u_pad_[string map {[ _ ] {}} $output]"
+    set exit_net [[[inst $exit_pad] findITerm c2p] getNet]
+    set mux_out NULL
+    foreach iterm [[$sink getInst] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set mux_out [$iterm getNet]
+      }
+    }
+    for {set depth 0} {$depth < 8 && $mux_out ne $exit_net && $mux_out ne "NULL"} {incr depth} {
+      set next NULL
+      foreach iterm [$mux_out getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && [regexp {_(buf|inv|dlygate4sd[123])_[0-9]+$} $master]} {
+          foreach term [[$iterm getInst] getITerms] {
+            if {[$term isOutputSignal]} {
+              set next [$term getNet]
+            }
+          }
+        }
+      }
+      set mux_out $next
+    }
+    if {$mux_out ne $exit_net} {
+      lappend faults "the chain end $end does not reach the $output pad"
+    }
+    lappend chains [$source getNet] [list reaches_iterm $sink] "$pad_port ($input)" "$output ($end)"
+  }
+  lassign [check_chains $chains $partition_lengths] lengths chain_faults lockups
+  set faults [concat $faults $chain_faults]
+  set index 0
+  foreach {net test entry exit} $chains {
+    if {[lindex [split $entry] 0] ne "rc_data\[$index\]"} {
+      lappend faults "chain $index enters on $entry"
+    }
+    incr index
+  }
+  set scan_cells 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      incr scan_cells
+    }
+  }
+  set stitched [expr {[tcl::mathop::+ {*}$lengths] - [tcl::mathop::+ {*}$partition_lengths]}]
+  if {$stitched != $scan_cells} {
+    lappend faults "$stitched of $scan_cells top scan flip-flops are on the chains"
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  if {$spread > $scan_balance} {
+    lappend faults "chain lengths $lengths differ by $spread"
+  }
+  verdict scan_chains $faults "four chains of $lengths flip-flops with the partition's $partition_lengths, $lockups lockup latches"
+}
+
+puts "check: $level: $checks checks, $misses missed"
+if {$misses > 0} {
+  exit 1
+}

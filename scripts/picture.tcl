@@ -1,0 +1,21 @@
+# Placement picture
+
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+set block [ord::get_db_block]
+set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
+
+# Show cells, macros and blockages, without rows, routing or the power grid
+set hidden {
+  Rows/CoreSite Nets/Power Nets/Ground Misc/Instances/Names Misc/Instances/Pins
+  {Shape Types/Routing/Segments} {Shape Types/Routing/Vias}
+  Layers/Metal5 Layers/TopMetal1 Layers/TopMetal2
+}
+set options {}
+foreach control $hidden {
+  lappend options -display_option [list $control false]
+}
+save_image -resolution [expr {$width / $::env(PICTURE_PIXELS)}] {*}$options $::env(PICTURE_PNG)
+puts "picture: wrote $::env(PICTURE_PNG)"
