@@ -186,6 +186,33 @@ def build_basic():
     case.add(block, "bursts over rows 68..135 of columns 5, 19, 33, 47, 61, 75, 89 and 103, each with the "
              "burst-indicator symbol after it corrupted (8 errors per row, corrected as erasures in pass 1)",
              check_marks)
+
+    # Fail 16 rows so that every column holds 16 flags
+    # Row 88 is the eleventh flag of each column and its locator has bit 5 set. Row 132, the sixteenth, is the
+    # first symbol of its beat. Each column skips up to two other rows, so that the last corrections of a column
+    # fall on every Chien position.
+    block = case.new_block()
+    failing_rows = [3, 12, 22, 29, 37, 46, 55, 61, 70, 79, 88, 97, 105, 114, 122, 132]
+    kept_rows = (88, 132)
+    expect(model.gf_alpha(model.ROWS - 1 - failing_rows[10]) & 0x20, "eleventh flagged row has locator bit 5 at 0")
+    per_column = []
+    for column in range(60):
+        skipped = block.rng.sample([row for row in failing_rows if row not in kept_rows], block.rng.randrange(0, 3))
+        rows = [row for row in failing_rows if row not in skipped]
+        for row in rows:
+            block.inject_error(row, column)
+        per_column.append(len(rows))
+
+    def check_full_columns(report):
+        expect_result(report, model.RESULT_VERIFIED, 3)
+        expect(failed_indices(report, 1) == failing_rows, "pass 1 failures differ from the chosen rows")
+        counts = [count for _, count in report.passes[2].results[:60]]
+        expect(counts == per_column, "pass 2 corrections per column differ from the errors placed")
+        expect(report.passes[2].failed == 0, "a column failed in pass 2")
+
+    case.add(block, f"16 rows ({', '.join(str(row) for row in failing_rows)}) with 14 to 16 errors per column "
+             f"in columns 0..59, always on rows 88 and 132 (the rows fail in pass 1, and each column is then decoded "
+             f"with 16 erasures and {min(per_column)} to {max(per_column)} corrections)", check_full_columns)
     return case
 
 

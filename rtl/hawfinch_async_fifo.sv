@@ -23,7 +23,7 @@ module hawfinch_async_fifo #(
   localparam int DEPTH = 1 << ADDRESS_WIDTH;
   localparam int POINTER_WIDTH = ADDRESS_WIDTH + 1;
 
-  logic [WIDTH-1:0]         storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
 
   logic                     write_alive;
   logic                     read_alive_sync;

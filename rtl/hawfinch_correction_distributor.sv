@@ -38,10 +38,10 @@ module hawfinch_correction_distributor (
   logic [1:0]  in_lane;
   logic        push;
 
-  logic [1:0]  queue_bank    [DEPTH];
-  logic [9:0]  queue_address [DEPTH];
-  logic [1:0]  queue_lane    [DEPTH];
-  logic [7:0]  queue_value   [DEPTH];
+  logic [DEPTH-1:0][1:0] queue_bank;
+  logic [DEPTH-1:0][9:0] queue_address;
+  logic [DEPTH-1:0][1:0] queue_lane;
+  logic [DEPTH-1:0][7:0] queue_value;
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [4:0]  count;

@@ -40,8 +40,8 @@ module hawfinch_flag_port (
   logic [9:0]  incoming_address;
   logic [31:0] incoming_data;
 
-  logic [9:0]  queue_address [DEPTH];
-  logic [31:0] queue_data    [DEPTH];
+  logic [DEPTH-1:0][9:0]  queue_address;
+  logic [DEPTH-1:0][31:0] queue_data;
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [4:0]  count;

@@ -54,7 +54,7 @@ module hawfinch_syndrome_unit
   logic        beat_last;
   logic [6:0]  beat_pair;
   logic [63:0] beat_symbols;
-  logic [3:0]  beat_erasures [2];
+  logic [1:0][3:0] beat_erasures;
   logic [7:0]  lane_syndrome [2][16];
   logic [7:0]  lane_locator [2][16];
   logic [4:0]  lane_count [2];
@@ -68,11 +68,11 @@ module hawfinch_syndrome_unit
 
   logic        hold_clk;
   logic        hold_valid [2];
-  logic        hold_zero [2];
+  logic [1:0]  hold_zero;
   logic [6:0]  hold_pair;
-  logic [7:0]  hold_syndrome [2][16];
-  logic [7:0]  hold_locator [2][16];
-  logic [4:0]  hold_count [2];
+  logic [1:0][15:0][7:0] hold_syndrome;
+  logic [1:0][15:0][7:0] hold_locator;
+  logic [1:0][4:0] hold_count;
 
   logic        head_valid;
   logic        head_lane;
@@ -208,16 +208,15 @@ module hawfinch_syndrome_unit
     .gated_clk   (hold_clk)
   );
 
-  for (genvar lane = 0; lane < 2; lane++) begin : g_hold
-    always_ff @(posedge hold_clk) begin
-      hold_syndrome[lane] <= lane_syndrome[lane];
-      hold_locator[lane] <= lane_locator[lane];
+  always_ff @(posedge hold_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int j = 0; j < 16; j++) begin
+        hold_syndrome[lane][j] <= lane_syndrome[lane][j];
+        hold_locator[lane][j] <= lane_locator[lane][j];
+      end
       hold_count[lane] <= lane_count[lane];
       hold_zero[lane] <= lane_zero[lane];
     end
-  end
-
-  always_ff @(posedge hold_clk) begin
     hold_pair <= accumulator_pair;
   end
 

@@ -50,6 +50,7 @@ module hawfinch_tb;
   localparam realtime LAUNCH = 2.0;
   localparam realtime RESET_MIN = 150.0;
   localparam realtime CROSSING_WINDOW = 200.0;
+  localparam realtime TEST_PERIOD = 50.0;
 
   // Host ready modes
   localparam int HOST_READY = 0;
@@ -1073,6 +1074,50 @@ module hawfinch_tb;
     wait_drained(2, 30000, "block after decoder_reset");
     expect_status(16'h0, EVENT_BITS, "after the soft resets");
     expect_register(REG_CONTROL, 16'h0, "after the soft resets");
+
+    // host_reset held while a block arrives and decodes, so that its drain starts in reset and must wait
+    note("soft reset: host interface, held across a whole block");
+    host_quiet_reason = "the host interface is in reset";
+    spi_write(REG_STATUS, 16'(1 << ST_BLOCK_DECODED));
+    spi_write(REG_IRQ_ENABLE, 16'(1 << ST_BLOCK_DECODED));
+    spi_write(REG_CONTROL, CONTROL_HOST);
+    wait_access();
+    host_quiet = 1'b1;
+    send_block(clean, 1'b1, 0, id);
+    rc_idle(1);
+    wait_irq(10000, "block decoded in a host reset");
+    spi_write(REG_IRQ_ENABLE, 16'h0);
+    idle_core(100);
+    expect_status(16'h0, EVENT_BITS, "drain waiting in a host reset");
+    spi_write(REG_CONTROL, 16'h0);
+    wait_soft_reset_over();
+    host_quiet = 1'b0;
+    wait_drained(drained_count + 1, 20000, "block decoded in a host reset");
+    expect_status(16'h0, EVENT_BITS, "drain after a host reset");
+  endtask
+
+  // Shift a frame into the SPI port on core_clk in capture. spi_cs_n is masked in test mode, so the frame
+  // starts at the first rising edge after test_mode rises. irq must keep its value up to the frame's access
+  // and show its new value from 8 cycles after it.
+  task automatic capture_frame(input logic [31:0] bits, input int access_edge, input logic irq_before,
+                               input logic irq_after, input string what);
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    for (int number = 1; number <= 40; number++) begin
+      spi_mosi = (number <= 32) ? bits[32 - number] : 1'b0;
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      if (host_clk_out !== 1'b1) fail("host_clk_out does not follow core_clk in test mode");
+      if (number <= access_edge && irq !== irq_before)
+        fail($sformatf("%s: irq is %b at edge %0d, before the access", what, irq, number));
+      if (number >= access_edge + 8 && irq !== irq_after)
+        fail($sformatf("%s: irq is %b at edge %0d, after the access", what, irq, number));
+      @(negedge core_clk);
+      #(core_period / 4.0);
+      if (host_clk_out !== 1'b0) fail("host_clk_out does not follow core_clk in test mode");
+    end
+    spi_mosi = 1'b0;
+    test_mode = 1'b0;
   endtask
 
   // Resets at their minimum length from random states
@@ -1084,6 +1129,7 @@ module hawfinch_tb;
   endtask
 
   task automatic run_reset_length();
+    realtime func_period;
     bit in_progress;
     logic [15:0] cut;
     int id;
@@ -1184,10 +1230,28 @@ module hawfinch_tb;
     end
     spi_tail = SPI_HALF;
 
+    // Capture: every domain runs on core_clk at 20 MHz, SPI included, and rst_n at 1 resets nothing. Raise
+    // cut_block with its interrupt off, enable it with a write frame, then read STATUS, which must
+    // leave cut_block set although the last data written would clear it.
+    note("SPI frames in capture");
+    send_partial(1, 40);
+    rc_idle(20);
+    send_partial(1, 40);
+    rc_idle(1);
+    expect_status(16'(1 << ST_CUT_BLOCK), EVENT_BITS, "block cut before test mode");
+    spi_write(REG_IRQ_ENABLE, 16'h0);
+    expect_irq(1'b0, "before test mode");
+    monitor_armed = 1'b0;
+    func_period = core_period;
+    core_period = TEST_PERIOD;
+    capture_frame({1'b1, REG_IRQ_ENABLE, 16'h0003, 8'h00}, 24, 1'b0, 1'b1, "write of IRQ_ENABLE in capture");
+    idle_core(4);
+    capture_frame({1'b0, REG_STATUS, 24'h0}, 8, 1'b1, 1'b1, "read of STATUS in capture");
+    idle_core(4);
+
     // Test mode: host_clk_out carries core_clk, in capture and in shift. Whatever the
     // shift leaves in the flip-flops, rst_n in func restores the chip.
     note("test mode");
-    monitor_armed = 1'b0;
     test_mode = 1'b1;
     idle_core(4);
     for (int step = 0; step < 40; step++) begin
@@ -1202,6 +1266,7 @@ module hawfinch_tb;
     scan_en = 1'b0;
     idle_core(2);
     test_mode = 1'b0;
+    core_period = func_period;
     idle_core(4);
     rst_n = 1'b0;
     idle_core(4);
