@@ -41,20 +41,17 @@ signoff_checked() {
   esac
 }
 
-# Start the function checks of both levels in the background
-echo "== function checks of both levels started"
-signoff_checked signoff/hawfinch_chip.toml -j 4 --only lock,design,bench,coverage,mutants \
-  --out build/ci/signoff-chip-function > build/ci/chip-function.log 2>&1 &
-chip_function=$!
-signoff_checked signoff/hawfinch_decoder.toml -j 4 --only lock,design,bench,coverage,mutants \
-  --out build/ci/signoff-decoder-function > build/ci/decoder-function.log 2>&1 &
-decoder_function=$!
+# Function checks of both levels, one after the other so that the testbench keeps its time budget
+signoff_step chip-function signoff/hawfinch_chip.toml -j 8 --only lock,design,bench,coverage,mutants \
+  --out build/ci/signoff-chip-function
+signoff_step decoder-function signoff/hawfinch_decoder.toml -j 8 --only lock,design,bench,coverage,mutants \
+  --out build/ci/signoff-decoder-function
 
 # Flow of both levels through global placement, with its gate
-step flow make place-decoder views-decoder place-chip THREADS=4 CPUS=8-11
+step flow make place-decoder views-decoder place-chip THREADS=8 CPUS=0-7
 
 # Equivalence of the placed partition with its RTL
-step equivalence make equiv THREADS=4 CPUS=8-11
+step equivalence make equiv THREADS=8 CPUS=0-7
 
 # Constraints before routing, on the placed layouts
 signoff_step decoder-early signoff/hawfinch_decoder.toml -j 4 --early build/hawfinch_decoder/placed.def \
@@ -65,25 +62,12 @@ signoff_step chip-early signoff/hawfinch_chip.toml -j 4 --early build/hawfinch_c
 # Floorplan and scan targets, and the checks' own failure on bad inputs
 step floorplan make check-floorplan
 step floorplan-bad-input make test-check-floorplan
-step gate-bad-input make test-gate THREADS=4 CPUS=8-11
+step gate-bad-input make test-gate THREADS=8 CPUS=0-7
 
 # Own simulations
 step four-state make four-state
 step loop-latency make loop-latency
 step unit-tests make unit-tests
-
-# Collect the function checks
-for job in chip:${chip_function} decoder:${decoder_function}; do
-  level=${job%%:*}
-  if wait "${job##*:}"; then
-    echo "== ${level}-function: passed"
-  else
-    echo "== ${level}-function: FAILED, last lines of build/ci/${level}-function.log:"
-    tail -n 25 "build/ci/${level}-function.log"
-    failures+=("${level}-function")
-  fi
-  grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF' "build/ci/${level}-function.log" | sed 's/^/   /'
-done
 
 if ((${#failures[@]})); then
   echo "CI FAIL: ${failures[*]}"
