@@ -75,7 +75,9 @@ module hawfinch_tb;
   wire host_last;
   logic host_ready = 1'b1;
   logic spi_sclk = 1'b0;
-  logic spi_cs_n = 1'b1;
+  // Start selected and deselect with the first reset, so that the frame logic's reset (rst_n and
+  // spi_cs_n high) sees a falling edge in simulation too
+  logic spi_cs_n = 1'b0;
   logic spi_mosi = 1'b0;
   wire spi_miso;
   wire irq;
@@ -704,6 +706,7 @@ module hawfinch_tb;
     note($sformatf("core_clk %0.3f ns, rc_clk %0.3f ns, host_clk %0.3f ns", core_period, RC_PERIOD, HOST_PERIOD));
     #(1.0);
     rst_n = 1'b0;
+    spi_cs_n = 1'b1;
     #(49.0);
     monitor_armed = 1'b1;
     pulse_rst_n(200.0);
