@@ -1252,13 +1252,18 @@ module hawfinch_tb;
     capture_frame({1'b0, REG_STATUS, 24'h0}, 8, 1'b1, 1'b1, "read of STATUS in capture");
     idle_core(4);
 
-    // Test mode: host_clk_out carries core_clk, in capture and in shift. Whatever the
-    // shift leaves in the flip-flops, rst_n in func restores the chip.
+    // Test mode: host_clk_out carries core_clk, in capture and in shift. rst_n is held low
+    // through the shift, because at gate level the partition runs as RTL inside the scanned
+    // netlist, and a shift would feed its protocol assertions states that no functional
+    // sequence makes. rst_n in func then restores the chip.
     note("test mode");
     test_mode = 1'b1;
     idle_core(4);
     for (int step = 0; step < 40; step++) begin
-      if (step == 20) scan_en = 1'b1;
+      if (step == 20) begin
+        rst_n = 1'b0;
+        scan_en = 1'b1;
+      end
       @(posedge core_clk);
       #(core_period / 4.0);
       if (host_clk_out !== 1'b1) fail("host_clk_out does not follow core_clk in test mode");
