@@ -18,7 +18,9 @@ CHIP_SDC    ?= constraints/$(CHIP).func.sdc
 RTL_FILES    = $(wildcard $(addsuffix /*.sv,$(RTL_DIRS)))
 
 
-.PHONY: ci bench unit-tests all synth-decoder place-decoder views-decoder synth-chip place-chip pictures equiv \
+.PHONY: ci bench unit-tests all synth-decoder place-decoder cts-decoder views-decoder synth-chip place-chip pictures equiv \
+        grt-decoder route-decoder eco-decoder final-decoder gds-decoder routed-views-decoder cts-chip shift-chip \
+        grt-chip route-chip eco-chip final-chip gds-chip pictures-routed clock-report test-clock-report signoff handoff \
         check-floorplan decoder-sizes test-check-floorplan test-gate clean FORCE
 .DELETE_ON_ERROR:
 
@@ -29,6 +31,13 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdc
 IO_LEFS   := $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
 SRAMS     := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 SRAM_LEFS := $(foreach macro,$(SRAMS),$(SRAM_DIR)/lef/$(macro).lef)
+
+# Kit layouts and the layer map for streaming
+PYTHON_EXE ?= python3
+LAYER_MAP  := $(PLATFORM_DIR)/sg13g2.map
+CELL_GDS   := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+IO_GDS     := $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds
+SRAM_GDS   := $(foreach macro,$(SRAMS),$(SRAM_DIR)/gds/$(macro).gds)
 
 CORNERS        := slow typ fast
 cell_lib_slow  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -57,7 +66,7 @@ run_stage = mkdir -p $(1)/logs && STAGE=$(2) RESULTS_DIR=$(1) $(if $(4),INPUT_DB
 
 # ---------------------------------------------------------------- partition
 
-DECODER_FLOW := $(FLOW_COMMON) flow/decoder/settings.tcl
+DECODER_FLOW := $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/decoder/settings.tcl
 $(DECODER_DIR)/%: export DESIGN_NAME = $(DECODER)
 $(DECODER_DIR)/%: export SDC_FILE = $(DECODER_SDC)
 $(DECODER_DIR)/%: export NETLIST = $(DECODER_DIR)/synth.v
@@ -104,6 +113,46 @@ place-decoder: $(DECODER_DIR)/placed.odb
 
 $(DECODER_DIR)/scan_chains.rpt: $(DECODER_DIR)/placed.odb
 
+# Stages behind the tree repair hold, so they time the fast corner too
+DECODER_LATE := FAST_LIB_FILES="$(cell_lib_fast)"
+
+$(DECODER_DIR)/cts.sha: FORCE $(DECODER_FLOW) flow/decoder/cts.tcl $(DECODER_DIR)/placed.odb
+	$(call stamp,$@,$(filter-out FORCE,$^))
+$(DECODER_DIR)/cts.odb: $(DECODER_DIR)/cts.sha
+	$(call run_stage,$(@D),cts,flow/decoder/cts.tcl,$(@D)/placed.odb,$(DECODER_LATE))
+
+$(DECODER_DIR)/grt.sha: FORCE $(DECODER_FLOW) flow/decoder/grt.tcl $(DECODER_DIR)/cts.odb
+	$(call stamp,$@,$(filter-out FORCE,$^))
+$(DECODER_DIR)/grt.odb: $(DECODER_DIR)/grt.sha
+	$(call run_stage,$(@D),grt,flow/decoder/grt.tcl,$(@D)/cts.odb,$(DECODER_LATE))
+
+$(DECODER_DIR)/route.sha: FORCE $(DECODER_FLOW) flow/decoder/route.tcl $(DECODER_DIR)/grt.odb
+	$(call stamp,$@,$(filter-out FORCE,$^))
+$(DECODER_DIR)/route.odb: $(DECODER_DIR)/route.sha
+	$(call run_stage,$(@D),route,flow/decoder/route.tcl,$(@D)/grt.odb,$(DECODER_LATE))
+
+$(DECODER_DIR)/eco.sha: FORCE $(DECODER_FLOW) flow/decoder/eco.tcl $(DECODER_DIR)/route.odb
+	$(call stamp,$@,$(filter-out FORCE,$^))
+$(DECODER_DIR)/eco.odb: $(DECODER_DIR)/eco.sha
+	$(call run_stage,$(@D),eco,flow/decoder/eco.tcl,$(@D)/route.odb,$(DECODER_LATE))
+
+$(DECODER_DIR)/final.sha: FORCE $(DECODER_FLOW) flow/decoder/final.tcl $(DECODER_DIR)/eco.odb
+	$(call stamp,$@,$(filter-out FORCE,$^))
+$(DECODER_DIR)/final.odb: $(DECODER_DIR)/final.sha
+	$(call run_stage,$(@D),final,flow/decoder/final.tcl,$(@D)/eco.odb,$(DECODER_LATE))
+
+$(DECODER_DIR)/final.gds: $(DECODER_DIR)/final.odb scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(DECODER_DIR)/final.def --lef $(CELL_LEFS) --map $(LAYER_MAP) \
+	  --cells $(CELL_GDS) --out $@ > $(DECODER_DIR)/logs/gds.out 2>&1 || { cat $(DECODER_DIR)/logs/gds.out; exit 1; }
+	grep '^stream:' $(DECODER_DIR)/logs/gds.out
+
+cts-decoder: $(DECODER_DIR)/cts.odb
+grt-decoder: $(DECODER_DIR)/grt.odb
+route-decoder: $(DECODER_DIR)/route.odb
+eco-decoder: $(DECODER_DIR)/eco.odb
+final-decoder: $(DECODER_DIR)/final.odb
+gds-decoder: $(DECODER_DIR)/final.gds
+
 # Views of the placed partition for the chip, one session for each corner
 DECODER_VIEWS := $(DECODER_DIR)/views/$(DECODER).lef \
                  $(foreach corner,$(CORNERS),$(DECODER_DIR)/views/$(DECODER)_$(corner).lib)
@@ -117,11 +166,28 @@ $(DECODER_DIR)/views.sha: FORCE $(FLOW_COMMON) flow/decoder/views.tcl $(DECODER_
 $(DECODER_DIR)/views/$(DECODER)_%.lib: $(DECODER_DIR)/views.sha $(DECODER_DIR)/views.sdc
 	mkdir -p $(@D)
 	$(call run_stage,$(DECODER_DIR),views_$*,flow/decoder/views.tcl,$(DECODER_DIR)/placed.odb,\
-	  VIEW_CORNER=$* LIB_FILES="$(cell_lib_$*)" SDC_FILE=$(DECODER_DIR)/views.sdc)
+	  VIEW_CORNER=$* VIEW_DIR=$(@D) LIB_FILES="$(cell_lib_$*)" SDC_FILE=$(DECODER_DIR)/views.sdc)
 
 $(DECODER_DIR)/views/$(DECODER).lef: $(DECODER_DIR)/views/$(DECODER)_slow.lib
 
 views-decoder: $(DECODER_VIEWS)
+
+# Views of the routed partition, timed on its tree and extracted wires, for the chip's clock tree and routing
+DECODER_ROUTED_VIEWS := $(DECODER_DIR)/routed_views/$(DECODER).lef \
+                        $(foreach corner,$(CORNERS),$(DECODER_DIR)/routed_views/$(DECODER)_$(corner).lib)
+
+$(DECODER_DIR)/routed_views.sha: FORCE $(FLOW_COMMON) flow/decoder/views.tcl $(DECODER_DIR)/final.odb $(DECODER_DIR)/views.sdc
+	$(call stamp,$@,$(filter-out FORCE,$^))
+
+$(DECODER_DIR)/routed_views/$(DECODER)_%.lib: $(DECODER_DIR)/routed_views.sha $(DECODER_DIR)/views.sdc
+	mkdir -p $(@D)
+	$(call run_stage,$(DECODER_DIR),routed_views_$*,flow/decoder/views.tcl,$(DECODER_DIR)/final.odb,\
+	  VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SPEF=$(DECODER_DIR)/final.spef LIB_FILES="$(cell_lib_$*)" \
+	  SDC_FILE=$(DECODER_DIR)/views.sdc)
+
+$(DECODER_DIR)/routed_views/$(DECODER).lef: $(DECODER_DIR)/routed_views/$(DECODER)_slow.lib
+
+routed-views-decoder: $(DECODER_ROUTED_VIEWS)
 
 # Cell counts at 2, 4 and 6 Chien positions
 decoder-sizes:
@@ -136,12 +202,12 @@ decoder-sizes:
 
 # ---------------------------------------------------------------- chip
 
-CHIP_FLOW := $(FLOW_COMMON) flow/chip/settings.tcl
-CHIP_LEFS  = $(CELL_LEFS) $(IO_LEFS) $(SRAM_LEFS) $(DECODER_DIR)/views/$(DECODER).lef
+CHIP_FLOW := $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/chip/settings.tcl
+CHIP_LEFS  = $(CELL_LEFS) $(IO_LEFS) $(SRAM_LEFS) $(DECODER_DIR)/routed_views/$(DECODER).lef
 $(CHIP_DIR)/%: export DESIGN_NAME = $(CHIP)
 $(CHIP_DIR)/%: export SDC_FILE = $(CHIP_SDC)
 $(CHIP_DIR)/%: export NETLIST = $(CHIP_DIR)/synth.v
-$(CHIP_DIR)/%: export LIB_FILES = $(cell_lib_slow) $(io_lib_slow) $(sram_libs_slow) $(DECODER_DIR)/views/$(DECODER)_slow.lib
+$(CHIP_DIR)/%: export LIB_FILES = $(cell_lib_slow) $(io_lib_slow) $(sram_libs_slow) $(DECODER_DIR)/routed_views/$(DECODER)_slow.lib
 $(CHIP_DIR)/%: export LEF_FILES = $(CHIP_LEFS)
 $(CHIP_DIR)/%: export DECODER_SCAN_REPORT = $(DECODER_DIR)/scan_chains.rpt
 
@@ -159,7 +225,7 @@ $(CHIP_DIR)/synth.v: $(CHIP_DIR)/synth.sha
 	$(SYNTHESIS) > $(@D)/logs/synth.out 2>&1 || { tail -30 $(@D)/logs/synth.out; exit 1; }
 	grep '^synthesis:' $(@D)/logs/synth.out
 
-$(CHIP_DIR)/floorplan.sha: FORCE $(CHIP_FLOW) flow/chip/floorplan.tcl $(CHIP_DIR)/synth.v $(CHIP_SDC) $(DECODER_VIEWS)
+$(CHIP_DIR)/floorplan.sha: FORCE $(CHIP_FLOW) flow/chip/floorplan.tcl $(CHIP_DIR)/synth.v $(CHIP_SDC) $(DECODER_ROUTED_VIEWS)
 	$(call stamp,$@,$(filter-out FORCE,$^))
 $(CHIP_DIR)/floorplan.odb: $(CHIP_DIR)/floorplan.sha
 	$(call run_stage,$(@D),floorplan,flow/chip/floorplan.tcl)
@@ -181,6 +247,78 @@ $(CHIP_DIR)/placed.odb: $(CHIP_DIR)/placed.sha
 
 place-chip: $(CHIP_DIR)/placed.odb
 	@! grep '^fail' $(CHIP_DIR)/reports/placed.gate.rpt
+
+# Stages behind the tree repair hold, so they time the fast corner too
+CHIP_LATE := FAST_LIB_FILES="$(cell_lib_fast) $(io_lib_fast) $(sram_libs_fast) $(DECODER_DIR)/routed_views/$(DECODER)_fast.lib"
+
+$(CHIP_DIR)/cts.sha: FORCE $(CHIP_FLOW) flow/chip/cts.tcl flow/chip/repair_setup.tcl $(CHIP_DIR)/placed.odb
+	$(call stamp,$@,$(filter-out FORCE,$^))
+$(CHIP_DIR)/cts.odb: $(CHIP_DIR)/cts.sha
+	$(call run_stage,$(@D),cts,flow/chip/cts.tcl,$(@D)/placed.odb,$(CHIP_LATE))
+
+# Test mode times every domain on the core clock, so hold is repaired in that mode too
+CHIP_SHIFT_SDC ?= constraints/$(CHIP).shift.sdc
+
+$(CHIP_DIR)/shift.sha: FORCE $(CHIP_FLOW) flow/chip/shift.tcl $(CHIP_DIR)/cts.odb $(CHIP_SHIFT_SDC)
+	$(call stamp,$@,$(filter-out FORCE,$^))
+$(CHIP_DIR)/shift.odb: $(CHIP_DIR)/shift.sha
+	$(call run_stage,$(@D),shift,flow/chip/shift.tcl,$(@D)/cts.odb,$(CHIP_LATE) SDC_FILE=$(CHIP_SHIFT_SDC))
+
+$(CHIP_DIR)/grt.sha: FORCE $(CHIP_FLOW) flow/chip/grt.tcl flow/chip/repair_setup.tcl $(CHIP_DIR)/shift.odb
+	$(call stamp,$@,$(filter-out FORCE,$^))
+$(CHIP_DIR)/grt.odb: $(CHIP_DIR)/grt.sha
+	$(call run_stage,$(@D),grt,flow/chip/grt.tcl,$(@D)/shift.odb,$(CHIP_LATE))
+
+$(CHIP_DIR)/route.sha: FORCE $(CHIP_FLOW) flow/chip/route.tcl $(CHIP_DIR)/grt.odb
+	$(call stamp,$@,$(filter-out FORCE,$^))
+$(CHIP_DIR)/route.odb: $(CHIP_DIR)/route.sha
+	$(call run_stage,$(@D),route,flow/chip/route.tcl,$(@D)/grt.odb,$(CHIP_LATE))
+
+$(CHIP_DIR)/eco.sha: FORCE $(CHIP_FLOW) flow/chip/eco.tcl $(CHIP_DIR)/route.odb
+	$(call stamp,$@,$(filter-out FORCE,$^))
+$(CHIP_DIR)/eco.odb: $(CHIP_DIR)/eco.sha
+	$(call run_stage,$(@D),eco,flow/chip/eco.tcl,$(@D)/route.odb,$(CHIP_LATE))
+
+$(CHIP_DIR)/final.sha: FORCE $(CHIP_FLOW) flow/chip/final.tcl $(CHIP_DIR)/eco.odb
+	$(call stamp,$@,$(filter-out FORCE,$^))
+$(CHIP_DIR)/final.odb: $(CHIP_DIR)/final.sha
+	$(call run_stage,$(@D),final,flow/chip/final.tcl,$(@D)/eco.odb,$(CHIP_LATE))
+
+# Chip GDS: the routed layout with the partition's own GDS, then fill, then the kit's seal ring
+KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+SEAL_RING   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
+DIE_SIZE     = $(shell sed -n 's/^set die_size \([0-9.]*\)/\1/p' flow/chip/settings.tcl)
+FILL_MARGIN ?= 60
+
+$(CHIP_DIR)/routed.gds: $(CHIP_DIR)/final.odb $(DECODER_DIR)/final.gds scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(CHIP_DIR)/final.def --lef $(CHIP_LEFS) --map $(LAYER_MAP) \
+	  --cells $(CELL_GDS) $(IO_GDS) $(SRAM_GDS) --blocks $(DECODER_DIR)/final.gds --out $@ \
+	  > $(CHIP_DIR)/logs/gds.out 2>&1 || { cat $(CHIP_DIR)/logs/gds.out; exit 1; }
+	grep '^stream:' $(CHIP_DIR)/logs/gds.out
+
+$(CHIP_DIR)/filled.gds: $(CHIP_DIR)/routed.gds scripts/fill_gds.py
+	$(PYTHON_EXE) scripts/fill_gds.py --input $< --output $@ --margin $(FILL_MARGIN) \
+	  > $(CHIP_DIR)/logs/fill.out 2>&1 || { cat $(CHIP_DIR)/logs/fill.out; exit 1; }
+	grep '^fill:' $(CHIP_DIR)/logs/fill.out
+
+$(CHIP_DIR)/final.gds: $(CHIP_DIR)/filled.gds
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(SEAL_RING) -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+	  -rd input=$< -rd output=$@ > $(CHIP_DIR)/logs/seal_ring.out 2>&1 || { cat $(CHIP_DIR)/logs/seal_ring.out; exit 1; }
+	test -s $@
+
+# The open tools' database of the routed chip, which reads the pads' and the partition's LEF with the DEF
+$(CHIP_DIR)/signoff.odb: $(CHIP_DIR)/final.odb scripts/export_odb.tcl
+	EXPORT_LEFS="$(CHIP_LEFS)" EXPORT_DEF=$(CHIP_DIR)/final.def EXPORT_ODB=$@ \
+	  $(call open_layout,scripts/export_odb.tcl,$(CHIP_DIR)/logs/export.log) | grep '^export:'
+
+gds-chip: $(CHIP_DIR)/final.gds $(CHIP_DIR)/signoff.odb
+
+cts-chip: $(CHIP_DIR)/cts.odb
+shift-chip: $(CHIP_DIR)/shift.odb
+grt-chip: $(CHIP_DIR)/grt.odb
+route-chip: $(CHIP_DIR)/route.odb
+eco-chip: $(CHIP_DIR)/eco.odb
+final-chip: $(CHIP_DIR)/final.odb
 
 # ---------------------------------------------------------------- checks and pictures
 
@@ -234,6 +372,77 @@ pictures: $(DECODER_DIR)/placed.odb $(CHIP_DIR)/placed.odb
 	$(call reduce_picture,$(BUILD)/pictures/decoder_placement.png,doc/images/decoder_placement.png)
 	$(call reduce_picture,$(BUILD)/pictures/chip_placement.png,doc/images/chip_placement.png)
 
+# Pictures of both routed levels, for the README
+pictures-routed: $(DECODER_DIR)/final.odb $(CHIP_DIR)/final.odb
+	mkdir -p doc/images $(BUILD)/pictures
+	PICTURE_DEF=$(DECODER_DIR)/final.def PICTURE_PNG=$(BUILD)/pictures/decoder_routed.png PICTURE_ROUTED=1 \
+	  PICTURE_PIXELS=$(PICTURE_PIXELS) LEF_FILES="$(CELL_LEFS)" \
+	  $(call open_layout,scripts/picture.tcl,$(DECODER_DIR)/logs/picture_routed.log) | grep '^picture:'
+	PICTURE_DEF=$(CHIP_DIR)/final.def PICTURE_PNG=$(BUILD)/pictures/chip_routed.png PICTURE_ROUTED=1 \
+	  PICTURE_PIXELS=$(PICTURE_PIXELS) LEF_FILES="$(CHIP_LEFS)" \
+	  $(call open_layout,scripts/picture.tcl,$(CHIP_DIR)/logs/picture_routed.log) | grep '^picture:'
+	convert $(BUILD)/pictures/decoder_routed.png -resize 40% -colors 16 -strip \
+	  -set comment 'Made by make pictures-routed from the routed DEF' doc/images/decoder_routed.png
+	convert $(BUILD)/pictures/chip_routed.png -resize 40% -colors 16 -strip \
+	  -set comment 'Made by make pictures-routed from the routed DEF' doc/images/chip_routed.png
+
+# ---------------------------------------------------------------- clocks, sign-off and hand-off
+
+# Core clock insertion from the pad and skew over every sink, flat across both levels, at the slow and fast corners
+# The limits are those of the specification's Clocking section.
+CLOCK_LIMITS = CLOCK_INSERTION_LIMIT=3.5 CLOCK_SKEW_LIMIT=0.6 CLOCK_PARTITION_LIMIT=0.3 CLOCK_SRAM_PINS="A_CLK B_CLK" \
+  CLOCK_PAD_PIN=u_pad_core_clk/pad
+clock_libs_slow = $(cell_lib_slow) $(io_lib_slow) $(sram_libs_slow)
+clock_libs_fast = $(cell_lib_fast) $(io_lib_fast) $(sram_libs_fast)
+CLOCK_INPUTS = $(CHIP_DIR)/final.odb $(DECODER_DIR)/final.odb
+clock_session = $(CLOCK_LIMITS) CLOCK_CORNER=$(1) CLOCK_LIBS="$(clock_libs_$(1))" CLOCK_TOP=$(CHIP) \
+  CLOCK_NETLISTS="$(CHIP_DIR)/final.v $(DECODER_DIR)/final.v" CLOCK_SDC=$(CHIP_SDC) CLOCK_PARTITION=u_core/u_decoder \
+  CLOCK_SPEFS="top $(CHIP_DIR)/final.spef u_core\\/u_decoder $(DECODER_DIR)/final.spef" $(3) \
+  $(call timer,scripts/clock_report.tcl,$(2))
+
+clock-report: $(CLOCK_INPUTS)
+	mkdir -p $(BUILD)/clocks
+	status=0; \
+	$(call clock_session,slow,$(BUILD)/clocks/slow.out) || status=1; grep '^clock:' $(BUILD)/clocks/slow.out; \
+	$(call clock_session,fast,$(BUILD)/clocks/fast.out) || status=1; grep '^clock:' $(BUILD)/clocks/fast.out; \
+	exit $$status
+
+# The clock report must fail on a chip whose partition feed buffer is swapped for a delay cell
+test-clock-report: $(CLOCK_INPUTS)
+	mkdir -p $(BUILD)/tests
+	sed 's/^ sg13g2_buf_16 partition_clock_feed / sg13g2_dlygate4sd3_1 partition_clock_feed /' $(CHIP_DIR)/final.v \
+	  > $(BUILD)/tests/late_partition.v
+	! cmp -s $(CHIP_DIR)/final.v $(BUILD)/tests/late_partition.v
+	! $(call clock_session,slow,$(BUILD)/tests/bad_clock.out,CLOCK_NETLIST_OVERRIDE=$(BUILD)/tests/late_partition.v)
+	grep '^clock:' $(BUILD)/tests/bad_clock.out
+	grep -q '^clock: MISS slow partition_match' $(BUILD)/tests/bad_clock.out
+	@echo "test: the clock report failed on the late partition feed as it must"
+
+# Both levels to GDS, the sign-off command on each, then the project's own checks; the first failure stops it
+signoff: gds-decoder routed-views-decoder gds-chip
+	signoff run signoff/$(DECODER).toml -j 8 --out $(BUILD)/signoff/$(DECODER)
+	signoff run signoff/$(CHIP).toml -j 8 --out $(BUILD)/signoff/$(CHIP)
+	$(MAKE) --no-print-directory clock-report test-clock-report check-floorplan equiv
+	$(MAKE) --no-print-directory flat-timing scan-shift CHIP_FINAL_NETLIST=$(CHIP_DIR)/final.v \
+	  DECODER_FINAL_NETLIST=$(DECODER_DIR)/final.v CHIP_FINAL_SPEF=$(CHIP_DIR)/final.spef \
+	  DECODER_FINAL_SPEF=$(DECODER_DIR)/final.spef
+
+# Hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+handoff: gds-decoder routed-views-decoder gds-chip
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	cp $(CHIP_DIR)/final.gds $(HANDOFF)/gds/$(CHIP).gds
+	cp $(DECODER_DIR)/final.gds $(HANDOFF)/gds/$(DECODER).gds
+	cp $(DECODER_DIR)/routed_views/$(DECODER).lef $(HANDOFF)/lef/
+	cp $(DECODER_DIR)/routed_views/$(DECODER)_*.lib $(HANDOFF)/lib/
+	cp $(CHIP_DIR)/final.v $(HANDOFF)/netlist/$(CHIP).v
+	cp $(DECODER_DIR)/final.v $(HANDOFF)/netlist/$(DECODER).v
+	cp $(CHIP_DIR)/final.spef $(HANDOFF)/spef/$(CHIP).spef
+	cp $(DECODER_DIR)/final.spef $(HANDOFF)/spef/$(DECODER).spef
+	cp constraints/*.sdc $(HANDOFF)/sdc/
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) views in $(HANDOFF)"
+
 # ---------------------------------------------------------------- tests
 
 # The continuous-integration checks
@@ -255,3 +464,100 @@ clean:
 	rm -rf $(DECODER_DIR) $(CHIP_DIR) $(BUILD)/sizes
 
 FORCE:
+
+# ---------------------------------------------------------------- scan shift and flat timing
+
+include tools/scan.mk
+
+.PHONY: scan-shift flat-timing
+
+# Final netlists of both levels, the placed ones until the levels are routed
+CHIP_FINAL_NETLIST    ?= $(CHIP_DIR)/placed.v
+DECODER_FINAL_NETLIST ?= $(DECODER_DIR)/placed.v
+CHIP_SCAN_CHAINS      ?= $(CHIP_DIR)/scan_chains.rpt
+SCAN_FLAT_DIR         ?= $(BUILD)/scanflat
+
+# Files of the placed stage
+$(CHIP_DIR)/placed.v $(CHIP_DIR)/placed.def $(CHIP_DIR)/scan_chains.rpt: $(CHIP_DIR)/placed.odb
+$(DECODER_DIR)/placed.v $(DECODER_DIR)/placed.def: $(DECODER_DIR)/placed.odb
+
+# Shift through every chain of the chip netlist, partition included, in two- and four-state simulation
+scan-shift: $(CHIP_FINAL_NETLIST) $(DECODER_FINAL_NETLIST) $(CHIP_SCAN_CHAINS)
+	SCAN_CHIP_NETLIST=$(CHIP_FINAL_NETLIST) SCAN_DECODER_NETLIST=$(DECODER_FINAL_NETLIST) \
+	  SCAN_CHAINS=$(CHIP_SCAN_CHAINS) SCAN_DIR=$(SCAN_FLAT_DIR)/scan SCAN_FOUR_STATE="$(SCAN_FOUR_STATE)" \
+	  SCAN_CELL_LIB=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  tests/scan/run_scan_shift.sh
+
+# Flat timing of both levels, one session for each mode and corner
+# Without extracted parasitics, each level's wires are estimated from its placement and the clocks stay ideal.
+CHIP_FINAL_DEF     ?= $(CHIP_DIR)/placed.def
+DECODER_FINAL_DEF  ?= $(DECODER_DIR)/placed.def
+CHIP_FINAL_SPEF    ?=
+DECODER_FINAL_SPEF ?=
+FLAT_CLOCK_TREES   ?= $(if $(CHIP_FINAL_SPEF),1,0)
+FLAT_MODES         ?= func shift
+FLAT_CORNERS       ?= slow fast
+FLAT_DIR           := $(SCAN_FLAT_DIR)/timing
+
+flat_kit_libs  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+flat_libs_slow := $(flat_kit_libs)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(flat_kit_libs)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(sram_libs_slow)
+flat_libs_fast := $(flat_kit_libs)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(flat_kit_libs)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(sram_libs_fast)
+# Extracted SPEF of a level at a corner, % standing for the corner, else the placement estimate
+flat_spef = $(if $($(1)_FINAL_SPEF),$(subst %,$(2),$($(1)_FINAL_SPEF)),$(FLAT_DIR)/$($(1)).estimate.spef)
+
+flat_estimate = FLAT_ESTIMATE_DEF=$(2) FLAT_ESTIMATE_SPEF=$(FLAT_DIR)/$(1).estimate.spef LEF_FILES="$(3)" \
+  FLAT_LIBS="$(flat_libs_slow)" $(call open_layout,scripts/flat_timing.tcl,$(FLAT_DIR)/$(1).estimate.log) \
+  > $(FLAT_DIR)/$(1).estimate.out 2>&1 || { tail -20 $(FLAT_DIR)/$(1).estimate.out; exit 1; }; \
+  grep '^flat:' $(FLAT_DIR)/$(1).estimate.out
+
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(flat_libs_$(2))" FLAT_SDC=constraints/$(CHIP).$(1).sdc \
+  FLAT_CHIP_NETLIST=$(CHIP_FINAL_NETLIST) FLAT_DECODER_NETLIST=$(DECODER_FINAL_NETLIST) \
+  FLAT_CHIP_SPEF=$(call flat_spef,CHIP,$(2)) FLAT_DECODER_SPEF=$(call flat_spef,DECODER,$(2)) \
+  FLAT_CLOCK_TREES=$(FLAT_CLOCK_TREES) FLAT_CORE_PERIOD=$(FLAT_CORE_PERIOD) FLAT_REPORT=$(FLAT_DIR)/$(1)_$(2).rpt \
+  $(call layout,scripts/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2).log) > $(FLAT_DIR)/$(1)_$(2).out 2>&1 && \
+  grep -q '^flat: PASS' $(FLAT_DIR)/$(1)_$(2).out; echo $$? > $(FLAT_DIR)/$(1)_$(2).status; \
+  grep '^flat:' $(FLAT_DIR)/$(1)_$(2).out || tail -20 $(FLAT_DIR)/$(1)_$(2).out;
+
+flat-timing: $(CHIP_FINAL_NETLIST) $(DECODER_FINAL_NETLIST) $(if $(CHIP_FINAL_SPEF),,$(CHIP_FINAL_DEF)) \
+             $(if $(DECODER_FINAL_SPEF),,$(DECODER_FINAL_DEF))
+	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	$(if $(CHIP_FINAL_SPEF),,$(call flat_estimate,$(CHIP),$(CHIP_FINAL_DEF),$(CHIP_LEFS)))
+	$(if $(DECODER_FINAL_SPEF),,$(call flat_estimate,$(DECODER),$(DECODER_FINAL_DEF),$(CELL_LEFS)))
+	@$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_session,$(mode),$(corner))))
+	@sessions=$$(ls $(FLAT_DIR)/*.status 2> /dev/null | wc -l); \
+	failed=$$(grep -L '^0$$' $(FLAT_DIR)/*.status 2> /dev/null | xargs -r -n 1 basename -s .status); \
+	if [ "$$sessions" -eq 0 ] || [ -n "$$failed" ]; then echo "flat timing: FAIL" $$failed; exit 1; fi; \
+	echo "flat timing: PASS in $$sessions sessions"
+
+# ---------------------------------------------------------------- long buses
+
+.PHONY: bus-report test-bus-report
+
+# The chip's extracted final stage once it exists, else its placement, read as they are without building them
+BUS_STAGE  ?= $(if $(wildcard $(CHIP_DIR)/final.spef),final,placed)
+BUS_DEF    ?= $(CHIP_DIR)/$(BUS_STAGE).def
+BUS_SPEF   ?= $(if $(filter final,$(BUS_STAGE)),$(CHIP_DIR)/final.spef)
+BUS_DIR    ?= $(BUILD)/bus
+BUS_COMMIT  = $(shell git rev-parse --short HEAD 2> /dev/null)$(if $(shell git status --porcelain --untracked-files=no 2> /dev/null),+changes)
+
+bus_report = BUS_DEF=$(BUS_DEF) BUS_SPEF=$(BUS_SPEF) BUS_DIR=$(BUS_DIR) BUS_CSV=$(2) BUS_SDC=$(CHIP_SDC) \
+  BUS_SLOW_LIBS="$(cell_lib_slow) $(io_lib_slow) $(sram_libs_slow) $(DECODER_DIR)/routed_views/$(DECODER)_slow.lib" \
+  BUS_FAST_LIBS="$(cell_lib_fast) $(io_lib_fast) $(sram_libs_fast) $(DECODER_DIR)/routed_views/$(DECODER)_fast.lib" \
+  LEF_FILES="$(CHIP_LEFS)" BUS_COMMIT=$(BUS_COMMIT) $(call open_layout,scripts/bus_report.tcl,$(1))
+
+# Width, place, layers, repeaters and slack of every segment of the long buses
+bus-report:
+	mkdir -p $(BUS_DIR)
+	$(call bus_report,$(BUS_DIR)/bus_report.log,$(BUS_DIR)/bus_report.csv)
+
+# The report must fail on a segment whose start pattern matches no register
+test-bus-report:
+	mkdir -p $(BUS_DIR)/test
+	! BUS_EXTRA_SEGMENTS='{Test nowhere "bank-pair select" u_core/u_no_such_unit/data* u_core/u_scan_sequencer/rd_data*}' \
+	  $(call bus_report,$(BUS_DIR)/test/missing.log,$(BUS_DIR)/test/missing.csv) > $(BUS_DIR)/test/missing.out 2>&1
+	grep '^bus: FAIL' $(BUS_DIR)/test/missing.out
+	grep -q '^bus: FAIL Test, nowhere to bank-pair select: no register matches u_core/u_no_such_unit/data\*' \
+	  $(BUS_DIR)/test/missing.out
+	@echo "test: the bus report failed on a pattern that matches nothing, as it must"

@@ -13,3 +13,16 @@ chip-place-7,hawfinch_chip,placed,rtl/ and the scan-out stand-in,1.368,0.000,-2.
 chip-place-8,hawfinch_chip,placed,rtl/ and the scan-out stand-in,1.377,0.000,-2.289,0,not run,18320,399173,65.2,
 chip-place-9,hawfinch_chip,placed,rtl/ and the scan-out stand-in,1.495,0.000,-3.117,1,not run,18459,400924,63.7,placement-baseline.rst
 chip-place-10,hawfinch_chip,placed,rtl/ and the scan-out stand-in,1.407,0.000,-2.500,0,not run,18013,397205,63.7,placement-baseline.rst
+flat-1,hawfinch_chip with hawfinch_decoder,placed,rtl/,1.210,0.000,-2.628,not run,not run,50286,992662,not recorded,flat-timing.rst
+decoder-cts-1,hawfinch_decoder,cts,rtl/,1.952,0.000,0.071,0,not run,33815,624544,64.7,decoder-layout.rst
+decoder-cts-2,hawfinch_decoder,cts,rtl/,1.849,0.000,0.073,0,not run,33124,not recorded,63.9,decoder-layout.rst
+decoder-grt-2,hawfinch_decoder,grt,rtl/,1.842,0.000,0.091,1,not run,33936,not recorded,64.5,decoder-layout.rst
+decoder-grt-3,hawfinch_decoder,grt,rtl/,2.026,0.000,0.089,0,not run,33999,621664,64.4,decoder-layout.rst
+decoder-route-1,hawfinch_decoder,route,rtl/,not timed,not timed,not timed,0,2,33999,621664,64.4,decoder-layout.rst
+decoder-final-1,hawfinch_decoder,final,rtl/,2.036,0.000,0.112,0,0,33999,621664,64.4,decoder-layout.rst
+decoder-signoff-4,hawfinch_decoder,signoff,rtl/,1.857,0.000,0.086,0,0,33999,621664,64.4,decoder-layout.rst
+chip-grt-1,hawfinch_chip,grt,rtl/,0.862,0.000,0.055,5,not run,20300,not recorded,64.4,chip-route.rst
+chip-grt-2,hawfinch_chip,grt,rtl/,0.872,0.000,0.059,3,not run,20348,not recorded,64.4,chip-route.rst
+chip-grt-4,hawfinch_chip,grt,rtl/,0.845,0.000,0.027,0,not run,20141,not recorded,64.4,chip-route.rst
+chip-final-1,hawfinch_chip,final,rtl/,0.254,0.000,0.113,0,0,20457,not recorded,64.4,chip-route.rst
+chip-final-2,hawfinch_chip,final,rtl/,0.124,0.000,0.107,0,0,20762,443871,64.4,chip-route.rst

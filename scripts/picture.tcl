@@ -1,4 +1,4 @@
-# Placement picture
+# Layout picture
 
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
@@ -7,11 +7,13 @@ read_def $::env(PICTURE_DEF)
 set block [ord::get_db_block]
 set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
 
-# Show cells, macros and blockages, without rows, routing or the power grid
+# Show cells, macros and blockages; a routed picture shows the signal wires too, never the power grid
 set hidden {
   Rows/CoreSite Nets/Power Nets/Ground Misc/Instances/Names Misc/Instances/Pins
-  {Shape Types/Routing/Segments} {Shape Types/Routing/Vias}
-  Layers/Metal5 Layers/TopMetal1 Layers/TopMetal2
+  Layers/TopMetal1 Layers/TopMetal2
+}
+if {![info exists ::env(PICTURE_ROUTED)]} {
+  lappend hidden {Shape Types/Routing/Segments} {Shape Types/Routing/Vias} Layers/Metal5
 }
 set options {}
 foreach control $hidden {

@@ -178,6 +178,7 @@ foreach {column x_of} [list $east_column east $west_column west] {
 
 # Partition at the die centre
 set inst [find_inst $partition]
+set partition_inst $inst
 set master [$inst getMaster]
 place_on_grid $partition [expr {($die_size - [um [$master getWidth]]) / 2}] \
   [expr {($die_size - [um [$master getHeight]]) / 2}] R0
@@ -235,5 +236,22 @@ foreach first $macros {
   }
 }
 puts "floorplan: $channel_count channels between macros held at $channel_density% density"
+
+# A band of partial blockage round the partition, so that the registers at its pins leave the router room
+# A gap is left where the clock trunk ends, since its buffer is fixed there.
+set inner [$partition_inst getBBox]
+set band [expr {round($partition_band * $units)}]
+set middle [expr {([$inner xMin] + [$inner xMax]) / 2}]
+set gap [expr {round($trunk_gap * $units / 2)}]
+foreach box [list \
+  [list [expr {[$inner xMin] - $band}] [$inner yMax] [expr {[$inner xMax] + $band}] [expr {[$inner yMax] + $band}]] \
+  [list [expr {[$inner xMin] - $band}] [expr {[$inner yMin] - $band}] [expr {$middle - $gap}] [$inner yMin]] \
+  [list [expr {$middle + $gap}] [expr {[$inner yMin] - $band}] [expr {[$inner xMax] + $band}] [$inner yMin]] \
+  [list [expr {[$inner xMin] - $band}] [$inner yMin] [$inner xMin] [$inner yMax]] \
+  [list [$inner xMax] [$inner yMin] [expr {[$inner xMax] + $band}] [$inner yMax]]] {
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setMaxDensity $partition_band_density
+}
+puts "floorplan: a band of $partition_band um round the partition held at $partition_band_density% density"
 
 source $::env(FLOW_DIR)/common/save.tcl

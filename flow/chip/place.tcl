@@ -66,9 +66,11 @@ foreach inst [$block getInsts] {
 set turn_y [expr {$south_top + int(($macro_halo + $station_reach + $macro_halo) * $units)}]
 set end_x [lindex $partition_clock 0]
 set end_y [expr {[lindex $partition_clock 1] - int(2 * $partition_halo * $units)}]
-set corners [list [list $pad_x $pad_y] [list $pad_x $turn_y] [list $end_x $turn_y] [list $end_x $end_y]]
+# The first buffer stands just inside the core above the pad, so that the pad drives a short wire only
+set start_y [expr {[[$block getCoreArea] yMin] + int($clock_trunk_start * $units)}]
+set corners [list [list $pad_x $start_y] [list $pad_x $turn_y] [list $end_x $turn_y] [list $end_x $end_y]]
 set spacing [expr {$clock_trunk_spacing * $units}]
-set points {}
+set points [list [list $pad_x $start_y]]
 set carried 0.0
 foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
   lassign $from x0 y0
@@ -92,7 +94,7 @@ set driven $clock_net
 set index 0
 foreach point $points {
   set buffer [odb::dbInst_create $block $master clock_trunk_$index]
-  set net [odb::dbNet_create $block clock_trunk_$index]
+  set net [odb::dbNet_create $block core_clock_trunk_$index]
   [$buffer findITerm A] connect $driven
   [$buffer findITerm X] connect $net
   place_on_row $buffer {*}$point

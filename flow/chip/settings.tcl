@@ -36,6 +36,9 @@ set channel_min 80.0
 set macro_halo 5.0
 set partition_halo 5.0
 set channel_density 20.0
+set partition_band 25.0
+set partition_band_density 50.0
+set trunk_gap 60.0
 
 # Power grid
 set ring_width 10.0
@@ -57,6 +60,9 @@ set scan_inputs {u_pad_rc_data_0/p2c u_pad_rc_data_1/p2c u_pad_rc_data_2/p2c u_p
 set scan_ends {u_core/g_scan_out[0].u_scan_mux/A1 u_core/g_scan_out[1].u_scan_mux/A1
                u_core/g_scan_out[2].u_scan_mux/A1 u_core/g_scan_out[3].u_scan_mux/A1}
 set scan_enable u_pad_scan_en/p2c
+set reset_port rst_n
+set scan_enable_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
+                       sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
 set scan_outputs {host_data[0] host_data[1] host_data[2] host_data[3]}
 set scan_strips 5
 set scan_sync_patterns {*sync*stage1* *reset*stage1*}
@@ -66,8 +72,38 @@ set scan_balance 2
 set clock_pad u_pad_core_clk/p2c
 set clock_trunk_buffer sg13g2_buf_16
 set clock_trunk_spacing 400.0
+set clock_trunk_start 15.0
 
 # Placement
 set place_density 0.55
 set forwarded_clocks {host_clk host_clk_out}
+set forwarded_outputs {host_data[*] host_valid host_last}
+set host_clock_mux u_core/u_host_clock_mux/u_cell
+set host_output_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+set test_clock_muxes {u_core/u_rc_clock_mux/u_cell rc_clk u_core/u_host_clock_mux/u_cell host_clk
+                      u_core/u_spi_clock_mux/u_cell spi_sclk}
+set test_clock_delays {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set station_reach 30.0
+
+# Clock trees and repair
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_leaf_fanout 8
+set clock_leaf_diameter 150
+set clock_max_skew 0.3
+set clock_layers Metal4-Metal5
+set partition_feed_buffer sg13g2_buf_16
+set partition_feed_delay sg13g2_dlygate4sd1_1
+set partition_tolerance 0.05
+set partition_offset -0.08
+set sram_clock_pins {A_CLK B_CLK}
+set hold_margin 0.05
+set sram_hold_margin 0.1
+set clock_hold_uncertainty 0.05
+
+# Routing
+set route_adjustments {Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set eco_padding 2
+set overflow_rounds 3

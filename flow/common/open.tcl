@@ -1,7 +1,18 @@
 # Open a stage
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# Read the fast corner beside the slow one where a stage repairs hold
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 if {[info exists ::env(INPUT_DB)]} {
@@ -14,7 +25,24 @@ if {[info exists ::env(INPUT_DB)]} {
   link_design $::env(DESIGN_NAME)
 }
 
+# Options of the layout tool beyond OpenROAD's, empty unless its hooks give them
+proc clock_tree_options {max_skew} {
+  return {}
+}
+proc keep_layers {nets layers} {
+}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+# Behind a built tree the clocks are propagated and the SDC counts port delays from the mean clock arrival
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
+}
 tee -variable sdc_messages [list read_sdc $::env(SDC_FILE)]
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Derate cells and nets by 5% either way

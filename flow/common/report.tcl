@@ -1,4 +1,4 @@
-# Report a placed stage
+# Report a stage
 
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
@@ -6,11 +6,16 @@ set stage $::env(STAGE)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# Time the slow corner with the derates of open.tcl and ideal clocks, but for forwarded ones
+# Time with the derates of open.tcl, ideal clocks before the tree but for forwarded ones
 if {[info exists forwarded_clocks]} {
   set_propagated_clock [get_clocks $forwarded_clocks]
 }
-estimate_parasitics -placement
+if {![info exists report_wires]} {
+  set report_wires placement
+}
+if {$report_wires ne "extracted"} {
+  estimate_parasitics -$report_wires
+}
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 > $reports/$stage.setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/$stage.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.rpt
@@ -32,7 +37,7 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master isCore]} {
+  } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
     incr cell_count
     set cell_area [expr {$cell_area + $area}]
   }
@@ -41,11 +46,13 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
-# Estimate congestion with a global route that may overflow
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
-set_routing_layers -signal Metal2-Metal5
-tee -variable route_log {
-  global_route -allow_congestion -congestion_report_file $reports/$stage.congestion.rpt -verbose
+# Estimate congestion with a global route that may overflow, unless the stage has routed
+if {![info exists route_log]} {
+  set_global_routing_layer_adjustment Metal2-Metal5 0.3
+  set_routing_layers -signal Metal2-Metal5
+  tee -variable route_log {
+    global_route -allow_congestion -congestion_report_file $reports/$stage.congestion.rpt -verbose
+  }
 }
 set route_file [open $reports/$stage.global_route.rpt w]
 puts $route_file $route_log
@@ -57,11 +64,24 @@ foreach line [split $route_log \n] {
   }
 }
 
+# Clock latency and skew behind the tree, each corner apart
+if {$::clock_tree_built} {
+  tee -variable latency_text {report_clock_latency -digits 3}
+  tee -variable skew_text {report_clock_skew -digits 3}
+  set clock_file [open $reports/$stage.clocks.rpt w]
+  puts $clock_file $latency_text
+  puts $clock_file $skew_text
+  close $clock_file
+}
+
 set metrics [open $::env(RESULTS_DIR)/$stage.metrics w]
 puts $metrics [format "setup_wns_ns %.3f" $setup_wns]
 puts $metrics [format "setup_tns_ns %.3f" $setup_tns]
 puts $metrics [format "hold_wns_ns %.3f" $hold_wns]
 puts $metrics "overflow $overflow"
+if {[info exists drc_count]} {
+  puts $metrics "drc $drc_count"
+}
 puts $metrics "cells $cell_count"
 puts $metrics [format "cell_area_um2 %.0f" $cell_area]
 puts $metrics [format "macro_area_um2 %.0f" $macro_area]

@@ -32,6 +32,15 @@ write_chain_report $::env(RESULTS_DIR)/scan_chains.rpt $chains
 
 # Place again with the chains, then repair and legalize
 global_placement -incremental -timing_driven -density $place_density
+
+# Buffer every port, so that no port meets logic directly
+# Ports under case analysis are skipped by buffer_ports, so they get a buffer one by one.
+buffer_ports
+foreach name $case_ports {
+  set net [[$block findBTerm $name] getNet]
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer_$name -net_name port_$name
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

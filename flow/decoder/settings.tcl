@@ -30,4 +30,21 @@ set scan_balance 2
 set scan_sync_patterns {*sync*stage1* *reset*stage1*}
 
 # Placement
-set place_density 0.70
+set place_density 0.65
+set port_buffer sg13g2_buf_4
+set case_ports {scan_en}
+
+# Clock tree and repair
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_leaf_fanout 8
+set clock_leaf_diameter 150
+set clock_max_skew 0.15
+set clock_layers Metal4-Metal5
+set hold_margin 0.05
+
+# Routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set eco_padding 2

@@ -1,12 +1,18 @@
 # Partition views for the chip
 
+# Views of the routed block time its tree on its extracted wires; those of the placed block have ideal clocks
+set ::clock_tree_built [info exists ::env(VIEW_SPEF)]
 source $::env(FLOW_DIR)/common/open.tcl
 set corner $::env(VIEW_CORNER)
-set views $::env(RESULTS_DIR)/views
+set views $::env(VIEW_DIR)
 file mkdir $views
 
 # Time this corner alone, so that its view holds its own clock-to-output
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 
 # Write the abstract once, from the slow session, with every signal layer closed over the block
