@@ -45,7 +45,7 @@ foreach dir $::env(SYNTH_RTL_DIRS) {
 }
 read_rtl {*}$rtl_options {*}$::env(SYNTH_PACKAGES) $top_file
 
-# Let the constraints source the sign-off helper
+# Let the constraints source the sign-off command's SDC procedures
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Keep every clock gate, the always-enabled ones too
