@@ -49,11 +49,11 @@ The first run, on the layout of chip-final-1, failed or could not run these chec
      - The partition's GDS had been streamed again after its run; its run on the current file passes
    * - gatesim
      - ``final/test=reset_length: ... start_while_running: 'assert' failed``
-     - Open
+     - Passed on chip-final-2 (chip-signoff-3)
    * - drc
      - Stopped in its extra rules; the density deck had marked 5 windows on Metal1 (M1Fil.h) and 6 on Metal2
        (M2Fil.h)
-     - Open
+     - See Fill
 
 The main deck's 1,241 Pad.fR markers, where the kit's bond pad meets its I/O cell, are noted by the sign-off
 command and not counted.
@@ -72,25 +72,94 @@ The test-mode stage now leaves the chain heads and rst_n out. What they need in 
 Fill
 ----
 
-A trial fill with 1 um boxes on Metal1 and Metal2 lifted Metal1 above 25% in the centre windows but not Metal2,
-and its run (chip-signoff-2, stopped) drew M1.a, M1.b and M2.d markers inside the partition's area, which the
-5 um boxes had not drawn; its cause was not found. The fill went back to the 5 um boxes. Measured by window over
-the final GDS, Metal1 covers 22.2 to 31.7% and Metal2 12.8 to 21.9% of the seven 800 um windows round the die
-centre.
+Fill lies in the chip's top cell only, from ``scripts/fill_gds.py``: Activ boxes, each with a GatPoly box across
+it, outside every cell's outline, and metal boxes wherever they keep their distance from the flattened wiring.
+The SRAMs keep out all fill below Metal5, since their own shapes are not flattened.
 
-chip-signoff-3
---------------
-
-The run on the layout of chip-final-2, with ``--record``, ends as follows.
+A trial with 1 um boxes on Metal1 and Metal2 (chip-signoff-2, stopped) drew M1.a, M1.b and M2.d markers, all
+inside the partition's outline, where the chip's deck takes the partition as a black box that its own run has
+signed off and does not count them. chip-signoff-3 showed the fill's own faults:
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
-     - Result
-   * - lock, size, design, structure, placement, parasitics, electrical, antenna, equiv, corners, grid
-     - pass
-   * - crossings
-     - fail: reset/rst_n (open)
-   * - slack
-     - fail: hold and removal in shift mode (open)
+   * - Rule
+     - Markers in chip-signoff-3
+     - Cause
+     - Fix
+   * - GFil.j
+     - 52,025
+     - GatPoly fill ended inside Activ fill, on a grid of its own
+     - Each Activ box carries its GatPoly box across its middle, 0.3 um past both edges
+   * - M1Fil.h to M5Fil.h
+     - 5, 11, 8, 10, 13 windows of 800 um
+     - 5 um boxes left the partition's area and the SRAM rows thin on Metal1 to Metal4, and no fill went over
+       the SRAMs on Metal5
+     - Boxes of 3 by 1 um along each layer's routing direction, and Metal5 and the top metals over the SRAMs
+
+Measured over the final GDS, the windows round the die centre then hold 32.8 to 34.2% on Metal1, and at the
+window over the partition (1,200 um to 2,000 um both ways) 17.9% on Metal2 and 21.8% on Metal3, where the
+partition's via pads and wires leave no gap for a box.
+
+chip-signoff-3
+--------------
+
+The whole run on the layout of chip-final-2, with ``--record``, ended in SIGNOFF FAIL with 27 checks passed and
+crossings, drc and slack failed; its 15 figures went into ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, functional mode, slow corner
+     - +0.605 ns
+   * - Hold slack, functional mode, fast and slow corner
+     - +0.093 ns and +0.300 ns
+   * - Hold slack, test mode
+     - -2.012 ns at the slow corner, on three scan-chain heads (open)
+   * - Removal slack, test mode
+     - -0.358 ns at the slow corner, rst_n into the reset synchronizers (open)
+   * - Router markers, DRC rules failed
+     - 0, and GFil.j with M1Fil.h to M5Fil.h (see Fill)
+   * - IR drop
+     - 0.53% of 1.2 V (6.4 mV), fed at the 16 core supply pads, against the chip's 2%
+   * - Power, workload
+     - 67.3 mW
+   * - Cells at the chip level, cell area, utilization
+     - 20,762, 443,871 um², 64.4% with the macros
+
+The sign-off command's own clock figures (latency 2.49 ns, skew 1.42 ns) count the chip's registers of every
+clock, macros and the partition's registers aside; ``make clock-report`` measures the specification's target
+over every core_clk sink (``chip-clock-tree.rst``). gatesim, which had failed the test-mode phase of
+reset_length on chip-final-1's netlist, passed every run on chip-final-2's netlist, whose test clocks are
+balanced; the cause of the earlier failure was not isolated.
+
+chip-signoff-4
+--------------
+
+The new fill changed only the GDS, so the decks were run again alone on it (``--only drc,lvs``). LVS passed all
+24 items. DRC failed only on density, and the pending row for Metal1 had to go::
+
+   fail rule/M3Fil.h: 2 of '5.18. M3Fil.h: ...' at (1200.00, 1600.00) in hawfinch_chip, (1600.00, 1600.00) ...
+   fail rule/M2Fil.h: 3 of '5.18. M2Fil.h: ...' at (1200.00, 1600.00), (1600.00, 1600.00), (2000.00, 1600.00) ...
+
+The deck drew 2,009 markers in its main rules and 1,278 in its extra rules inside the partition's outline (M1.a,
+M1.b, M2.a, M2.b and M1.d to M5.d), none of them next to a fill box in the cases looked at; it takes the
+partition as a black box signed off in its own run, where the same GDS is clean, and does not count them. Their
+number moved with the amount of top-level fill over the partition (22 to 916 on Metal1 across the three fills),
+which was not explained. The ``--record`` option gave no figure in a run of the decks alone, so
+``runs/signoff.csv`` keeps chip-signoff-3's figures, of which none is a deck's.
+
+Open items
+----------
+
+- The test-mode hold on the three scan-chain heads and the test-mode removal of rst_n into the reset
+  synchronizers contradict the functional constraints on the same paths: rc_data to the SCD pins falls under the
+  10 ns rc_clk to core_clk bound, and rst_n under its own 10 ns bound, with 0.12 ns left. A functional-mode
+  exception on the scan data pins, or a chain entry on an early clock, would let the layout meet both; neither
+  the constraints nor the RTL were changed here.
+- The reset crossing entry does not describe rst_n's assertion through the reset synchronizers' clear pins to
+  about 1,450 core registers and the partition's rst_n pin.
+- Metal2 and Metal3 cover less than 25% of three and two windows over the partition.
+- The markers inside the partition's outline in the chip's decks, uncounted there, are not explained.

@@ -26,3 +26,6 @@ chip-grt-2,hawfinch_chip,grt,rtl/,0.872,0.000,0.059,3,not run,20348,not recorded
 chip-grt-4,hawfinch_chip,grt,rtl/,0.845,0.000,0.027,0,not run,20141,not recorded,64.4,chip-route.rst
 chip-final-1,hawfinch_chip,final,rtl/,0.254,0.000,0.113,0,0,20457,not recorded,64.4,chip-route.rst
 chip-final-2,hawfinch_chip,final,rtl/,0.124,0.000,0.107,0,0,20762,443871,64.4,chip-route.rst
+chip-signoff-1,hawfinch_chip,signoff,rtl/,not recorded,not recorded,-2.228,0,not finished,20457,not recorded,64.4,chip-signoff.rst
+chip-signoff-3,hawfinch_chip,signoff,rtl/,0.605,0.000,-2.012,0,52072,20762,443871,64.4,chip-signoff.rst
+chip-signoff-4,hawfinch_chip,signoff decks,rtl/,not run,not run,not run,0,5,20762,443871,64.4,chip-signoff.rst

@@ -6,25 +6,27 @@ import time
 
 import klayout.db as kdb
 
-# Fill shapes of each layer: GDS layer, fill box (um), pitch (um), keep-outs as {layer: spacing um}.
-# The sizes and spacings follow the kit's fill rules (AFil, GFil, MFil, TM1Fil, TM2Fil); the keep-outs to the
-# layer's own drawing are taken wider than the rules, so that fill never crowds a wire end or a pin.
-METAL_KEEPOUT = 0.6
+# Fill shapes of each layer: GDS layer, fill box (um), pitch (um), keep-outs as {layer: spacing um}, and whether
+# the SRAMs keep it out. The sizes and spacings follow the kit's fill rules (AFil, GFil, MFil, TM1Fil, TM2Fil).
+# Metal fill takes narrow boxes along each layer's routing direction, so that it reaches between the wires of the
+# partition and the core, where the 800 um windows need it; the SRAMs draw nothing on Metal5 and above.
+METAL_KEEPOUT = 0.45
 FILLS = [
-    ("Activ", 1, (3.4, 3.4), (5.0, 5.0), {(1, 0): 0.42, (5, 0): 1.1, (6, 0): 1.1, (26, 0): 1.0}),
-    ("GatPoly", 5, (5.0, 1.4), (10.0, 2.5), {(1, 0): 1.1, (5, 0): 1.1, (6, 0): 1.1, (14, 0): 1.1,
-                                              (7, 21): 1.1, (28, 0): 1.1, (26, 0): 1.1}),
-    ("Metal1", 8, (5.0, 2.0), (6.2, 3.2), {(8, 0): METAL_KEEPOUT}),
-    ("Metal2", 10, (5.0, 2.0), (6.2, 3.2), {(10, 0): METAL_KEEPOUT}),
-    ("Metal3", 30, (5.0, 2.0), (6.2, 3.2), {(30, 0): METAL_KEEPOUT}),
-    ("Metal4", 50, (5.0, 2.0), (6.2, 3.2), {(50, 0): METAL_KEEPOUT}),
-    ("Metal5", 67, (5.0, 2.0), (6.2, 3.2), {(67, 0): METAL_KEEPOUT}),
-    ("TopMetal1", 126, (5.0, 10.0), (8.0, 13.0), {(126, 0): 3.0}),
-    ("TopMetal2", 134, (5.0, 10.0), (8.0, 13.0), {(134, 0): 3.0}),
+    ("Activ", 1, (3.4, 3.4), (5.0, 5.0), {(1, 0): 0.42, (5, 0): 1.1, (6, 0): 1.1, (26, 0): 1.0}, True),
+    ("Metal1", 8, (3.0, 1.0), (3.6, 1.6), {(8, 0): METAL_KEEPOUT}, True),
+    ("Metal2", 10, (1.0, 3.0), (1.6, 3.6), {(10, 0): METAL_KEEPOUT}, True),
+    ("Metal3", 30, (3.0, 1.0), (3.6, 1.6), {(30, 0): METAL_KEEPOUT}, True),
+    ("Metal4", 50, (1.0, 3.0), (1.6, 3.6), {(50, 0): METAL_KEEPOUT}, True),
+    ("Metal5", 67, (3.0, 1.0), (3.6, 1.6), {(67, 0): METAL_KEEPOUT}, False),
+    ("TopMetal1", 126, (5.0, 10.0), (8.0, 13.0), {(126, 0): 3.0}, False),
+    ("TopMetal2", 134, (5.0, 10.0), (8.0, 13.0), {(134, 0): 3.0}, False),
 ]
 # Well edges that device fill keeps clear of on both sides (AFil.d, AFil.i, GFil.e)
-WELL_EDGES = {"Activ": {(31, 0): 1.0, (46, 21): 1.5}, "GatPoly": {(31, 0): 1.1}}
-DEVICE_LAYERS = {"Activ", "GatPoly"}
+WELL_EDGES = {"Activ": {(31, 0): 1.0, (46, 21): 1.5}}
+DEVICE_LAYERS = {"Activ"}
+# Each Activ fill box carries a GatPoly fill box across its middle, 0.3 um past both of its edges (GFil.j), so
+# that the two fills never meet at an angle; neighbouring GatPoly boxes stand 1.0 um apart (GFil.c)
+GATE_FILL = (5, (-0.3, 1.0, 3.7, 2.4))
 MACRO_PREFIX = "RM_IHPSG13_"
 MACRO_KEEPOUT = 2.0
 FILL_DATATYPE = 22
@@ -71,9 +73,11 @@ def main():
         shapes.unselect_cells(macro_cells)
         return kdb.Region(shapes)
 
-    for name, layer, size, pitch, keepouts in FILLS:
+    for name, layer, size, pitch, keepouts, macro_free in FILLS:
         start = time.time()
-        blocked = drawn(layer, NOFILL_DATATYPE) + macros
+        blocked = drawn(layer, NOFILL_DATATYPE)
+        if macro_free:
+            blocked += macros
         if name in DEVICE_LAYERS:
             # Device layers lie only inside cells, so the cells' outlines, widened by the largest keep-out, stand for them
             widest = max(list(keepouts.values()) + list(WELL_EDGES[name].values()))
@@ -87,6 +91,10 @@ def main():
         fill_cell = layout.create_cell(f"fill_{name}")
         box = kdb.Box(0, 0, um(layout, size[0]), um(layout, size[1]))
         fill_cell.shapes(layout.layer(layer, FILL_DATATYPE)).insert(box)
+        if name == "Activ":
+            gate_layer, (x0, y0, x1, y1) = GATE_FILL
+            gate = kdb.Box(um(layout, x0), um(layout, y0), um(layout, x1), um(layout, y1))
+            fill_cell.shapes(layout.layer(gate_layer, FILL_DATATYPE)).insert(gate)
         step_x = kdb.Vector(um(layout, pitch[0]), 0)
         step_y = kdb.Vector(0, um(layout, pitch[1]))
         top.fill_region(free, fill_cell.cell_index(), box, step_x, step_y, die.p1, None, kdb.Vector(), None, box)
