@@ -218,6 +218,57 @@ and hold by up to 4.3 ns, and ``scan_en`` misses hold at 1,449 scan enables insi
 hold repair reads the func constraints only, so these misses stay until shift mode is repaired or
 constrained otherwise.
 
+Results on the routed netlists (flat-2)
+---------------------------------------
+
+Run flat-2 timed the routed levels of chip-final-2 and decoder-final-1 (``final.v`` of each, with each
+level's extracted ``final.spef``) with every clock propagated::
+
+   make flat-timing CHIP_FINAL_NETLIST=build/hawfinch_chip/final.v DECODER_FINAL_NETLIST=build/hawfinch_decoder/final.v \
+     CHIP_FINAL_SPEF=build/hawfinch_chip/final.spef DECODER_FINAL_SPEF=build/hawfinch_decoder/final.spef
+
+.. list-table:: Routed levels (slack in ns, endpoints below zero in parentheses)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+     - Edge inputs, setup / hold
+     - Edge outputs, setup / hold
+     - Scan ports, setup / hold
+   * - func, slow
+     - 0.030
+     - 0.233
+     - 0.919 / 0.629
+     - 6.945 / 0.725
+     - 1.372 / 0.823
+   * - func, fast
+     - 3.134
+     - 0.088
+     - 6.259 / 0.226
+     - 8.591 / 0.265
+     - 3.282 / 0.288
+   * - shift, slow
+     - 21.372
+     - -2.063 (7)
+     - 26.999 / 0.629
+     - 46.945 / 0.725
+     - 21.372 / 0.823
+   * - shift, fast
+     - 23.282
+     - -0.955 (45)
+     - 34.440 / 0.226
+     - 48.591 / 0.265
+     - 23.282 / 0.288
+
+Functional mode passes at both corners, and the hold misses of the clock tree stage between the levels are
+gone. The worst functional setup path is ``rst_n`` to the data input of
+``u_core/u_drain/u_decoder_up_sync/stage1`` (+0.030 ns under the 10 ns bound on ``rst_n``). Test mode fails
+only on hold, at the scan-chain heads behind ``rc_data[1:3]`` (worst ``rc_data[1]`` to the scan input of
+``u_core/u_deinterleaver/u_rc_capture/symbol_erasure``, -2.063 ns at the slow corner), the same paths that
+the chip's sign-off run chip-signoff-3 fails. Each level has one extraction, so both corners read the same
+parasitics and the RC corners are left out of this run.
+
 Bad input
 ---------
 

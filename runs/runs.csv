@@ -29,3 +29,4 @@ chip-final-2,hawfinch_chip,final,rtl/,0.124,0.000,0.107,0,0,20762,443871,64.4,ch
 chip-signoff-1,hawfinch_chip,signoff,rtl/,not recorded,not recorded,-2.228,0,not finished,20457,not recorded,64.4,chip-signoff.rst
 chip-signoff-3,hawfinch_chip,signoff,rtl/,0.605,0.000,-2.012,0,52072,20762,443871,64.4,chip-signoff.rst
 chip-signoff-4,hawfinch_chip,signoff decks,rtl/,not run,not run,not run,0,5,20762,443871,64.4,chip-signoff.rst
+flat-2,hawfinch_chip with hawfinch_decoder,final,rtl/,0.030,0.000,-2.063,not run,not run,not recorded,not recorded,not recorded,flat-timing.rst
