@@ -91,11 +91,12 @@ of the top-level testbench (plusarg +test=NAME).
 The review also worked through these cases and found that they held: the
 bank, flag and burst-indicator address maps, two banks per scan cycle, the
 3-cycle correction loop and its interlock (measured by the loop latency
-test at the bank pins, in row and column passes), the stop rule, the SRAM read
-path, the read-channel and host windows, SPI and scan-shift timing, the
-pad and supply counts, and the 2% and 1% IR split.
+test at the bank pins, in row and column passes), the SRAM read path, the read-channel and host windows, SPI and scan-shift timing, the
+pad and supply counts, and the 2% and 1% IR split. The first review also
+counted the stop rule among them, and the second review then broke it (last
+row below).
 
-A second review of the plan found five more failing cases. Their fixes are
+A second review of the plan found six more failing cases. Their fixes are
 now rules of the specification.
 
 .. list-table::
@@ -144,3 +145,11 @@ now rules of the specification.
      - rc_block_start always begins symbol 0. The incomplete block is
        discarded, STATUS.cut_block is set, and its buffer is reused.
      - Run blocks
+   * - A weight-11 row codeword added to row 5 of a good block leaves
+       every row clean in pass 1. The stop rule ended decoding there with
+       no column checked, and eleven wrong symbols were drained.
+     - High
+     - The stop rule applies from pass 2 on. Here pass 2 corrects the
+       eleven columns and pass 3 stops. The pass controller was changed
+       after the RTL freeze, with this review as the reason.
+     - Run stop_rule, and the self-check of the reference model

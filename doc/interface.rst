@@ -286,9 +286,11 @@ Each codeword is decided as follows:
   and its symbols are no longer flagged. A failed codeword is left as it is,
   and all its symbols are flagged for the next pass.
 
-The chip stops after pass p (p >= 1) if every codeword of pass p was clean
-and pass p-1 had no failed codeword (in pass 0, an uncorrectable
-burst-indicator codeword). Otherwise it stops after pass 6. It then drains
+The chip stops after pass p (p >= 2) if every codeword of pass p was clean
+and pass p-1 had no failed codeword. Otherwise it stops after pass 6. It
+never stops after pass 1, because a row error pattern that is itself a row
+codeword leaves every row clean while no column has been checked. A block
+that arrives with no error therefore takes two passes. The chip then drains
 the block whatever its state, with one of these results:
 
 .. list-table::
@@ -489,7 +491,7 @@ alone.
    * - 1:0
      - Result code (see Decoding)
    * - 4:2
-     - Passes run, 1 to 6, pass 0 not counted
+     - Passes run, 2 to 6, pass 0 not counted
    * - 15:8
      - Sequence number of the block, counting drained blocks from 0 after
        rst_n (modulo 256)

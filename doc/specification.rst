@@ -523,10 +523,17 @@ In passes 1 to 6 every codeword is decided as follows:
 A pass ends when every correction and flag write of it has reached the
 macros.
 
-**Stop rule.** After pass p (p >= 1), the controller stops if every codeword
-of pass p was clean and pass p-1 had no failed codeword. A failure in pass 0
-means an uncorrectable burst-indicator codeword. Otherwise it stops after
-pass 6.
+**Stop rule.** After pass p (p >= 2), the controller stops if every codeword
+of pass p was clean and pass p-1 had no failed codeword. Otherwise it stops
+after pass 6. When the rule is met, every row and every column of the block
+is a codeword.
+
+Pass 1 alone never ends decoding. A row pass cannot see a row error pattern
+that is itself a row codeword, and no column has been checked by then. For
+example, a weight-11 row codeword added to row 5 of a good block leaves every
+row clean in pass 1. Pass 2 then corrects the eleven columns, each with one
+wrong symbol, and pass 3 is clean, so the controller stops after pass 3 with
+the data as sent.
 
 **Block result.** Every drained block gets one result, kept with its
 sequence number in the RESULT register for the whole of the next drain.
@@ -622,7 +629,7 @@ Error cases
      - The codeword is decoded for errors alone.
    * - Uncorrectable burst-indicator codeword
      - All 40 of its symbols set their status bits, so up to 80 row groups
-       are marked for pass 1, and the stop rule cannot stop after pass 1.
+       are marked for pass 1.
    * - Codeword that fails
      - Nothing is written, its flags are set, and it counts in FAILED if
        the pass is the last.

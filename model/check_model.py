@@ -299,10 +299,12 @@ def check_stop_rule(checker):
             reports.append(report)
         return reports
 
-    checker.equal("clean pass 1 after good pass 0", model.block_result(passes([(True, 0), (True, 0)])),
-                  model.RESULT_VERIFIED)
-    checker.equal("clean pass 1 after failed pass 0 does not stop", model.stop_rule_met(passes([(True, 1), (True, 0)])),
+    checker.equal("clean pass 1 after good pass 0 does not stop", model.stop_rule_met(passes([(True, 0), (True, 0)])),
                   False)
+    checker.equal("clean pass 2 after good pass 1", model.block_result(passes([(True, 0), (True, 0), (True, 0)])),
+                  model.RESULT_VERIFIED)
+    checker.equal("clean pass 2 after failed pass 0", model.block_result(passes([(True, 1), (True, 0), (True, 0)])),
+                  model.RESULT_VERIFIED)
     checker.equal("clean pass 2 after failed pass 1 does not stop",
                   model.stop_rule_met(passes([(True, 0), (False, 2), (True, 0)])), False)
     checker.equal("six passes, last corrects", model.block_result(passes([(True, 0)] + [(False, 1)] * 5 + [(False, 0)])),
@@ -319,9 +321,27 @@ def check_blocks(checker, rng, bad):
     report = model.decode_block(block.symbols())
     expected_corrected = 1 if bad else 0
     checker.equal("clean block", (report.result, report.passes_run, report.corrected, report.failed),
-                  (model.RESULT_VERIFIED, 1, expected_corrected, 0))
+                  (model.RESULT_VERIFIED, 2, expected_corrected, 0))
     checker.true("clean block data", report.words == block.user_words())
     checker.equal("clean block drain words", len(report.words), 6600)
+
+    # Add a weight-11 row codeword to row 5, so that pass 1 sees every row clean
+    section("block: row error that is itself a row codeword")
+    block = model.RecordedBlock(random.Random(11))
+    data = [0] * model.USER_COLUMNS
+    data[37] = 0xC3
+    pattern = model.ROW_CODE.encode(data)
+    for column, value in enumerate(pattern):
+        if value:
+            block.inject_error(5, column, value)
+    checker.equal("error pattern weight", sum(1 for value in pattern if value), 11)
+    checker.equal("row 5 still a row codeword", any(model.ROW_CODE.syndromes(block.main[5])), False)
+    report = model.decode_block(block.symbols())
+    checker.equal("result", (report.result, report.passes_run, report.corrected), (model.RESULT_VERIFIED, 3, 11))
+    checker.true("good block drained", report.words == block.user_words())
+    checker.equal("not clean, failed and corrected per pass",
+                  [(current.not_clean, current.failed, current.corrections) for current in report.passes],
+                  [(0, 0, 0), (0, 0, 0), (11, 0, 11), (0, 0, 0)])
 
     section("block: t errors in every row")
     block = model.RecordedBlock(rng)
@@ -381,7 +401,7 @@ def check_blocks(checker, rng, bad):
     for index in range(10):
         block.inject_bis_error(6 * index + 4)
     report = model.decode_block(block.symbols())
-    checker.equal("pass 0 failure keeps a clean pass 1 from stopping",
+    checker.equal("pass 0 failure, then clean passes 1 and 2",
                   (report.passes[0].failed, report.result, report.passes_run), (1, model.RESULT_VERIFIED, 2))
     checker.equal("marked groups", len(report.marked_groups), 80)
 
@@ -407,7 +427,7 @@ def check_stream(checker, rng):
     report = reports[1]
     expected = (model.RESULT_VERIFIED | 2 << 2 | report.corrected << 16 | report.passes[1].not_clean << 48)
     checker.equal("status word fields", report.status_word(), expected)
-    checker.equal("status word of a clean block", reports[2].status_word(), 0x5)
+    checker.equal("status word of a clean block", reports[2].status_word(), 0x9)
 
 
 def main():

@@ -420,7 +420,8 @@ class BlockReport:
 
 
 def stop_rule_met(passes):
-    return len(passes) >= 2 and passes[-1].all_clean and passes[-2].failed == 0
+    # Stop no earlier than pass 2, because a clean pass 1 has checked no column
+    return len(passes) >= 3 and passes[-1].all_clean and passes[-2].failed == 0
 
 
 def block_result(passes):

@@ -190,8 +190,10 @@ module hawfinch_pass_controller (
     end
   end
 
-  // Run pass 0, then passes 1 to 6 until the stop rule holds
-  assign stop_rule = (pass_number != 3'd0) && held_clean && !previous_fail;
+  // Run pass 0, then passes 1 to 6 until the stop rule holds. The rule is not applied
+  // after pass 1, because a row error that is itself a row codeword leaves that pass
+  // clean with no column checked.
+  assign stop_rule = (pass_number >= 3'd2) && held_clean && !previous_fail;
   assign last_pass = stop_rule || (pass_number == 3'd6);
   assign finish_decoding = (pass_state == PASS_FINISH);
 
