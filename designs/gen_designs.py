@@ -49,7 +49,8 @@ TOP_FILES = [
 
 BENCH_FILES = ["tb/hawfinch_tb.sv"]
 BENCH_INC = ["tb"]
-RUNS = ["workload", "basic", "burst", "flags", "failure", "host", "blocks", "spi", "soft_reset", "reset_length"]
+RUNS = ["workload", "basic", "burst", "flags", "failure", "host", "blocks", "spi", "soft_reset", "reset_length",
+        "stop_rule"]
 PLUSARGS = [f"+test={name}" for name in RUNS]
 CASES = sorted(str(path) for path in pathlib.Path("tests/cases").glob("*.hex"))
 MACROS = ["RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"]

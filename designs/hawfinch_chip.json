@@ -99,6 +99,9 @@
       "tests/cases/spi.in.hex",
       "tests/cases/spi.out.hex",
       "tests/cases/spi.status.hex",
+      "tests/cases/stop_rule.in.hex",
+      "tests/cases/stop_rule.out.hex",
+      "tests/cases/stop_rule.status.hex",
       "tests/cases/workload.in.hex",
       "tests/cases/workload.out.hex",
       "tests/cases/workload.status.hex"
@@ -114,7 +117,8 @@
       "+test=blocks",
       "+test=spi",
       "+test=soft_reset",
-      "+test=reset_length"
+      "+test=reset_length",
+      "+test=stop_rule"
     ]
   },
   "spec": "doc/specification.rst",

@@ -74,7 +74,7 @@ def light_damage(block, errors=30, erasures=10, bis_errors=1):
 
 def light_pair(case):
     case.add(case.new_block(), "clean block",
-             lambda report: expect_result(report, model.RESULT_VERIFIED, 1))
+             lambda report: expect_result(report, model.RESULT_VERIFIED, 2))
     block = case.new_block()
     light_damage(block)
     case.add(block, "30 random errors, 10 random erasures (half of them wrong), 1 burst-indicator error",
@@ -129,7 +129,7 @@ def build_workload():
              lambda report: expect_result(report, model.RESULT_VERIFIED, 2))
     heavy_block(case)
     case.add(case.new_block(), "clean block",
-             lambda report: expect_result(report, model.RESULT_VERIFIED, 1))
+             lambda report: expect_result(report, model.RESULT_VERIFIED, 2))
     group_burst(case, 40, True,
                 "burst over rows 68..135 of column 40 (group 81) with burst-indicator symbol 81 corrupted, "
                 "so groups 81 and 82 are marked and the burst is decoded as erasures")
@@ -139,7 +139,7 @@ def build_workload():
 def build_basic():
     case = Case("basic", 102, "Basic decoding: clean, errors, erasures, burst-indicator marks")
     case.add(case.new_block(), "clean block",
-             lambda report: expect_result(report, model.RESULT_VERIFIED, 1))
+             lambda report: expect_result(report, model.RESULT_VERIFIED, 2))
 
     # Scatter errors, three rows beyond t
     block = case.new_block()
@@ -318,6 +318,52 @@ def build_blocks():
     return case
 
 
+# Row codeword of minimum weight on the given columns
+# With the 10 parity checks sum c_m X_m^j = 0 (j = 0..9) over 11 locators, the solution is
+# unique up to a factor, c_m = 1 / prod(X_m + X_n) over n != m, and no symbol of it is 0.
+def row_codeword(columns, scale):
+    locators = [model.gf_alpha(model.COLUMNS - 1 - column) for column in columns]
+    word = [0] * model.COLUMNS
+    for m, column in enumerate(columns):
+        product = 1
+        for n, other in enumerate(locators):
+            if n != m:
+                product = model.gf_mul(product, locators[m] ^ other)
+        word[column] = model.gf_div(scale, product)
+    return word
+
+
+def build_stop_rule():
+    case = Case("stop_rule", 111, "Row error that is itself a row codeword")
+    block = case.new_block()
+
+    # Add a weight-11 row codeword to row 5
+    row = 5
+    columns = sorted(case.rng.sample(range(model.USER_COLUMNS), model.ROW_CODE.parity_length + 1))
+    word = row_codeword(columns, case.rng.randrange(1, 256))
+    weight = sum(1 for symbol in word if symbol)
+    expect(weight == model.ROW_CODE.parity_length + 1, f"row codeword has weight {weight}")
+    expect(not any(model.ROW_CODE.syndromes(word)), "row codeword has a nonzero syndrome")
+    for column in columns:
+        block.inject_error(row, column, word[column])
+    expect(not any(model.ROW_CODE.syndromes(block.main[row])), f"row {row} is not a codeword after the error")
+
+    def check(report):
+        expect_result(report, model.RESULT_VERIFIED, 3)
+        expect(not_clean(report)[:2] == [0, 0], f"passes 0 and 1 not clean {not_clean(report)[:2]}")
+        fixed = [index for index, (result, count) in enumerate(report.passes[2].results)
+                 if result == model.CW_CORRECTED and count == 1]
+        expect(fixed == columns and report.passes[2].not_clean == len(columns),
+               f"pass 2 corrected columns {fixed}, expected {columns}")
+        expect(report.corrected == len(columns), f"corrected {report.corrected}")
+        expect(report.words == block.user_words(), "drained data differ from the good block")
+
+    label = (f"weight-11 row codeword on row {row}, columns {', '.join(str(column) for column in columns)} "
+             f"(every row stays clean in pass 1, and pass 2 corrects one symbol in each of those columns)")
+    case.add(block, label, check)
+    return case
+
+
 def build_light(name, seed, title):
     return light_pair(Case(name, seed, title))
 
@@ -333,6 +379,7 @@ BUILDERS = [
     lambda: build_light("spi", 108, "SPI register runs"),
     lambda: build_light("soft_reset", 109, "Soft reset runs"),
     lambda: build_light("reset_length", 110, "Reset length runs"),
+    build_stop_rule,
 ]
 
 

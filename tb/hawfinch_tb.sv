@@ -357,6 +357,11 @@ module hawfinch_tb;
   int mid_drain_count = 0;
   int mid_drain_previous [MAX_INSTANCES];
 
+  // Count wrong symbols rather than stop at the first, for a run that judges them after the drain
+  bit count_wrong = 1'b0;
+  int wrong_symbols = 0;
+  string first_wrong = "";
+
   always @(negedge host_clk_out) begin
     seen_valid = host_valid;
     seen_last = host_last;
@@ -390,8 +395,13 @@ module hawfinch_tb;
     id = drain_queue[0];
     block = instance_block[id];
     expected = case_words[block_words[block] + drain_position][15:0];
-    if (data !== expected)
-      fail($sformatf("block %0d word %0d is %04h, expected %04h", block, drain_position, data, expected));
+    if (data !== expected) begin
+      if (!count_wrong)
+        fail($sformatf("block %0d word %0d is %04h, expected %04h", block, drain_position, data, expected));
+      if (wrong_symbols == 0)
+        first_wrong = $sformatf("block %0d word %0d is %04h, expected %04h", block, drain_position, data, expected);
+      wrong_symbols += int'(data[15:8] !== expected[15:8]) + int'(data[7:0] !== expected[7:0]);
+    end
     if (last !== (drain_position == DRAIN_WORDS - 1))
       fail($sformatf("block %0d word %0d has host_last %0b", block, drain_position, last));
     host_words++;
@@ -1290,6 +1300,70 @@ module hawfinch_tb;
     wait_drained(drained_count + 1, 25000, "good block after the resets");
   endtask
 
+  // Stop rule: row 5 carries a row codeword, so every row is clean in pass 1 and only the
+  // column pass finds the error. A stop after pass 1 would drain it, so the wrong symbols
+  // are counted and judged together with the passes run once the block has drained.
+  task automatic run_stop_rule();
+    logic [15:0] status;
+    logic [15:0] result;
+    logic [15:0] corrected;
+    logic [15:0] failed;
+    int id;
+    int passes;
+    int decode;
+    int turnaround;
+
+    load_case("stop_rule");
+    if (block_count != 1 || block_passes(0) < 3)
+      fail("the stop_rule case must hold one block that runs at least 3 passes");
+    start_chip();
+    spi_write(REG_IRQ_ENABLE, 16'(1 << ST_BLOCK_DECODED));
+    decode_timing = 1'b1;
+    register_checks = 1'b0;
+    count_wrong = 1'b1;
+    host_mode = HOST_READY;
+
+    send_block(0, 1'b1, 0, id);
+    rc_idle(1);
+    wait_drained(1, 30000, "block with a row codeword on row 5");
+
+    // Read the results of the drained block
+    spi_lock.get();
+    spi_read_frame(REG_STATUS, status);
+    spi_read_frame(REG_RESULT, result);
+    spi_read_frame(REG_CORRECTED, corrected);
+    spi_read_frame(REG_FAILED, failed);
+    spi_lock.put();
+    passes = int'(result[4:2]);
+    decode = core_cycles(instance_last_symbol[id], instance_decoded[id]);
+    turnaround = core_cycles(instance_last_symbol[id], instance_last_word[id]);
+    note($sformatf("RESULT %04h, CORRECTED %0d, FAILED %0d, %0d wrong symbols drained", result, corrected, failed,
+                   wrong_symbols));
+    note($sformatf("block 0: %0d passes, decode_cycles %0d, turnaround_cycles %0d", passes, decode, turnaround));
+
+    // Judge the passes first, since an early stop also leaves the data wrong
+    if (passes == 1)
+      fail($sformatf("stop_rule: decoding stopped after pass 1 with every row clean, and %0d wrong symbols drained",
+                     wrong_symbols));
+    if (passes < 3)
+      fail($sformatf("stop_rule: decoding stopped after pass %0d, expected no earlier than pass 3", passes));
+    if (wrong_symbols != 0) fail($sformatf("%0d wrong symbols drained, the first in %s", wrong_symbols, first_wrong));
+    if (!status[ST_BLOCK_DRAINED] || (status & EVENT_BITS) != 16'h0)
+      fail($sformatf("STATUS reads %04h after the drain", status));
+    if (result !== expected_result(0, 0)) fail($sformatf("RESULT %04h, expected %04h", result, expected_result(0, 0)));
+    if (corrected !== case_status[0][31:16])
+      fail($sformatf("CORRECTED %0d, expected %0d", corrected, case_status[0][31:16]));
+    if (failed !== case_status[0][47:32]) fail($sformatf("FAILED %0d, expected %0d", failed, case_status[0][47:32]));
+
+    // Decode and turnaround limits
+    if (decode > PASS_ZERO_ALLOWANCE + PASS_LIMIT * passes)
+      fail($sformatf("decode %0d cycles for %0d passes, limit %0d", decode, passes,
+                     PASS_ZERO_ALLOWANCE + PASS_LIMIT * passes));
+    if (turnaround > TURNAROUND_LIMIT)
+      fail($sformatf("turnaround %0d cycles, limit %0d", turnaround, TURNAROUND_LIMIT));
+    expect_register(REG_DROPPED, 16'h0, "after the stop_rule block");
+  endtask
+
   // Watchdog
   initial begin
     #(4.0e6);
@@ -1312,6 +1386,7 @@ module hawfinch_tb;
       "spi": run_spi();
       "soft_reset": run_soft_reset();
       "reset_length": run_reset_length();
+      "stop_rule": run_stop_rule();
       default: fail({"unknown run ", test_name});
     endcase
     if (drain_queue.size() != 0) fail($sformatf("%0d blocks never drained", drain_queue.size()));

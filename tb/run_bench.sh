@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build=build/tb/bench
-runs=(workload basic burst flags failure host blocks spi soft_reset reset_length)
+runs=(workload basic burst flags failure host blocks spi soft_reset reset_length stop_rule)
 mapfile -t files < <(tb/file_list.sh)
 
 mkdir -p "$build"

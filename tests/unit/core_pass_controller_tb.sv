@@ -43,6 +43,7 @@ module core_pass_controller_tb;
   int errors = 0;
   int fault = 0;
   int blocks = 0;
+  int decoded_blocks = 0;
 
   // Expected outcome of a block
   typedef struct {
@@ -59,12 +60,12 @@ module core_pass_controller_tb;
   block_t decode_queue [$];
   block_t drain_queue [$];
 
-  // Apply the stop rule as the specification states it
+  // Apply the stop rule as the specification states it, from pass 2 on
   function automatic void predict(ref block_t block);
     block.corrected = 0;
     for (int p = 1; p <= 6; p++) begin
       block.corrected += block.corrections[p];
-      if (block.clean[p] && (!block.fail[p-1] || fault == 1)) begin
+      if (p >= 2 && block.clean[p] && (!block.fail[p-1] || fault == 1)) begin
         block.result = 1;
         block.passes = p;
         block.failed = block.failed_count[p];
@@ -150,7 +151,16 @@ module core_pass_controller_tb;
       @(posedge clk);
       #1;
       if (block_decoded) begin
+        if (expected_pass == 2) begin
+          $display("FAIL: block %0d stopped after pass 1, and the stop rule applies from pass 2", decoded_blocks);
+          errors++;
+        end else if (expected_pass - 1 != block.passes) begin
+          $display("FAIL: block %0d stopped after pass %0d, expected pass %0d", decoded_blocks, expected_pass - 1,
+                   block.passes);
+          errors++;
+        end
         drain_queue.push_back(block);
+        decoded_blocks++;
       end
       if (pass_start) begin
         if (pass_number == 3'd0) begin
@@ -239,6 +249,33 @@ module core_pass_controller_tb;
     rst_n = 1'b1;
     repeat (3) step();
 
+    $display("directed: every pass clean, no stop before pass 2");
+    block = random_block(100, 0);
+    predict(block);
+    if (block.passes != 2) begin
+      $display("FAIL: a clean block is predicted to stop after pass %0d", block.passes);
+      errors++;
+    end
+    fill_block(block);
+
+    $display("directed: pass 1 corrects, pass 2 clean");
+    block = random_block(0, 0);
+    block.corrections[1] = 11;
+    block.clean[2] = 1;
+    block.corrections[2] = 0;
+    predict(block);
+    fill_block(block);
+
+    $display("directed: pass 1 clean, pass 2 corrects, pass 3 clean");
+    block = random_block(0, 0);
+    block.clean[1] = 1;
+    block.corrections[1] = 0;
+    block.corrections[2] = 11;
+    block.clean[3] = 1;
+    block.corrections[3] = 0;
+    predict(block);
+    fill_block(block);
+
     $display("directed: clean after a failed burst-indicator pass takes two passes");
     block = random_block(0, 0);
     block.fail[0] = 1;
@@ -283,13 +320,13 @@ module core_pass_controller_tb;
       fill_block(random_block(35, 10));
     end
 
-    while (blocks < 104) begin
+    while (blocks < 107) begin
       step();
     end
     repeat (20) step();
     $display("%0d blocks decoded and drained", blocks);
-    if (blocks != 104) begin
-      $display("FAIL: expected 104 blocks");
+    if (blocks != 107) begin
+      $display("FAIL: expected 107 blocks");
       errors++;
     end
     if (errors == 0) begin

@@ -159,7 +159,7 @@ module core_smoke_tb;
   endtask
 
   int          block = 0;
-  logic [63:0] status_word = 64'h0000_0000_0000_0005;
+  logic [63:0] status_word = 64'h0000_0000_0000_0009;
 
   // Read one block's lines of a case file
   function automatic int read_hex(input string name, input int count, input int kind);

@@ -494,7 +494,7 @@ module decoder_tb #(
     for (int number = 0; number <= 6; number++) begin
       run_pass(number, clean, failed, cycles);
       last = number;
-      if (number >= 1 && clean && !previous_failed) begin
+      if (number >= 2 && clean && !previous_failed) begin
         break;
       end
       previous_failed = failed;
