@@ -36,6 +36,13 @@ foreach box $::env(SYNTH_BLACKBOXES) {
   lappend rtl_options -blackbox $box
 }
 
+# Count the partition's array bits over the whole array (m[31], not m[3][7]), as the sign-off RTL reader does,
+# so that its proof pairs the solver's and the search's registers by name. The chip keeps the default, because
+# there the option also renames registers after the output ports they drive, which the bus report matches.
+if {$top eq "hawfinch_decoder"} {
+  lappend rtl_options -arrays bits
+}
+
 # Take the top from the first folder that has it, the rest by module name
 set top_file ""
 foreach dir $::env(SYNTH_RTL_DIRS) {
