@@ -48,7 +48,3 @@ input_ns = [0.1, 3.0]
 output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
-
-[[retimed]]
-registers = ["u_key_equation.*", "u_chien_forney.*"]
-reason = "synthesis names the bits of the solver's and the search's two-dimensional register arrays apart from the RTL reader, so they find no partner by name; the project's equivalence run (make equiv) proves the partition's netlist equal to its RTL with registers paired freely"
