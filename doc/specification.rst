@@ -351,8 +351,10 @@ after the ready falls, and they fit.
 Bank stations and the correction loop
 -------------------------------------
 
-Every bank has a station whose registers stand within 30 um of the macro's
-pins, on the macro's own clock branch. A correction command names a word,
+Every bank has a station beside its macro, on the macro's own clock branch.
+Every register of the station stands in front of the macro's pin edge and
+within the macro's length, with its far edge no more than 30 um from that
+edge (see Station fences). A correction command names a word,
 a lane mask and up to four error values. The station reads the word
 through port A at edge E, captures DOUT beside the macro at E+1, XORs the
 error values into the masked lanes and registers the word at E+2, and
@@ -847,9 +849,9 @@ Partition ports and budgets
 ---------------------------
 
 At about 20 um² per cell and 60% utilization, the partition is about 0.9 mm
-square. The centre of the core, inside the macro ring, is about 1.48 mm
-square, which leaves a band of about 290 um around the partition for the
-core's logic. Each port group faces the core unit it talks to, and that
+square (997 um as laid out). The centre of the core, inside the macro ring,
+is about 1.80 mm square on the 3,280 um die, which leaves a band of about
+400 um around the partition for the core's logic (run chip-place-14). Each port group faces the core unit it talks to, and that
 unit's registers stand in the band within 300 um of the partition edge.
 
 A flip-flop's clock-to-output at the slow corner is about 0.5 ns, and a
@@ -916,8 +918,9 @@ Die size
 --------
 
 The die is square and is set at RTL freeze from 52% core utilization, and
-never smaller than the macro ring and the pad ring need. The first
-floorplan is derived as follows.
+never smaller than the macro ring and the pad ring need. The die includes
+the seal ring and fill. At the freeze the project's die-size script took
+the standard cells of both levels as placed, which gives the following.
 
 .. list-table::
    :header-rows: 1
@@ -926,24 +929,27 @@ floorplan is derived as follows.
      - Size
    * - Nine 1024x32 macros (685.49 x 385.37 um) and one 256x16 (419.95 x
        136.97 um)
-     - 2.44 mm²
-   * - Cells, about 32,000
-     - 0.65 mm²
-   * - Core at 52% utilization
-     - 5.9 mm², 2.43 mm square
-   * - Macro ring, where the east column stacks 385 + 100 + 685 + 100 +
-       685 + 100 + 385 um
-     - 2,442 um, so the core is 2.45 mm
+     - 2,435,026 um²
+   * - Standard cells, 598,282 um² in the partition and 397,424 um² at the
+       chip level
+     - 995,706 um²
+   * - Core at 52% utilization, rounded up to whole rows of 3.78 um
+     - 6.61 mm², 2,570.40 um square
+   * - Macro ring, where the east column stacks 385.37 + 685.49 + 685.49 +
+       385.37 um with three channels of at least 80 um
+     - 2,382 um, less than the core
    * - Pad cells (180 um), seal ring, bond pads and core ring, per side
-     - about 350 um
-   * - Die
-     - 3.15 mm
+     - 350 um
+   * - Die, rounded up to 10 um
+     - 3,280 um
    * - Pad ring for 20 pads of 80 um per side and two 180 um corners
      - 1.96 mm, less than the die
 
-At RTL freeze you replace the estimate with the synthesized cell area, and
-the core side is the larger of the square root of (macro area + cell area) / 0.52 and
-2.45 mm. The die includes the seal ring and fill.
+The layout uses this die and core (run chip-place-14). The core stands at
+(354.72, 351.54) um, which leaves 31.5 um between the pad cells and the
+core edge for the 27 um core ring. With the cells that chip-place-14
+placed at the chip level (388,583 um²) and the partition's 598,282 um²,
+the die-size script finds the core 51.8% utilized.
 
 Pads
 ----
@@ -974,6 +980,10 @@ This gives 8 VDD, 8 VSS, 11 IOVDD and 11 IOVSS pads, spread over every
 edge, and 42 signal pads. Pad instances are u_pad_<port> (bus bits
 u_pad_rc_data_3), and supply pads u_pad_vdd_<side><n> and so on.
 
+The pads of each side are spread evenly between its corner cells. In
+chip-place-14 their centres stand 129 um apart on every side, from 409 um
+to 2,860 um along the edge.
+
 Macro ring
 ----------
 
@@ -999,19 +1009,105 @@ centre. Their pins are on one long edge.
      - u_flags (north) and u_bis (south), beside the deinterleaver
      - Rotated, pins facing east
 
-The rows have 100 um channels between their macros and about 97 um at each
-end, where the north and south pads come in. The east column has 100 um
-channels, the middle one for the host pads. The west column leaves a
-channel of about 375 um between u_flags and u_bis for the read-channel
-control pads, and rc_data[4:7] and rc_data[0:3] come in at its ends. The
-read-channel input registers stand at these channel mouths, on one balanced
-rc_clk branch. The host output registers stand beside their pads in the
-east column's channels and the north-east corner.
+The macros stand on the core edge, and every channel between neighbouring
+macros has the same width. The east column's four macro edges (385.37 +
+685.49 + 685.49 + 385.37 um) leave 428.68 um of the core's height, so each
+of its three channels is 142.89 um wide, and the rows take the same
+channel between their macros. Channels of 100 um would set the ring 64 um
+inside the core edge, in a strip behind the macros where neither the
+stations nor the bus logic can use the room. Soft blockages hold cells in
+the channels to 20% density, and a 25 um band round the partition to 50%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower left to upper right (um)
+   * - u_buf0_bank0, u_buf0_bank1, u_buf0_bank2
+     - R0
+     - (468.96, 2536.38) to (1154.45, 2921.75), (1296.96, 2536.38) to
+       (1982.45, 2921.75), (2125.44, 2536.38) to (2810.93, 2921.75)
+   * - u_buf1_bank0, u_buf1_bank1, u_buf1_bank2
+     - MX
+     - (468.96, 351.54) to (1154.45, 736.91), (1296.96, 351.54) to
+       (1982.45, 736.91), (2125.44, 351.54) to (2810.93, 736.91)
+   * - u_buf1_bank3, u_buf0_bank3
+     - R270
+     - (2539.68, 879.90) to (2925.05, 1565.39), (2539.68, 1708.14) to
+       (2925.05, 2393.63)
+   * - u_bis, u_flags
+     - R90
+     - (354.72, 879.90) to (491.69, 1299.85), (354.72, 1708.14) to
+       (740.09, 2393.63)
+   * - u_decoder (partition)
+     - R0
+     - (1141.44, 1141.14) to (2138.88, 2139.06)
+
+The positions are those of chip-place-14, on the 0.48 by 0.42 um routing
+grid, so the nine channels measure 142.51 to 142.99 um. Each row ends
+114.2 um from the core edge, where the north and south pads next to the
+corners come in. The east column's middle channel faces host_data[5] and
+host_data[6]. The west column leaves 408.29 um between u_bis and u_flags,
+which faces rc_erasure, rc_clk and rc_valid, while rc_block_start stands
+120 um north of it, behind u_flags. rc_data[0:3] come in at the south-west
+corner and past u_bis, and rc_data[4:7] past u_flags and at the north-west
+corner. The read-channel input registers stand at these channel mouths, on
+one balanced rc_clk branch. The host output registers stand beside their
+pads in the east column's channels and the north-east corner.
 
 The pass controller, the bus registers, the distributor and the partition
-fill the centre. Signals route on Metal1 to Metal5. The macros block Metal1
-to Metal4, so any route over a macro uses Metal5, and the chip's signal
-ports stand on the pads' Metal5 pin shapes.
+fill the centre, where the partition leaves a band of about 400 um to the
+macros' pin edges. Signals route on Metal1 to Metal5. The macros block
+Metal1 to Metal4, so any route over a macro uses Metal5, and the chip's
+signal ports stand on the pads' Metal5 pin shapes.
+
+Station fences
+--------------
+
+Each ring macro has a placement fence in the band in front of its pin
+edge, from its 5 um halo out to 30 um and along the macro's length, on
+whole rows and sites. The fence holds the macro's station registers and no
+other cell. These are the registers whose D or Q shares a net with a
+signal pin of the macro, tied pins aside, and for a bank every register
+and the capture clock gate of its station, so that the registers of the
+correction loop that no macro pin reaches stand at the bank too. After
+global placement the registers at the pins are packed in the order of
+their pins into the rows nearest the macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fence
+     - Size (um)
+     - Cells, share of the fence's area
+   * - Each bank of the rows
+     - 685.4 x 18.9 (five rows)
+     - 147 (146 registers and the clock gate), 72%
+   * - Bank 3 of each buffer
+     - 24.5 x 684.2
+     - 147, 56%
+   * - u_flags
+     - 24.5 x 684.2
+     - 119, 45%
+   * - u_bis
+     - 24.5 x 415.8
+     - 44, 27%
+
+Timing repair adds its buffers and hold cells to the fence of their
+driver. The placement, clock-tree and global-route stages take them out
+again before they legalize, so a buffer that repair puts out along a bus
+is not pulled back to the station. The fences stay on the layout through
+the later stages.
+
+The floorplan check holds every station register to this band, with one
+verdict for the registers at the macro pins and one for the rest of the
+bank stations. Its test moves a merge register of a bank station 200 um
+away from the macro and sees the second verdict fail. In chip-place-14
+and again after global route in chip-grt-8, the far edge of every one of
+the 1,331 station registers (971 at the pins, 360 further in the bank
+stations) stood at most 29.8 um from its macro's pin edge, and its centre
+at most 30.4 um from the nearest signal pin of its macro.
 
 Long buses
 ----------
@@ -1050,14 +1146,17 @@ Clocking
 ========
 
 The core clock runs from the south-west pad on a buffered Metal4 and Metal5
-trunk, through the south-west corner channel, to the middle of the
-partition's south edge, about 450 um south of the die centre. The core's tree starts there,
-and the partition's clock pin is fed from the same point.
+trunk, north past the west end of the south row, then east 40 um clear of
+the south row, which leaves the station fences free, and north again to
+the middle of the partition's south edge, about 500 um south of the die
+centre. The trunk is 1,996 um long, with six buffers, one at its start,
+one every 400 um and one at its end (chip-place-14). The core's tree starts
+at its end, and the partition's clock pin is fed from the same point.
 
 Insertion from the pad is at most 3.5 ns and skew at most 0.6 ns over every
 core_clk sink, macro clock pins and partition registers included. The
-budget gives the pad cell and the trunk (about 2.2 mm) 1.5 ns and the tree
-from the trunk end to the farthest sink (the north-east banks, about 2 mm)
+budget gives the pad cell and the trunk (about 2.0 mm) 1.5 ns and the tree
+from the trunk end to the farthest sink (the north-east banks, about 2.6 mm)
 2.0 ns. The partition's insertion from its clock pin is matched to the
 core's tree within 0.3 ns, half of the skew limit.
 

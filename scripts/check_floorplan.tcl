@@ -453,7 +453,7 @@ if {$level eq "hawfinch_chip"} {
     pass die [format "%.0f um square; the pad ring needs %.0f um, the macro ring %.0f um" $die_width $pad_need $macro_need]
   }
 
-  # The die at RTL freeze, by the specification's 52% rule; the first floorplan keeps 3.15 mm until then
+  # Utilization by the specification's rule: both levels' cells and the SRAMs, the partition counted by its cells
   set partition_cells 0.0
   set metrics [open $::env(CHECK_PARTITION_METRICS)]
   foreach line [split [read $metrics] \n] {
@@ -471,10 +471,9 @@ if {$level eq "hawfinch_chip"} {
       set top_cells [expr {$top_cells + $area}]
     }
   }
-  set freeze_core [expr {max(sqrt(($sram_area + $top_cells + $partition_cells) / 0.52), 2450.0)}]
-  puts [format "check: note die_at_freeze: macros %.2f mm2 and cells %.2f mm2 give a core of %.0f um at 52%%, a die of about %.0f um" \
-    [expr {$sram_area / 1e6}] [expr {($top_cells + $partition_cells) / 1e6}] $freeze_core \
-    [expr {$freeze_core + $die_width - [um [$core dx]]}]]
+  puts [format "check: note core_utilization: macros %.2f mm2 and cells %.2f mm2 fill %.1f%% of the %.2f x %.2f um core" \
+    [expr {$sram_area / 1e6}] [expr {($top_cells + $partition_cells) / 1e6}] \
+    [expr {100 * ($sram_area + $top_cells + $partition_cells) / $core_area}] [um [$core dx]] [um [$core dy]]]
 
   # Pads on their sides in the specification's order
   # As the specification lists them: west south to north, north and south west to east, east north to south
@@ -627,7 +626,9 @@ if {$level eq "hawfinch_chip"} {
     pass partition_centre "centre within [um $offset] um of the die centre"
   }
 
-  # Channels between neighbouring macros
+  # Channels between neighbouring macros, each as wide as the east column's macros leave of the core's height
+  set column_count [llength [lindex $east_column 1]]
+  set channel [expr {([um [$core dy]] - $column_count * $long - 2 * $short) / ($column_count + 1)}]
   set faults {}
   set channels 0
   set macros [concat $ring_insts [list $partition_inst]]
@@ -652,12 +653,13 @@ if {$level eq "hawfinch_chip"} {
         continue
       }
       incr channels
-      if {$gap < $channel_min || $gap > $channel + 1.0} {
-        lappend faults [format "%s to %s: %.1f um" [$first getName] [$second getName] $gap]
+      if {$gap < $channel_min || abs($gap - $channel) > 1.0} {
+        lappend faults [format "%s to %s: %.1f um, not %.1f um" [$first getName] [$second getName] $gap $channel]
       }
     }
   }
-  verdict channels $faults "$channels channels between neighbouring macros, each $channel_min to $channel um"
+  verdict channels $faults [format "%d channels between neighbouring macros, each %.1f um within 1 um, at least %.0f um" \
+    $channels $channel $channel_min]
 
   # Keep-outs: no cell in a halo, channels no fuller than their blockages allow
   set faults {}
@@ -708,37 +710,101 @@ if {$level eq "hawfinch_chip"} {
   pass utilization [format "%.1f%% of the core, macros included" [expr {100 * $utilization}]]
 
   # Station registers in a band in front of their macro's pin edge
+  # A register counts when its D or Q shares a signal pin's net, buffers included, unless a tie cell drives that net.
+  # Where it belongs to a bank station instance, every register of that instance counts, since the whole
+  # correction loop stands at the bank. Those further registers get a verdict of their own.
+  set station_depth [llength [split $station_instances /]]
+  set station_registers {}
+  foreach inst [$block getInsts] {
+    set parts [split [string map {\\ {}} [$inst getName]] /]
+    set owner [join [lrange $parts 0 [expr {$station_depth - 1}]] /]
+    if {[llength $parts] > $station_depth && [string match $station_instances $owner] && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      dict lappend station_registers $owner $inst
+    }
+  }
+  if {[info exists ::env(CHECK_STATIONS_CSV)]} {
+    set table [open $::env(CHECK_STATIONS_CSV) w]
+    puts $table "macro,register,pin,depth_um,nearest_pin_um"
+  }
   set faults {}
+  set bank_faults {}
   set stations 0
+  set bank_registers 0
   foreach macro $ring_insts {
     set box [$macro getBBox]
     set edge [dict get {R0 yMin MX yMax R90 xMax R270 xMin} [$macro getOrient]]
+    set members {}
+    set pin_centres {}
     foreach iterm [$macro getITerms] {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
       if {$net eq "NULL" || [string match *CLK $pin] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
         continue
       }
-      foreach other [concat {*}[lmap reached [buffered_nets $net] {$reached getITerms}] {*}[lmap term [driver_nets $net] {$term getITerms}]] {
+      lappend pin_centres [center [$iterm getBBox]]
+      set root [lindex [concat [list $net] [driver_nets $net]] end]
+      if {[lsearch -glob [lmap term [$root getITerms] {[[$term getInst] getMaster] getName}] sg13g2_tie*] >= 0} {
+        continue
+      }
+      foreach other [concat {*}[lmap reached [buffered_nets $root] {$reached getITerms}]] {
         set role [[$other getMTerm] getName]
         if {($role ne "D" && $role ne "Q") || [[[$other getInst] getMaster] findMTerm SCD] eq "NULL"} {
           continue
         }
-        incr stations
-        set cell [[$other getInst] getBBox]
-        switch $edge {
-          yMin {set depth [expr {[$box yMin] - [$cell yMin]}]; set inside [expr {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax]}]}
-          yMax {set depth [expr {[$cell yMax] - [$box yMax]}]; set inside [expr {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax]}]}
-          xMin {set depth [expr {[$box xMin] - [$cell xMin]}]; set inside [expr {[$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]}]}
-          xMax {set depth [expr {[$cell xMax] - [$box xMax]}]; set inside [expr {[$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]}]}
-        }
-        if {$depth > $station_reach * $units || $depth < 0 || !$inside} {
-          lappend faults [format "%s reaches %.1f um out from the pin edge of %s (%s)" [[$other getInst] getName] [um $depth] [$macro getName] $pin]
+        if {![dict exists $members [$other getInst]]} {
+          dict set members [$other getInst] $pin
         }
       }
     }
+    set owners {}
+    foreach inst [dict keys $members] {
+      set parts [split [string map {\\ {}} [$inst getName]] /]
+      set owner [join [lrange $parts 0 [expr {$station_depth - 1}]] /]
+      if {[dict exists $station_registers $owner] && $owner ni $owners} {
+        lappend owners $owner
+        foreach register [dict get $station_registers $owner] {
+          if {![dict exists $members $register]} {
+            dict set members $register "-"
+          }
+        }
+      }
+    }
+    set deepest 0
+    set farthest 0
+    dict for {inst pin} $members {
+      if {$pin eq "-"} {
+        incr bank_registers
+      } else {
+        incr stations
+      }
+      set cell [$inst getBBox]
+      switch $edge {
+        yMin {set depth [expr {[$box yMin] - [$cell yMin]}]; set inside [expr {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax]}]}
+        yMax {set depth [expr {[$cell yMax] - [$box yMax]}]; set inside [expr {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax]}]}
+        xMin {set depth [expr {[$box xMin] - [$cell xMin]}]; set inside [expr {[$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]}]}
+        xMax {set depth [expr {[$cell xMax] - [$box xMax]}]; set inside [expr {[$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]}]}
+      }
+      set nearest [tcl::mathfunc::min {*}[lmap point $pin_centres {distance $point [center $cell]}]]
+      set deepest [expr {max($deepest, $depth)}]
+      set farthest [expr {max($farthest, $nearest)}]
+      if {[info exists table]} {
+        puts $table [format "%s,%s,%s,%.2f,%.2f" [$macro getName] [$inst getName] $pin [um $depth] [um $nearest]]
+      }
+      if {$depth > $station_reach * $units || $depth < 0 || !$inside} {
+        lappend [expr {$pin eq "-" ? "bank_faults" : "faults"}] \
+          [format "%s stands %.1f um out from the pin edge of %s (%s), %.1f um from its nearest pin" \
+          [$inst getName] [um $depth] [$macro getName] [expr {$pin eq "-" ? "bank station" : $pin}] [um $nearest]]
+      }
+    }
+    puts [format "check: note stations: %s, %d registers, far edge up to %.1f um from the pin edge, centre up to %.1f um from the nearest signal pin" \
+      [$macro getName] [dict size $members] [um $deepest] [um $farthest]]
   }
-  verdict stations $faults "$stations station registers within $station_reach um of their macro's pin edge"
+  if {[info exists table]} {
+    close $table
+  }
+  verdict stations $faults "$stations station registers at macro pins within $station_reach um of their macro's pin edge"
+  verdict bank_stations $bank_faults \
+    "$bank_registers further registers of the bank stations within $station_reach um of their macro's pin edge"
 
   # Every macro supply pin shape under a via of its net
   set faults {}

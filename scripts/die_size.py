@@ -3,7 +3,7 @@
 
 Reads the standard-cell area of both levels from their layout metrics and the ten SRAM
 macros' area from the kit's LEF views, and prints the square core and die that hold them
-at the specification's 52% utilization.
+at the specification's 52% utilization, then the utilization of the chip layout's own core.
 
     python3 scripts/die_size.py [DECODER_METRICS] [CHIP_METRICS]
 """
@@ -27,7 +27,7 @@ def fail(message):
     sys.exit(1)
 
 
-def read_metrics(path):
+def read_metrics(path, keys):
     values = {}
     try:
         lines = pathlib.Path(path).read_text().splitlines()
@@ -38,12 +38,14 @@ def read_metrics(path):
         if len(fields) != 2:
             fail(f"unparsed line in {path}: {line!r}")
         values[fields[0]] = fields[1]
-    if "cell_area_um2" not in values:
-        fail(f"{path} has no cell_area_um2")
-    try:
-        return float(values["cell_area_um2"])
-    except ValueError:
-        fail(f"{path}: cell_area_um2 is {values['cell_area_um2']!r}")
+    for key in keys:
+        if key not in values:
+            fail(f"{path} has no {key}")
+        try:
+            values[key] = float(values[key])
+        except ValueError:
+            fail(f"{path}: {key} is {values[key]!r}")
+    return values
 
 
 def macro_area(name):
@@ -61,8 +63,9 @@ def macro_area(name):
 # Gather the areas
 decoder_metrics = sys.argv[1] if len(sys.argv) > 1 else "build/hawfinch_decoder/placed.metrics"
 chip_metrics = sys.argv[2] if len(sys.argv) > 2 else "build/hawfinch_chip/placed.metrics"
-decoder_cells = read_metrics(decoder_metrics)
-chip_cells = read_metrics(chip_metrics)
+decoder_cells = read_metrics(decoder_metrics, ["cell_area_um2"])["cell_area_um2"]
+chip = read_metrics(chip_metrics, ["cell_area_um2", "core_area_um2"])
+chip_cells = chip["cell_area_um2"]
 macros = sum(count * macro_area(name) for name, count in MACROS.items())
 total = decoder_cells + chip_cells + macros
 print(f"die size: partition cells {decoder_cells:,.0f} um2 ({decoder_metrics})")
@@ -76,3 +79,8 @@ die_side = max(core_side + 2 * RING_MARGIN_UM, PAD_RING_MIN_DIE_UM)
 die_side = math.ceil(die_side / 10.0) * 10.0
 print(f"die size: {total:,.0f} um2 at {UTILIZATION:.0%} needs a core of {core_side:.2f} um square")
 print(f"die size: die {die_side:.0f} um square ({RING_MARGIN_UM:.0f} um for seal ring, pads and core ring on each side)")
+
+# Measure the layout's core against the same areas
+layout_core = chip["core_area_um2"]
+print(f"die size: the layout's core of {layout_core:,.0f} um2 ({math.sqrt(layout_core):.2f} um square) "
+      f"is {total / layout_core:.1%} utilized")

@@ -383,6 +383,18 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Take repair cells back out of the station fences, which the repair adds them to beside their drivers
+# A buffer placed out along a bus would otherwise be pulled back into its driver's fence on legalization.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      $group removeInst $inst
+    }
+  }
+}
+
+# Legalize the repaired cells
 detailed_placement
 check_placement -verbose
 global_connect

@@ -28,8 +28,9 @@ foreach lib [$db getLibs] {
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 set pad_height [um [[$db findMaster sg13g2_IOPadIn] getHeight]]
-set core_width [expr {ceil($core_min_size / $site_width) * $site_width}]
-set core_height [expr {ceil($core_min_size / $row_height) * $row_height}]
+# Round up to whole sites and rows, with a tolerance so that a size that is already whole stays
+set core_width [expr {ceil($core_size / $site_width - 1e-6) * $site_width}]
+set core_height [expr {ceil($core_size / $row_height - 1e-6) * $row_height}]
 set core_x [expr {floor(($die_size - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {floor(($die_size - $core_height) / 2 / $row_height) * $row_height}]
 set ring_room [expr {min($core_x, $core_y) - $io_offset - $pad_height}]
@@ -118,7 +119,8 @@ foreach bterm [$block getBTerms] {
   $pin setPlacementStatus FIRM
 }
 
-# Macro ring, inset so that every channel between ring macros is the same width
+# Macro ring on the core edge, every channel the same width
+# The east column's channels share what its macros leave of the core's height, and the rows take the same width.
 set core_box [$block getCoreArea]
 set left [um [$core_box xMin]]
 set right [um [$core_box xMax]]
@@ -128,23 +130,35 @@ set sram [$db findMaster RM_IHPSG13_2P_1024x32_c2_bm_bist]
 set long [um [$sram getWidth]]
 set short [um [$sram getHeight]]
 lassign $east_column east_orient east_macros
-set column_span [expr {[llength $east_macros] * $long + ([llength $east_macros] + 1) * $channel + 2 * $short}]
-set inset_x [expr {max(0.0, ($right - $left - $column_span) / 2)}]
-set inset_y [expr {max(0.0, ($top - $bottom - $column_span) / 2)}]
-set ring_left [expr {$left + $inset_x}]
-set ring_right [expr {$right - $inset_x}]
-set ring_bottom [expr {$bottom + $inset_y}]
-set ring_top [expr {$top - $inset_y}]
-puts [format "floorplan: macro ring %.2f um and %.2f um inside the core edge" $inset_x $inset_y]
+set channel [expr {($top - $bottom - [llength $east_macros] * $long - 2 * $short) / ([llength $east_macros] + 1)}]
+if {$channel < $channel_min} {
+  error [format "floorplan: the core leaves channels of %.2f um, less than %.0f um" $channel $channel_min]
+}
+puts [format "floorplan: macro ring on the core edge, channels of %.2f um" $channel]
 
-# Place a macro with its lower left corner on the routing grid
+# Place a macro with its lower left corner on the routing grid, a step inward where rounding leaves the core
 proc place_on_grid {name x y orient} {
   set inst [find_inst $name]
+  set core [[ord::get_db_block] getCoreArea]
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   $inst setOrient $orient
   set step_x [expr {round(0.48 * $units)}]
   set step_y [expr {round(0.42 * $units)}]
-  $inst setLocation [expr {round($x * $units / $step_x) * $step_x}] [expr {round($y * $units / $step_y) * $step_y}]
+  set x [expr {round($x * $units / $step_x) * $step_x}]
+  set y [expr {round($y * $units / $step_y) * $step_y}]
+  $inst setLocation $x $y
+  set box [$inst getBBox]
+  if {[$box xMax] > [$core xMax]} {
+    set x [expr {$x - $step_x}]
+  } elseif {[$box xMin] < [$core xMin]} {
+    set x [expr {$x + $step_x}]
+  }
+  if {[$box yMax] > [$core yMax]} {
+    set y [expr {$y - $step_y}]
+  } elseif {[$box yMin] < [$core yMin]} {
+    set y [expr {$y + $step_y}]
+  }
+  $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts [format "floorplan: %s %s at (%.2f, %.2f) to (%.2f, %.2f)" $name $orient \
@@ -155,8 +169,8 @@ proc place_on_grid {name x y orient} {
 foreach {row y_of} [list $north_row top $south_row bottom] {
   lassign $row orient names
   set width [expr {[llength $names] * $long + ([llength $names] - 1) * $channel}]
-  set x [expr {($ring_left + $ring_right - $width) / 2}]
-  set y [expr {$y_of eq "top" ? $ring_top - $short : $ring_bottom}]
+  set x [expr {($left + $right - $width) / 2}]
+  set y [expr {$y_of eq "top" ? $top - $short : $bottom}]
   foreach name $names {
     place_on_grid $name $x $y $orient
     set x [expr {$x + $long + $channel}]
@@ -170,8 +184,8 @@ foreach {column x_of} [list $east_column east $west_column west] {
     set master [[find_inst $name] getMaster]
     set width [um [$master getHeight]]
     set height [um [$master getWidth]]
-    set x [expr {$x_of eq "east" ? $ring_right - $width : $ring_left}]
-    set y [expr {$end eq "south" ? $ring_bottom + $short + $channel : $ring_top - $short - $channel - $height}]
+    set x [expr {$x_of eq "east" ? $right - $width : $left}]
+    set y [expr {$end eq "south" ? $bottom + $short + $channel : $top - $short - $channel - $height}]
     place_on_grid $name $x $y $orient
   }
 }
@@ -185,15 +199,6 @@ place_on_grid $partition [expr {($die_size - [um [$master getWidth]]) / 2}] \
 
 # Remove rows under macros and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# Keep the strip between the core edge and the macro ring free of cells
-if {$inset_x > 0 || $inset_y > 0} {
-  foreach box [list \
-    [list $left $bottom $right $ring_bottom] [list $left $ring_top $right $top] \
-    [list $left $bottom $ring_left $top] [list $ring_right $bottom $right $top]] {
-    odb::dbBlockage_create $block {*}[lmap value $box {expr {int(round($value * $units))}}]
-  }
-}
 
 # Soft blockages over the channels between neighbouring macros
 # A channel that a macro's pin edge faces leaves that macro's station band free.

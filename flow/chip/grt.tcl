@@ -50,6 +50,18 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Take repair cells back out of the station fences, which the repair adds them to beside their drivers
+# A buffer placed out along a bus would otherwise be pulled back into its driver's fence on legalization.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      $group removeInst $inst
+    }
+  }
+}
+
+# Legalize the repaired cells
 detailed_placement
 tee -variable route_log {global_route -end_incremental -verbose}
 
@@ -78,3 +90,26 @@ check_antennas -report_file $reports/grt.antenna.rpt
 source $::env(FLOW_DIR)/common/save.tcl
 set report_wires global_routing
 source $::env(FLOW_DIR)/common/report.tcl
+
+# Report the worst slack into and out of the registers of each station fence, over both corners
+set station_report [open $reports/grt.stations.rpt w]
+foreach group [$block getGroups] {
+  set cells [lmap inst [$group getInsts] {expr {[[$inst getMaster] isSequential] ? [sta::db_inst_to_sta $inst] : [continue]}}]
+  set slacks {}
+  foreach delay {max min} {
+    set worst ""
+    foreach direction {-from -to} {
+      foreach path [find_timing_paths $direction $cells -path_delay $delay -group_path_count 1 -sort_by_slack] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+    lappend slacks $worst
+  }
+  set line [format "grt: %s, %d registers and clock gates, setup slack %.3f ns, hold slack %.3f ns" [$group getName] [llength $cells] {*}$slacks]
+  puts $line
+  puts $station_report $line
+}
+close $station_report

@@ -72,10 +72,12 @@ set corners [list [list $pad_x $start_y] [list $pad_x $turn_y] [list $end_x $tur
 set spacing [expr {$clock_trunk_spacing * $units}]
 set points [list [list $pad_x $start_y]]
 set carried 0.0
+set trunk_length 0
 foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  incr trunk_length $length
   set position [expr {$spacing - $carried}]
   while {$position <= $length} {
     set share [expr {$position / $length}]
@@ -105,9 +107,18 @@ foreach point $points {
 foreach iterm $sinks {
   $iterm connect $driven
 }
-puts "place: clock trunk of $index buffers from $clock_pad to the partition, [llength $sinks] sinks at its end"
+puts [format "place: clock trunk of %d buffers over %.0f um from %s to the partition, %d sinks at its end" \
+  $index [microns $trunk_length] $clock_pad [llength $sinks]]
+
+# Net driven by a tie cell
+proc is_tied {net} {
+  set driver [net_driver $net]
+  return [expr {$driver ne "NULL" && ![string match *dbBTerm* $driver] &&
+                [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
 
 # Find each macro's station registers: flip-flops whose D or Q is wired straight to one of its pins
+# Tied pins are passed over, since reset synchronizers and others share the constant with them.
 set stations {}
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
@@ -117,7 +128,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     set pin [[$iterm getMTerm] getName]
-    if {$net eq "NULL" || [string match *CLK $pin] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [string match *CLK $pin] || [[$iterm getMTerm] getSigType] ne "SIGNAL" || [is_tied $net]} {
       continue
     }
     foreach other [$net getITerms] {
@@ -131,6 +142,97 @@ foreach inst [$block getInsts] {
   }
   puts "place: $count station registers at [$inst getName]"
 }
+
+# Instance name without escapes
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+# Station instance that holds a cell, or nothing
+proc station_owner {inst} {
+  global station_instances
+  set depth [llength [split $station_instances /]]
+  set parts [split [plain_name $inst] /]
+  if {[llength $parts] <= $depth} {
+    return ""
+  }
+  set owner [join [lrange $parts 0 [expr {$depth - 1}]] /]
+  return [expr {[string match $station_instances $owner] ? $owner : ""}]
+}
+
+# Band in front of a macro's pin edge, from the halo out to the reach, on whole rows and sites
+proc station_fence {macro} {
+  global macro_halo station_reach
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set box [$macro getBBox]
+  set near [expr {round($macro_halo * $units)}]
+  set far [expr {round($station_reach * $units)}]
+  switch [$macro getOrient] {
+    R0   {lassign [list [$box xMin] [expr {[$box yMin] - $far}] [$box xMax] [expr {[$box yMin] - $near}]] x0 y0 x1 y1}
+    MX   {lassign [list [$box xMin] [expr {[$box yMax] + $near}] [$box xMax] [expr {[$box yMax] + $far}]] x0 y0 x1 y1}
+    R90  {lassign [list [expr {[$box xMax] + $near}] [$box yMin] [expr {[$box xMax] + $far}] [$box yMax]] x0 y0 x1 y1}
+    R270 {lassign [list [expr {[$box xMin] - $far}] [$box yMin] [expr {[$box xMin] - $near}] [$box yMax]] x0 y0 x1 y1}
+  }
+  set x0 [expr {[$core xMin] + int(ceil(double($x0 - [$core xMin]) / $site_width)) * $site_width}]
+  set x1 [expr {[$core xMin] + int(floor(double($x1 - [$core xMin]) / $site_width)) * $site_width}]
+  set y0 [expr {[$core yMin] + int(ceil(double($y0 - [$core yMin]) / $row_height)) * $row_height}]
+  set y1 [expr {[$core yMin] + int(floor(double($y1 - [$core yMin]) / $row_height)) * $row_height}]
+  return [list $x0 $y0 $x1 $y1]
+}
+
+# Registers and clock gates of each station instance
+set station_members {}
+foreach inst [$block getInsts] {
+  set owner [station_owner $inst]
+  if {$owner ne "" && ([is_scan_flop $inst] || [string match sg13g2_slgcp_* [[$inst getMaster] getName]])} {
+    dict lappend station_members $owner $inst
+  }
+}
+
+# Fence each macro's station registers into the band in front of its pin edge
+# A bank's fence takes every register of the station instance that drives its pins, and its clock gate, so that
+# the registers of the correction loop that no macro pin reaches stay at the bank too. Other cells stay out.
+set fenced 0
+set by_macro {}
+dict for {cell iterm} $stations {
+  dict lappend by_macro [$iterm getInst] $cell
+}
+dict for {macro cells} $by_macro {
+  set members $cells
+  set owners [lsort -unique [lmap cell $cells {station_owner $cell}]]
+  foreach owner $owners {
+    if {$owner ne "" && [dict exists $station_members $owner]} {
+      foreach inst [dict get $station_members $owner] {
+        if {[lsearch -exact $members $inst] < 0} {
+          lappend members $inst
+        }
+      }
+    }
+  }
+  set name station_[string map {/ _} [file dirname [plain_name $macro]]]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  set fence [station_fence $macro]
+  odb::dbBox_create $region {*}$fence
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  set area 0.0
+  foreach inst $members {
+    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  }
+  lassign $fence x0 y0 x1 y1
+  puts [format "place: fence %s of %.1f x %.1f um holds %d cells at %.0f%%" $name [microns [expr {$x1 - $x0}]] \
+    [microns [expr {$y1 - $y0}]] [llength $members] [expr {100.0 * $area / (double($x1 - $x0) * ($y1 - $y0))}]]
+  incr fenced [llength $members]
+}
+puts "place: $fenced cells fenced at [dict size $by_macro] macros"
 
 # Place once to learn where the flip-flops are
 global_placement -timing_driven -density $place_density
@@ -180,10 +282,10 @@ proc pack_stations {macro cells} {
       set site [[$row getSite] getWidth]
       if {$orient in {R0 MX}} {
         set depth [expr {$orient eq "R0" ? [$box yMin] - [$row_box yMin] : [$row_box yMax] - [$box yMax]}]
-        set start [expr {[info exists next($row)] ? $next($row) : [$row_box xMin]}]
+        set start [expr {[info exists next($row)] ? $next($row) : max([$row_box xMin], [$box xMin])}]
         set x [expr {max($start, $position - $width / 2)}]
         set x [expr {[$row_box xMin] + int(ceil(double($x - [$row_box xMin]) / $site)) * $site}]
-        if {$x + $width > [$row_box xMax]} {
+        if {$x + $width > min([$row_box xMax], [$box xMax])} {
           continue
         }
         set cost [expr {abs($x + $width / 2 - $position) + $depth}]
@@ -224,11 +326,11 @@ proc pack_stations {macro cells} {
   }
 }
 
-set by_macro {}
+set packing {}
 dict for {cell iterm} $stations {
-  dict lappend by_macro [$iterm getInst] [list $cell $iterm]
+  dict lappend packing [$iterm getInst] [list $cell $iterm]
 }
-dict for {macro cells} $by_macro {
+dict for {macro cells} $packing {
   pack_stations $macro $cells
 }
 puts "place: [dict size $stations] station registers packed in front of their macro pins"
@@ -237,6 +339,16 @@ puts "place: [dict size $stations] station registers packed in front of their ma
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# Take repair cells back out of the station fences, which the repair adds them to beside their drivers
+# A buffer placed out along a bus would otherwise be pulled back into its driver's fence on legalization.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      $group removeInst $inst
+    }
+  }
+}
 
 # Legalize the other cells around the stations, then free the stations for later steps
 detailed_placement

@@ -1,9 +1,10 @@
 # Chip settings
 
 # Die and pad ring
-set die_size 3150.0
+# The die and core are those that the die-size script gives at the RTL freeze for 52% utilization.
+set die_size 3280.0
 set io_offset 140.0
-set core_min_size 2450.0
+set core_size 2570.40
 set signal_layers Metal1-Metal5
 set port_layer Metal5
 
@@ -31,7 +32,6 @@ set south_row    {MX {u_core/u_buf1_bank0/u_macro u_core/u_buf1_bank1/u_macro u_
 set east_column  {R270 {u_core/u_buf1_bank3/u_macro u_core/u_buf0_bank3/u_macro}}
 set west_column  {R90 {u_core/u_bis/u_macro u_core/u_flags/u_macro}}
 set partition u_core/u_decoder
-set channel 100.0
 set channel_min 80.0
 set macro_halo 5.0
 set partition_halo 5.0
@@ -84,6 +84,7 @@ set test_clock_muxes {u_core/u_rc_clock_mux/u_cell rc_clk u_core/u_host_clock_mu
                       u_core/u_spi_clock_mux/u_cell spi_sclk}
 set test_clock_delays {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set station_reach 30.0
+set station_instances {u_core/u_buf*_station*}
 
 # Clock trees and repair
 set clock_root_buffer sg13g2_buf_16

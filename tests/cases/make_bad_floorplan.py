@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write a copy of a placed DEF with the faults of an edits file."""
 
+import fnmatch
 import re
 import sys
 
@@ -20,17 +21,34 @@ def main():
 
     placement = re.compile(r"^(\s*- (\S+) \S+ .*\+ (?:FIXED|PLACED|FIRM) \( )(-?\d+) (-?\d+)( \) )(\S+)( ;.*)$")
     where = {}
+    units = None
     for index, line in enumerate(lines):
         match = placement.match(line)
         if match:
             where[match.group(2)] = index
+        elif line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(line.split()[3])
 
     for edit in edits:
         kind, names = edit[0], edit[1:]
+        if kind == "move":
+            found = sorted(name for name in where if fnmatch.fnmatchcase(name, names[0]))
+            if not found:
+                sys.exit(f"make_bad_floorplan: no component matches {names[0]} in {good_path}")
+            if units is None:
+                sys.exit(f"make_bad_floorplan: no UNITS line in {good_path}")
+            names = [found[0]] + names[1:]
         for name in names[:2] if kind == "swap" else names[:1]:
             if name not in where:
                 sys.exit(f"make_bad_floorplan: no component {name} in {good_path}")
-        if kind == "orient":
+        if kind == "move":
+            index = where[names[0]]
+            match = placement.match(lines[index])
+            x = int(match.group(3)) + round(float(names[1]) * units)
+            y = int(match.group(4)) + round(float(names[2]) * units)
+            lines[index] = match.expand(rf"\g<1>{x} {y}\g<5>\g<6>\g<7>") + "\n"
+            print(f"make_bad_floorplan: {names[0]} moved by {names[1]}, {names[2]} um")
+        elif kind == "orient":
             index = where[names[0]]
             match = placement.match(lines[index])
             lines[index] = match.expand(rf"\g<1>\g<3> \g<4>\g<5>{names[1]}\g<7>") + "\n"
