@@ -21,6 +21,14 @@ module hawfinch_reset_sync (
   end
 
   // Bypass in test mode so that the tester controls every reset pin directly
-  assign rst_n = test_mode ? async_rst_n : stage2;
+  // Keep the bypass a mux cell so that test_mode at 0 cuts async_rst_n off. Built from gates, it kept a redundant
+  // term on async_rst_n that stayed live in func mode, and the sign-off crossing check saw rst_n reach every
+  // register of the domain through it.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (async_rst_n),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
 
 endmodule

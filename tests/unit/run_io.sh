@@ -7,7 +7,7 @@ WORK="${REPOSITORY}/build/io"
 mkdir -p "${WORK}"
 cd "${REPOSITORY}"
 
-COMMON=(rtl/hawfinch_reset_sync.sv rtl/hawfinch_reset_control.sv rtl/hawfinch_async_fifo.sv)
+COMMON=(tests/models/sg13g2_sim_cells.v rtl/hawfinch_reset_sync.sv rtl/hawfinch_reset_control.sv rtl/hawfinch_async_fifo.sv)
 
 declare -A SOURCES
 SOURCES[io_reset_tb]="tests/unit/io_reset_tb.sv"
