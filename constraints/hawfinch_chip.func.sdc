@@ -32,6 +32,23 @@ set rc_inputs [get_ports {rc_data[*] rc_erasure rc_valid rc_block_start}]
 set_input_delay -clock rc_clk -max 5.5 $rc_inputs
 set_input_delay -clock rc_clk -min 1.0 $rc_inputs
 
+# Scan chain heads
+# The chains enter on rc_data, so these pads also reach the scan data pins of the chain heads, which only test
+# mode uses. Find the heads from each pad, because placement decides the stitching, and give each pad its own
+# exception, because a head may capture another rc_data bit on its data pin, which must stay a timed input.
+foreach port [get_ports {rc_data[*]}] {
+  set chain_heads {}
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    if {[get_property $pin lib_pin_name] eq "SCD"} {
+      lappend chain_heads $pin
+    }
+  }
+  if {[llength $chain_heads] > 0} {
+    # scan_en is held at 0 here, so bound these paths at the 50 ns test period rather than the crossing window, to leave room for the hold delay that test mode needs on them
+    set_max_delay -ignore_clock_latency 50.0 -from $port -to $chain_heads
+  }
+}
+
 # Host interface
 set_input_delay -clock host_clk -max 5.0 [get_ports host_ready]
 set_input_delay -clock host_clk -min 0.0 [get_ports host_ready]
@@ -47,8 +64,11 @@ set_output_delay -clock spi_sclk -max 20.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # Reset and interrupt
-# rst_n asserts asynchronously and each domain releases it through its own synchronizer, so bound the pad to the first stages only
-set_max_delay -ignore_clock_latency 10.0 -from [get_ports rst_n]
+# rst_n asserts asynchronously and each domain releases it through its own synchronizer. Bound the pad to the
+# synchronizers' clear pins only, since the reset nets behind them are timed from the synchronizers' clocks.
+set_max_delay -ignore_clock_latency 10.0 -from [get_ports rst_n] -to [get_pins {u_core/u_reset_control/*/RESET_B}]
+# The SPI domain has no synchronizer, so rst_n clears its registers straight from the pad while spi_sclk is stopped
+set_max_delay -ignore_clock_latency 10.0 -from [get_ports rst_n] -to [get_pins {u_core/u_spi_bridge/u_spi_slave/*/RESET_B}]
 # Hold on the asynchronous reset input means nothing, because no clock launches it
 set_false_path -hold -from [get_ports rst_n]
 # irq is a level that the host polls or takes as an interrupt, asynchronous to every host clock

@@ -105,6 +105,13 @@ from = ["u_core.u_drain.u_host_fifo.storage", "u_core.u_deinterleaver.u_rc_fifo.
 reason = "FIFO words, read only where the synchronized Gray pointer of the other side shows them written"
 
 [[crossing]]
+scheme = "static"
+from = ["rst_n"]
+to = ["u_core.u_spi_bridge.u_spi_slave.*"]
+modes = ["func"]
+reason = "the SPI domain has no reset synchronizer, so rst_n clears its registers straight from the pad. The specification's Resets section runs no SPI frame while rst_n is low, so spi_sclk is stopped whenever rst_n changes"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_core.u_registers.ctrl_host_reset", "u_core.u_registers.ctrl_rc_reset"]
 modes = ["func"]

@@ -36,43 +36,25 @@ global_connect
 detailed_placement
 puts "shift: scan_en behind [llength $scan_enable_delay] delay cells at its pad, ahead of [llength $loads] loads"
 
-# Leave the heads of the scan chains out of this repair
-# Their scan data comes straight from the read-channel pads, and the functional constraints bound that same path
-# by the rc_clk to core_clk maximum delay; the hold that test mode asks there would break it.
-proc scan_heads {net} {
-  set heads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq $::scan_data_pin} {
-      lappend heads "[$inst getName]/$::scan_data_pin"
-    } elseif {[regexp {_buf_[0-9]+$} [[$inst getMaster] getName]]} {
-      lappend heads {*}[scan_heads [[$inst findITerm X] getNet]]
-    }
-  }
-  return $heads
-}
-set heads {}
-foreach input $scan_inputs {
-  lassign [split $input /] pad pin
-  lappend heads {*}[scan_heads [[[$block findInst $pad] findITerm $pin] getNet]]
-}
-set_false_path -hold -to [get_pins $heads]
-puts "shift: [llength $heads] chain heads left to the functional constraints: $heads"
-
-# Leave rst_n out too: in test mode it reaches the reset pins past the bypassed synchronizers, but in functional
-# mode the same wires carry its 10 ns bound to every reset pin of the die
-set_false_path -hold -from [get_ports $reset_port]
-
 # Repair hold in test mode, and keep what it adds through the functional repairs to come
+# The chain heads behind the rc_data pads and the reset pins behind rst_n are repaired here too. Func mode bounds
+# rst_n only to the reset synchronizers and the SPI domain, and the chain heads at the test period, so it has room
+# for the delay.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
+
+# Take repair cells back out of the station fences, which the repair adds them to beside their drivers
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      $group removeInst $inst
+    }
+  }
+}
 detailed_placement
 set added 0
 foreach inst [$block getInsts] {
