@@ -834,8 +834,75 @@ the distributor, the drain, the SPI registers and the hardened partition
 hawfinch_decoder (u_core/u_decoder) at the die centre. The partition holds
 the syndrome unit, the erasure list, the key-equation solver, the Chien
 search and Forney evaluation, the flag update and the burst-indicator
-status bits, about 23,000 cells. The
-rest of the core is about 9,000 cells, 32,000 as placed.
+status bits.
+
+Size
+----
+
+The first estimate was about 32,000 cells as placed, 23,000 in the
+partition and 9,000 in the rest of the core. At CHIEN_POSITIONS = 4 the
+design places 49,847 standard cells, 32,628 in the partition and 17,219 at
+the chip level (runs decoder-place-4 and chip-place-15), so the planned
+size is about 50,000 cells. The design is neither padded nor cut to reach
+a figure. Two positions, the value nearest the first estimate, save about
+2,100 cells but miss the turnaround limit in the workload (search positions
+record in runs/), so 4 stays.
+
+``make unit-sizes`` counts each level's placed cells by unit. A register
+counts for its own unit, and a logic cell is shared among the units whose
+registers or macro pins it feeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, unit
+     - Cells
+     - Registers
+     - Why it is larger than first estimated
+   * - Partition, Chien search and Forney evaluation
+     - 12,849
+     - 2,489
+     - Four search positions, each with its own evaluator and odd-part
+       sums, a 16-slot correction bank for every queue entry (the result is
+       released only after the whole search), and the four-entry
+       key-equation result queue (about 530 cells an entry)
+   * - Partition, key-equation solver
+     - 9,588
+     - 686
+     - 17 coefficient cells, each with full GF(2^8) multipliers for the
+       broadcast discrepancy and the erasure factors
+   * - Partition, syndrome unit
+     - 6,134
+     - 1,200
+     - Two lanes of 16 syndromes, four symbols a cycle each, with erasure
+       lists
+   * - Partition, flag update, burst status, control, correction output,
+       edge registers
+     - 4,057
+     - 783
+     -
+   * - Chip, eight bank stations
+     - 3,358
+     - 1,176
+     - Read, merge, fix and port-B registers of every bank
+   * - Chip, tie cells and input logic at the SRAM pins
+     - 2,314
+     - 0
+     - About 2,170 tie cells hold the SRAMs' test and unused inputs. The
+       kit's fanout limit of 8 gives nearly every pin its own.
+   * - Chip, flag port, drain, scan sequencer, deinterleaver, correction
+       distributor
+     - 9,346
+     - 2,730
+     -
+   * - Chip, pass controller, registers, SPI, reset control, edge
+       registers and the rest
+     - 2,201
+     - 525
+     -
+
+The first estimate left out the search's correction banks and result
+queue, and the tie cells at the SRAM pins.
 
 Every partition input is registered at the partition's edge and every
 output comes from a register, and the core registers them again on its

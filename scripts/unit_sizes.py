@@ -75,7 +75,10 @@ def main():
     kind = {}
     home = {}
     for index, (master, name, connections) in enumerate(cells):
-        if not master.startswith("sg13g2_") or master.startswith("sg13g2_IOPad"):
+        if master.startswith(("sg13g2_Filler", "sg13g2_Corner")):
+            kind[index] = "ring"
+            home[index] = "pad ring"
+        elif not master.startswith("sg13g2_") or master.startswith("sg13g2_IOPad"):
             kind[index] = "macro"
             local = name[len(arguments.prefix):] if name.startswith(arguments.prefix) else name
             home[index] = "pads" if master.startswith("sg13g2_IOPad") else unit_of(local.split("/")[0] + "/", "")
@@ -114,7 +117,7 @@ def main():
             counts[home[index]] += 1.0
             registers[home[index]] += 1
 
-    total_logic = sum(1 for index in kind if kind[index] != "macro")
+    total_logic = sum(1 for index in kind if kind[index] in ("logic", "register"))
     print(f"unit sizes: {len(cells)} instances, {total_logic} standard cells", file=sys.stderr)
     print("unit,cells,registers")
     for unit in sorted(counts, key=lambda unit: -counts[unit]):
