@@ -49,7 +49,7 @@ The first run, on the layout of chip-final-1, failed or could not run these chec
      - The partition's GDS had been streamed again after its run; its run on the current file passes
    * - gatesim
      - ``final/test=reset_length: ... start_while_running: 'assert' failed``
-     - Passed on chip-final-2 (chip-signoff-3)
+     - A bench artifact, fixed in the bench at ec22c08 (see the cause below)
    * - drc
      - Stopped in its extra rules; the density deck had marked 5 windows on Metal1 (M1Fil.h) and 6 on Metal2
        (M2Fil.h)
@@ -132,8 +132,30 @@ crossings, drc and slack failed; its 15 figures went into ``runs/signoff.csv``.
 The sign-off command's own clock figures (latency 2.49 ns, skew 1.42 ns) count the chip's registers of every
 clock, macros and the partition's registers aside; ``make clock-report`` measures the specification's target
 over every core_clk sink (``chip-clock-tree.rst``). gatesim, which had failed the test-mode phase of
-reset_length on chip-final-1's netlist, passed every run on chip-final-2's netlist, whose test clocks are
-balanced; the cause of the earlier failure was not isolated.
+reset_length on chip-final-1's netlist, passed every run on chip-final-2's netlist (see below for the cause).
+
+Cause of the reset_length failure in chip-signoff-1
+---------------------------------------------------
+
+The assertion start_while_running (``pass_start |-> !pass_running`` in the partition's control) fired in the
+test-mode phase of reset_length. The sign-off's gate-level run links the partition as RTL inside the routed,
+scan-stitched core. The bench before commit ec22c08 raised scan_en with rst_n still high, and with test_mode
+at 1 the reset synchronizers are bypassed, so the core's flip-flops shifted. ``u_core/pass_start_q``, which
+drives the partition's pass_start pin, then took its chain neighbours' bits, and the RTL partition, which does
+not shift, read them as pass starts.
+
+The failure was reproduced on a chip layout of the same generation as chip-final-1 (the clock tree stage of
+``build/scanflat/cts``, whose trunk nets still carry the names that chip-signoff-1's rtl check named), with the
+bench before ec22c08: start_while_running fired at 680,165 ns from random start seeds 1 to 3, the same
+message. With the present bench, which holds rst_n low through the shift, the same layout passed 8 of 8
+seeds. On chip-final-2's netlist the old bench first fails beat_outside_pass (the other assertion that
+ec22c08 names), because its chain order differs, and the present bench passed from 41 start states (all ones
+and seeds 1 to 40) with the sign-off's own gate-level sources and command. The fault was in the bench, and no
+fault of the design was found.
+
+Not shown: which bench chip-signoff-1 ran, since the sign-off command empties its folder on each run and
+chip-final-1's netlist is gone. The link rests on the matching message, time and chain order. The gate-level
+run cannot check a shift through the partition, which it runs as RTL; ``make scan-shift`` covers that.
 
 chip-signoff-4
 --------------
