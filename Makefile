@@ -21,7 +21,7 @@ RTL_FILES    = $(wildcard $(addsuffix /*.sv,$(RTL_DIRS)))
 .PHONY: ci bench unit-tests all synth-decoder place-decoder cts-decoder views-decoder synth-chip place-chip pictures equiv \
         grt-decoder route-decoder eco-decoder final-decoder gds-decoder routed-views-decoder cts-chip shift-chip \
         grt-chip route-chip eco-chip final-chip gds-chip pictures-routed clock-report test-clock-report signoff handoff \
-        check-floorplan decoder-sizes test-check-floorplan test-gate clean FORCE
+        check-floorplan decoder-sizes unit-sizes test-check-floorplan test-gate clean FORCE
 .DELETE_ON_ERROR:
 
 all: place-decoder views-decoder place-chip check-floorplan
@@ -141,10 +141,13 @@ $(DECODER_DIR)/final.sha: FORCE $(DECODER_FLOW) flow/decoder/final.tcl $(DECODER
 $(DECODER_DIR)/final.odb: $(DECODER_DIR)/final.sha
 	$(call run_stage,$(@D),final,flow/decoder/final.tcl,$(@D)/eco.odb,$(DECODER_LATE))
 
-$(DECODER_DIR)/final.gds: $(DECODER_DIR)/final.odb scripts/stream_gds.py
+$(DECODER_DIR)/final.gds: $(DECODER_DIR)/final.odb scripts/stream_gds.py scripts/fill_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(DECODER_DIR)/final.def --lef $(CELL_LEFS) --map $(LAYER_MAP) \
-	  --cells $(CELL_GDS) --out $@ > $(DECODER_DIR)/logs/gds.out 2>&1 || { cat $(DECODER_DIR)/logs/gds.out; exit 1; }
+	  --cells $(CELL_GDS) --out $(@D)/routed.gds > $(DECODER_DIR)/logs/gds.out 2>&1 || { cat $(DECODER_DIR)/logs/gds.out; exit 1; }
 	grep '^stream:' $(DECODER_DIR)/logs/gds.out
+	$(PYTHON_EXE) scripts/fill_gds.py --input $(@D)/routed.gds --output $@ --def $(DECODER_DIR)/final.def \
+	  --margin $(FILL_BLOCK_MARGIN) > $(DECODER_DIR)/logs/fill.out 2>&1 || { cat $(DECODER_DIR)/logs/fill.out; exit 1; }
+	grep '^fill:' $(DECODER_DIR)/logs/fill.out
 
 cts-decoder: $(DECODER_DIR)/cts.odb
 grt-decoder: $(DECODER_DIR)/grt.odb
@@ -199,6 +202,13 @@ decoder-sizes:
 	  printf 'CHIEN_POSITIONS=%s: ' $$positions; \
 	  tr '\n' ' ' < $(BUILD)/sizes/chien_$$positions/synth.metrics; echo; \
 	done
+
+# Placed cells of each level by unit, a logic cell shared among the units whose registers it feeds
+unit-sizes: $(DECODER_DIR)/placed.v $(CHIP_DIR)/placed.v
+	mkdir -p $(BUILD)/sizes
+	python3 scripts/unit_sizes.py $(DECODER_DIR)/placed.v > $(BUILD)/sizes/$(DECODER).units.csv
+	python3 scripts/unit_sizes.py $(CHIP_DIR)/placed.v --prefix u_core/ > $(BUILD)/sizes/$(CHIP).units.csv
+	column -s, -t $(BUILD)/sizes/$(DECODER).units.csv $(BUILD)/sizes/$(CHIP).units.csv
 
 # ---------------------------------------------------------------- chip
 
@@ -274,21 +284,29 @@ $(CHIP_DIR)/route.sha: FORCE $(CHIP_FLOW) flow/chip/route.tcl $(CHIP_DIR)/grt.od
 $(CHIP_DIR)/route.odb: $(CHIP_DIR)/route.sha
 	$(call run_stage,$(@D),route,flow/chip/route.tcl,$(@D)/grt.odb,$(CHIP_LATE))
 
-$(CHIP_DIR)/eco.sha: FORCE $(CHIP_FLOW) flow/chip/eco.tcl $(CHIP_DIR)/route.odb
+# The ECO pads test-mode hold on the routed wires, so it reads the test-mode constraints and, as sign-off
+# does, the fast corner alone: with both corners in one session the partition's inputs read hold misses that
+# neither corner has on its own
+CHIP_FAST_ONLY := LIB_FILES="$(cell_lib_fast) $(io_lib_fast) $(sram_libs_fast) $(DECODER_DIR)/routed_views/$(DECODER)_fast.lib"
+
+$(CHIP_DIR)/eco.sha: FORCE $(CHIP_FLOW) flow/chip/eco.tcl $(CHIP_DIR)/route.odb $(CHIP_SHIFT_SDC)
 	$(call stamp,$@,$(filter-out FORCE,$^))
 $(CHIP_DIR)/eco.odb: $(CHIP_DIR)/eco.sha
-	$(call run_stage,$(@D),eco,flow/chip/eco.tcl,$(@D)/route.odb,$(CHIP_LATE))
+	$(call run_stage,$(@D),eco,flow/chip/eco.tcl,$(@D)/route.odb,$(CHIP_FAST_ONLY) SDC_FILE=$(CHIP_SHIFT_SDC))
 
 $(CHIP_DIR)/final.sha: FORCE $(CHIP_FLOW) flow/chip/final.tcl $(CHIP_DIR)/eco.odb
 	$(call stamp,$@,$(filter-out FORCE,$^))
 $(CHIP_DIR)/final.odb: $(CHIP_DIR)/final.sha
 	$(call run_stage,$(@D),final,flow/chip/final.tcl,$(@D)/eco.odb,$(CHIP_LATE))
 
-# Chip GDS: the routed layout with the partition's own GDS, then fill, then the kit's seal ring
+# Chip GDS: the routed layout with the partition's own filled GDS, then fill around it, then the kit's seal ring
 KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 SEAL_RING   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
 DIE_SIZE     = $(shell sed -n 's/^set die_size \([0-9.]*\)/\1/p' flow/chip/settings.tcl)
 FILL_MARGIN ?= 60
+# The partition's fill stays 4 um inside its edge, clear of the top level's wires that reach 0.6 um in to its pins
+# and of the top level's TopMetal1 outside it (TM1Fil.c, 3 um)
+FILL_BLOCK_MARGIN ?= 4
 
 $(CHIP_DIR)/routed.gds: $(CHIP_DIR)/final.odb $(DECODER_DIR)/final.gds scripts/stream_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(CHIP_DIR)/final.def --lef $(CHIP_LEFS) --map $(LAYER_MAP) \
@@ -296,8 +314,9 @@ $(CHIP_DIR)/routed.gds: $(CHIP_DIR)/final.odb $(DECODER_DIR)/final.gds scripts/s
 	  > $(CHIP_DIR)/logs/gds.out 2>&1 || { cat $(CHIP_DIR)/logs/gds.out; exit 1; }
 	grep '^stream:' $(CHIP_DIR)/logs/gds.out
 
-$(CHIP_DIR)/filled.gds: $(CHIP_DIR)/routed.gds scripts/fill_gds.py
+$(CHIP_DIR)/filled.gds: $(CHIP_DIR)/routed.gds $(DECODER_DIR)/routed_views/$(DECODER).lef scripts/fill_gds.py
 	$(PYTHON_EXE) scripts/fill_gds.py --input $< --output $@ --margin $(FILL_MARGIN) \
+	  --blocks $(DECODER_DIR)/routed_views/$(DECODER).lef \
 	  > $(CHIP_DIR)/logs/fill.out 2>&1 || { cat $(CHIP_DIR)/logs/fill.out; exit 1; }
 	grep '^fill:' $(CHIP_DIR)/logs/fill.out
 
