@@ -107,4 +107,8 @@ set route_adjustments {Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_padding 2
+
+# Routed test-mode hold: endpoints under this slack get one delay cell
+set eco_hold_floor 0.02
+set eco_hold_cell sg13g2_dlygate4sd1_1
 set overflow_rounds 3
