@@ -30,3 +30,25 @@ chip-signoff-1,hawfinch_chip,signoff,rtl/,not recorded,not recorded,-2.228,0,not
 chip-signoff-3,hawfinch_chip,signoff,rtl/,0.605,0.000,-2.012,0,52072,20762,443871,64.4,chip-signoff.rst
 chip-signoff-4,hawfinch_chip,signoff decks,rtl/,not run,not run,not run,0,5,20762,443871,64.4,chip-signoff.rst
 flat-2,hawfinch_chip with hawfinch_decoder,final,rtl/,0.030,0.000,-2.063,not run,not run,not recorded,not recorded,not recorded,flat-timing.rst
+chip-place-11,hawfinch_chip,placed,rtl/,not recorded,not recorded,not recorded,not recorded,not run,not recorded,not recorded,not recorded,chip-floorplan-3280.rst
+chip-place-12,hawfinch_chip,placed,rtl/,not recorded,not recorded,not recorded,not recorded,not run,not recorded,not recorded,not recorded,chip-floorplan-3280.rst
+chip-grt-6,hawfinch_chip,grt,rtl/,not recorded,not recorded,not recorded,0,not run,not recorded,not recorded,not recorded,chip-floorplan-3280.rst
+chip-place-13,hawfinch_chip,placed,rtl/,not recorded,not recorded,not recorded,not recorded,not run,not recorded,not recorded,not recorded,chip-floorplan-3280.rst
+chip-grt-7,hawfinch_chip,grt,rtl/,not recorded,not recorded,not recorded,0,not run,not recorded,not recorded,not recorded,chip-floorplan-3280.rst
+chip-place-14,hawfinch_chip,placed,rtl/,0.644,0.000,-1.391,1,not run,not recorded,not recorded,not recorded,chip-floorplan-3280.rst
+chip-cts-9,hawfinch_chip,cts,rtl/,0.337,0.000,0.052,0,not run,not recorded,not recorded,not recorded,chip-floorplan-3280.rst
+chip-shift-3,hawfinch_chip,shift,rtl/,22.250,0.000,0.052,0,not run,not recorded,not recorded,not recorded,chip-floorplan-3280.rst
+chip-grt-8,hawfinch_chip,grt,rtl/,0.965,0.000,0.058,0,not run,not recorded,not recorded,not recorded,chip-floorplan-3280.rst
+decoder-place-4,hawfinch_decoder,placed,rtl/,1.688,0.000,0.383,0,not run,32628,597633,62.0,closure-layout.rst
+decoder-cts-3,hawfinch_decoder,cts,rtl/,1.609,0.000,0.111,0,not run,33539,619124,64.2,closure-layout.rst
+decoder-grt-4,hawfinch_decoder,grt,rtl/,1.608,0.000,0.112,0,not run,34131,623891,64.7,closure-layout.rst
+decoder-final-2,hawfinch_decoder,final,rtl/,1.590,0.000,0.108,0,0,34131,623891,64.7,closure-layout.rst
+chip-place-15,hawfinch_chip,placed,rtl/,1.139,0.000,-1.184,0,not run,17219,389479,57.8,closure-layout.rst
+chip-cts-10,hawfinch_chip,cts,rtl/,0.288,0.000,0.054,0,not run,19592,434932,58.5,closure-layout.rst
+chip-shift-4,hawfinch_chip,shift,rtl/,21.813,0.000,0.064,0,not run,19699,436661,58.5,closure-layout.rst
+chip-grt-9,hawfinch_chip,grt,rtl/,0.888,0.000,0.017,0,not run,20225,440750,58.6,closure-layout.rst
+chip-final-3,hawfinch_chip,final,rtl/,0.897,0.000,0.079,0,0,20225,440750,58.6,closure-layout.rst
+flat-3,hawfinch_chip with hawfinch_decoder,final,rtl/,0.885,0.000,-0.020,not run,not run,not recorded,not recorded,not recorded,closure-layout.rst
+decoder-signoff-5,hawfinch_decoder,signoff,rtl/,1.528,0.000,0.093,0,0,34131,623891,64.7,closure-layout.rst
+chip-final-4,hawfinch_chip,final,rtl/,0.691,0.000,0.079,0,0,20226,440765,58.6,closure-layout.rst
+flat-4,hawfinch_chip with hawfinch_decoder,final,rtl/,0.662,0.000,0.054,not run,not run,not recorded,not recorded,not recorded,closure-layout.rst

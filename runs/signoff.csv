@@ -21,10 +21,10 @@ hawfinch_decoder,core_area_um2,965188
 hawfinch_decoder,die_area_um2,995365
 hawfinch_decoder,excepted_endpoints,0
 hawfinch_decoder,exceptions,1
-hawfinch_decoder,hold_slack_ns,0.085807
+hawfinch_decoder,hold_slack_ns,0.093197
 hawfinch_decoder,period_ns,10
-hawfinch_decoder,power_mw,10.811
-hawfinch_decoder,setup_slack_ns,1.85711
+hawfinch_decoder,power_mw,11.1193
+hawfinch_decoder,setup_slack_ns,1.52748
 hawfinch_decoder,synth_cells,29240
 hawfinch_decoder,timed_endpoints,33412
 hawfinch_decoder,wire_length_um,1.76291e+06

@@ -1,0 +1,152 @@
+Closure of both levels on the freeze outline
+============================================
+
+These runs rebuilt both levels from a clean build folder with ``make gds-decoder routed-views-decoder
+gds-chip`` (8 threads) at commit 8a4bf35 with the fill and ECO changes of 7276ce9 and a880ccc, and signed
+them off. The inputs that changed since the first full pass are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Commit
+     - Reason
+   * - Stop rule from pass 2 on, with the stop_rule bench run
+     - 0b59f5d, 3117d54
+     - Second review, case 14
+   * - The partition's array registers named as the sign-off RTL reader names them
+     - 1049bd0, 494e29a
+     - The partition's rtl check, which listed both units under ``[[retimed]]``
+   * - 3,280 um die, channels derived from the core, station fences
+     - 0578aae
+     - RTL freeze outline, and the specification's 30 um station rule
+   * - Reset bypass as a mux cell, rst_n bounded to the synchronizers, chain-head exceptions, test-mode
+       repair of removal and chain heads
+     - 40eb010, 8e616a4
+     - chip-signoff-3: crossings reset/rst_n, removal/shift, hold/shift
+   * - Partition filled in its own flow, chip fill kept out of it
+     - 7276ce9
+     - chip-signoff-4: M2Fil.h, M3Fil.h, markers inside the partition's outline
+   * - Routed test-mode hold ECO
+     - a880ccc
+     - chip-signoff-5, below
+
+Layout
+------
+
+.. list-table:: Setup WNS, TNS, hold WNS (ns), overflow and router markers, from each stage's report
+   :header-rows: 1
+
+   * - Run
+     - Setup
+     - Hold
+     - Overflow, markers
+     - Cells, utilization
+   * - decoder-place-4
+     - +1.688
+     - +0.383 (ideal clocks)
+     - 0
+     - 32,628, 62.0%
+   * - decoder-final-2
+     - +1.590
+     - +0.108
+     - 0, 0
+     - 34,131, 64.7%
+   * - chip-place-15
+     - +1.139
+     - -1.184 (ideal clocks)
+     - 0
+     - 17,219, 57.8%
+   * - chip-cts-10
+     - +0.288
+     - +0.054
+     - 0
+     - 19,592, 58.5%
+   * - chip-shift-4 (test mode)
+     - +21.813
+     - +0.064
+     - 0
+     - 19,699
+   * - chip-grt-9
+     - +0.888
+     - +0.017
+     - 0
+     - 20,225, 58.6%
+   * - chip-final-3
+     - +0.897
+     - +0.079
+     - 0, 0
+     - 20,225, 58.6%
+   * - chip-final-4 (after the ECO)
+     - +0.691
+     - +0.079
+     - 0, 0
+     - 20,226, 58.6%
+
+The partition's fill reaches 42.3%, 30.6%, 34.9%, 30.4% and 38.4% at least on Metal1 to Metal5 in its own
+800 um windows, and the chip's windows over the partition at least 32.6%, 28.8%, 32.8%, 29.1% and 38.3%
+(the fill script's own count, ``build/*/logs/fill.out``).
+
+chip-signoff-5 and the ECO
+--------------------------
+
+The first whole sign-off run of the chip on chip-final-3 passed 26 checks. It failed crossings, slack and drc
+only on pending rows that nothing failed any more (reset/rst_n, removal/shift, M2Fil.h, M3Fil.h), levels
+because the partition's report then failed its record check, and one hold path in test mode::
+
+   fail hold/shift/fast_1p32V_m40C: -0.015398 ns (at least 0), host_ready to
+   u_core/u_drain/u_host_port/ready_sample$_DFF_PN0_/D; 1 of 14178 endpoints miss
+
+Flat timing on the same netlists (flat-3) found the same path at -0.020 ns and passed every other session.
+The test-mode stage had repaired it on placement estimates. The ECO stage now extracts the routed wires,
+reads them back and puts one delay cell (``sg13g2_dlygate4sd1_1``) in front of each endpoint under 0.02 ns
+of test-mode hold at the fast corner, with every other cell locked, and routes only the nets whose pins
+changed. On chip-final-3 it found only this endpoint (-0.003 ns in its own extraction), added one cell and
+routed four nets with no router marker. The path's functional setup fell from +0.924 to +0.691 ns in the
+flow's report, which is now the chip's worst functional path there.
+
+A first try of the stage timed the wires without reading the extraction back, and listed 20 of the
+partition's inputs at up to -0.095 ns, which sign-off and flat timing both pass. Reading the SPEF back gave
+the sign-off's picture.
+
+The project's own checks
+------------------------
+
+.. list-table:: On decoder-final-2 and chip-final-4
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Result
+   * - Flat timing, routed and extracted, clocks propagated (flat-4)
+     - ``make flat-timing`` with the final netlists and SPEF files
+     - PASS in 4 sessions: func slow setup +0.662, hold +0.234; func fast setup +3.028, hold +0.060;
+       shift slow hold +0.115; shift fast hold +0.054 ns
+   * - Core clock insertion and skew over every core_clk sink
+     - ``make clock-report``
+     - slow: insertion 2.809 ns, skew 0.270 ns over 9,171 sinks, partition +0.093 ns from the core's
+       mean; fast: 1.202 ns, 0.088 ns, +0.011 ns (limits 3.5, 0.6 and 0.3 ns)
+   * - Scan shift through every chain, and the four-state check
+     - ``make scan-shift``
+     - PASS, four chains of 2,364 flip-flops
+   * - Floorplan and scan
+     - ``make check-floorplan``
+     - partition 6 of 6, chip 14 of 14, stations within 30 um
+   * - Long buses
+     - ``make bus-report``
+     - 75 segments of 16 buses, worst setup +2.889 ns, worst hold +0.124 ns
+   * - Equivalence of the placed partition with its RTL
+     - ``make equiv``
+     - EQUIVALENT
+   * - Utilization at the freeze outline
+     - ``scripts/die_size.py``
+     - 51.8% (chip-place-14)
+
+Sign-off
+--------
+
+decoder-signoff-5 (the partition, on decoder-final-2) passed every check but record, whose setup slack and
+power had moved from the first pass's figures (1.528 against 1.857 ns, 11.12 against 10.81 mW). A run with
+``--only slack,power --record`` renewed them, and decoder-signoff-6 is the whole run on the same files.
+chip-signoff-6 is the chip's whole run on chip-final-4, with ``--record``. Their verdicts are in the table of
+``signoff.csv`` runs below.
