@@ -147,6 +147,52 @@ Sign-off
 
 decoder-signoff-5 (the partition, on decoder-final-2) passed every check but record, whose setup slack and
 power had moved from the first pass's figures (1.528 against 1.857 ns, 11.12 against 10.81 mW). A run with
-``--only slack,power --record`` renewed them, and decoder-signoff-6 is the whole run on the same files.
-chip-signoff-6 is the chip's whole run on chip-final-4, with ``--record``. Their verdicts are in the table of
-``signoff.csv`` runs below.
+``--only slack,power --record`` renewed them. decoder-signoff-6, the whole run on the same files, ended in
+``SIGNOFF PASS hawfinch_decoder: 28 passed``.
+
+chip-signoff-6 is the chip's whole run on chip-final-4, with ``--record`` (its 15 figures are in
+``signoff.csv``). It passed 28 checks, among them crossings (12 of 12), slack (48 of 48), drc (3 of 3, after
+3,054 s) and the die-area goal, and failed two:
+
+.. code-block:: text
+
+   ERROR lvs     25 of 26 items passed, 1049 s
+         error inside/hawfinch_decoder: nothing shows that this macro is clean: give its SPICE as netlist,
+         or give its gds and sign that off first
+   FAIL  levels  0 of 1 items passed
+         fail hawfinch_decoder: no run of its own has judged this GDS
+
+Both items read the partition's own report, and decoder-signoff-6 was still running on the same GDS when the
+chip's run started, so the chip's run found no passing report of the partition. The sign-off order is the
+partition first, then the chip, which ``make signoff`` keeps.
+
+.. list-table:: Worst slack of chip-signoff-6 (ns)
+   :header-rows: 1
+
+   * - Check
+     - func slow
+     - func fast
+     - shift slow
+     - shift fast
+   * - setup
+     - +1.295 (SRAM read)
+     - +3.334
+     - +21.968
+     - +23.602
+   * - hold
+     - +0.290
+     - +0.070
+     - +0.117
+     - +0.030
+   * - output setup
+     - +0.796 (host data)
+     - +3.391
+     - +29.018
+     - +35.071
+   * - recovery, removal
+     - +1.701, +0.691
+     - +6.624, +0.239
+     - +29.366, +1.827
+     - +35.695, +0.686
+
+Power from the workload was 56.4 mW for the chip with the partition's 11.12 mW.

@@ -24,8 +24,8 @@ under the 25% of MFil.h in the windows over the partition::
    fail rule/M3Fil.h: 2 of '5.18. M3Fil.h: ...' at (1200.00, 1600.00) in hawfinch_chip, (1600.00, 1600.00) ...
    fail rule/M2Fil.h: 3 of '5.18. M2Fil.h: ...' at (1200.00, 1600.00), (1600.00, 1600.00), (2000.00, 1600.00) ...
 
-The deck gives the centre of each window, so these are the windows from (800, 1200), (1200, 1200) and
-(1600, 1200).
+The positions are the centres of the windows from (800, 1200), (1200, 1200) and (1600, 1200), which are also
+the windows that the fill script's count below finds under 25%.
 
 Fill of the partition
 ---------------------
@@ -48,7 +48,7 @@ The first filled GDS (decoder-fill-1) failed the partition's DRC on fill spacing
 
 with one marker each on Metal1, Metal4 and Metal5. Boxes that two passes of the fill placed on grids of their
 own stood as close as 0.005 um where they met across a corner of the free space. The fill now removes every box
-closer than the spacing to another one (183 boxes of about 270,000) and stops if a pair is left.
+closer than the spacing to another one (181 boxes of 316,798) and stops if a pair is left.
 
 .. list-table:: Coverage of the partition alone, by the fill script's own count
    :header-rows: 1
@@ -89,11 +89,11 @@ The partition's decks on the filled GDS, from a copy of ``signoff/hawfinch_decod
 ``gds`` name the copies in the scratch folder (``signoff run ... --only drc,lvs -j 2``)::
 
    PASS  lvs          9 of 9 items passed, 598 s
-   PASS  drc          3 of 3 items passed, DRC_SECONDS s
+   PASS  drc          3 of 3 items passed, 1851 s
            note: density was not checked
 
-The fill is unconnected, and the partition's LVS takes every box as a net of its own, as the chip's does with
-its own fill. The partition's configuration does not check density, so the coverage above comes from the fill
+The fill is unconnected on every layer, and the partition's LVS passes with it, as the chip's does with its own
+fill. The partition's configuration does not check density, so the coverage above comes from the fill
 script's own count, which gives the same windows as the deck's density rules for the chip (see below).
 
 Fill of the chip
@@ -146,8 +146,7 @@ Every 800 um window over the partition (25 for each layer), by the fill script's
      - 38.0%
      - 0, 0
 
-Windows are named by their lower left corner. The count on the GDS of chip-signoff-4 finds exactly the
-windows that the deck marked there. Over the whole die Metal1 to Metal5 now cover 42.3%, 41.5%, 49.7%, 48.7% and
+Windows are named by their lower left corner. Over the whole die Metal1 to Metal5 now cover 42.3%, 41.5%, 49.7%, 48.7% and
 52.7%, against 41.6%, 40.3%, 48.5%, 48.5% and 52.6% in chip-signoff-4 and the limits of 35% and 60%. A
 geometric check of the merged GDS found no top-level shape on Metal1 to Metal5 within 0.42 um of the
 partition's fill, none on TopMetal1 within 3 um, and no top-level fill within the fill spacing of it.
@@ -155,7 +154,17 @@ partition's fill, none on TopMetal1 within 3 um, and no top-level fill within th
 chip-fill-decks-1
 -----------------
 
-CHIP_DECKS_RESULT
+The chip's decks on the GDS of chip-fill-1, from a copy of ``signoff/hawfinch_chip.toml`` that names that GDS,
+a database exported from the same DEF, and the partition's GDS and run of decoder-fill-2 (``--only drc,lvs -j 2``)::
+
+   PASS  lvs          24 of 24 items passed, 939 s
+   FAIL  drc          3 of 5 items passed, 3858 s
+           fail pending/rule/M2Fil.h: nothing fails under the pending row hawfinch_chip:drc:rule/M2Fil.h: remove the row
+           fail pending/rule/M3Fil.h: nothing fails under the pending row hawfinch_chip:drc:rule/M3Fil.h: remove the row
+           note: not counted: 1241 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+The density deck marked no window, and gives the same coverage of the whole die as the fill script. The only
+failures are the two pending rows, which are now met.
 
 Markers inside the partition's outline, which the chip's decks do not count:
 
@@ -167,13 +176,15 @@ Markers inside the partition's outline, which the chip's decks do not count:
      - chip-fill-decks-1
    * - M1.a, M1.b, M2.a, M2.b (main rules)
      - 768
-     - MAIN_AFTER
+     - 0
    * - M1.d to M5.d (extra rules)
      - 1,278
-     - EXTRA_AFTER
+     - 0
 
 chip-signoff-4's record gives 2,009 main-rule markers inside the outline, which is the whole of its main deck's
-markers. Of them 1,241 are the Pad.fR markers at the pads and 768 lie inside the outline.
+markers. Of them 1,241 are the Pad.fR markers at the pads and 768 lie inside the outline. The main rules ran
+the same way in both runs. The extra rules ran in six parts in chip-signoff-4 and as one deck here, so the
+fill is not shown to be the only cause of the extra-rule markers.
 
 Open items
 ----------
@@ -183,6 +194,7 @@ Open items
   block, and the chip meets them.
 - The partition's configuration does not check density (``[decks] density``), so its own sign-off does not see
   the windows of MFil.h. A denser wiring in a later layout would show only at the chip.
-- The markers inside the partition's outline in the chip's decks are still not explained.
+- Why the chip's fill inside the outline drew markers on the partition's own wires was not found. With that
+  fill gone the chip's decks draw none there.
 - The rows ``hawfinch_chip:drc:rule/M2Fil.h`` and ``rule/M3Fil.h`` in the pending list fail once nothing fails
   under them, and must go when the chip is built with this fill.

@@ -50,5 +50,7 @@ chip-grt-9,hawfinch_chip,grt,rtl/,0.888,0.000,0.017,0,not run,20225,440750,58.6,
 chip-final-3,hawfinch_chip,final,rtl/,0.897,0.000,0.079,0,0,20225,440750,58.6,closure-layout.rst
 flat-3,hawfinch_chip with hawfinch_decoder,final,rtl/,0.885,0.000,-0.020,not run,not run,not recorded,not recorded,not recorded,closure-layout.rst
 decoder-signoff-5,hawfinch_decoder,signoff,rtl/,1.528,0.000,0.093,0,0,34131,623891,64.7,closure-layout.rst
+decoder-signoff-6,hawfinch_decoder,signoff,rtl/,1.528,0.000,0.093,0,0,34131,623891,64.7,closure-layout.rst
 chip-final-4,hawfinch_chip,final,rtl/,0.691,0.000,0.079,0,0,20226,440765,58.6,closure-layout.rst
 flat-4,hawfinch_chip with hawfinch_decoder,final,rtl/,0.662,0.000,0.054,not run,not run,not recorded,not recorded,not recorded,closure-layout.rst
+chip-signoff-6,hawfinch_chip,signoff,rtl/,0.796,0.000,0.030,0,0,20226,440765,58.6,closure-layout.rst

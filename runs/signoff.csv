@@ -1,19 +1,19 @@
 name,figure,value
 hawfinch_chip,bench_pass_cycles,2205
 hawfinch_chip,bench_turnaround_cycles,20150
-hawfinch_chip,cell_area_um2,443871
-hawfinch_chip,core_area_um2,6.01137e+06
-hawfinch_chip,die_area_um2,9.9225e+06
-hawfinch_chip,excepted_endpoints,4474
-hawfinch_chip,exceptions,19
-hawfinch_chip,hold_slack_ns,-2.01174
-hawfinch_chip,max_delays_ns,10
+hawfinch_chip,cell_area_um2,440765
+hawfinch_chip,core_area_um2,6.60696e+06
+hawfinch_chip,die_area_um2,1.07584e+07
+hawfinch_chip,excepted_endpoints,338
+hawfinch_chip,exceptions,21
+hawfinch_chip,hold_slack_ns,0.029534
+hawfinch_chip,max_delays_ns,60
 hawfinch_chip,period_ns,10
-hawfinch_chip,power_mw,67.282
-hawfinch_chip,setup_slack_ns,0.60456
-hawfinch_chip,synth_cells,11855
-hawfinch_chip,timed_endpoints,28079
-hawfinch_chip,wire_length_um,2.57732e+06
+hawfinch_chip,power_mw,56.442
+hawfinch_chip,setup_slack_ns,0.796489
+hawfinch_chip,synth_cells,11842
+hawfinch_chip,timed_endpoints,28073
+hawfinch_chip,wire_length_um,2.48553e+06
 hawfinch_decoder,bench_pass_cycles,2205
 hawfinch_decoder,bench_turnaround_cycles,20150
 hawfinch_decoder,cell_area_um2,621664
