@@ -196,3 +196,25 @@ partition first, then the chip, which ``make signoff`` keeps.
      - +35.695, +0.686
 
 Power from the workload was 56.4 mW for the chip with the partition's 11.12 mW.
+
+Open items and weaknesses
+-------------------------
+
+- The chip's lvs and levels items need a chip run after the partition's run has passed on the same GDS.
+- Mutants that survive the bench, each of which needs a better test (the mutant checks pass, since the
+  counts stay above their limits):
+
+  - chip 15, ``u_scan_sequencer.beat`` never reset, and chip 96, ``u_pass_controller.finish_decoding``
+    inverted in the logic of ``stored_corrected``, both seen in chip-signoff-3 already;
+  - chip 24, test_mode stuck at 0 at the decoder reset synchronizer's bypass mux. The bench does not check
+    that the partition leaves reset at once when rst_n rises in test mode, which the new mux cell makes a
+    separate pin;
+  - partition 7, 13, 28, 99, 101 and 103 (burst status never reset, a slot target bit, a decided bit, the
+    search's output_free and bank enable, and the flag update's all_written).
+
+- The partition's rtl check leaves 42 registers of Chien positions 1 to 3 undecided in its proof; they rest
+  on its random runs, and the equivalence run (``make equiv``) proves the netlist equal to the RTL.
+- The ECO stage selects endpoints by the flow's own extraction, which read -0.003 ns where sign-off read
+  -0.015 ns; an endpoint 0.02 ns above zero in the flow could still miss in sign-off.
+- The sign-off bench's eleven runs take about 32 s together on an idle machine against the 40 s that the
+  sign-off command asks for, and 49 s on a loaded one.
