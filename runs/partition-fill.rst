@@ -154,8 +154,8 @@ partition's fill, none on TopMetal1 within 3 um, and no top-level fill within th
 chip-fill-decks-1
 -----------------
 
-The chip's decks on the GDS of chip-fill-1, from a copy of ``signoff/hawfinch_chip.toml`` that names that GDS,
-a database exported from the same DEF, and the partition's GDS and run of decoder-fill-2 (``--only drc,lvs -j 2``)::
+The chip's decks on the GDS of chip-fill-1, from a copy of ``signoff/hawfinch_chip.toml`` that names that GDS, a
+database exported from the same DEF, and the partition's GDS and run of decoder-fill-2 (``--only drc,lvs -j 2``)::
 
    PASS  lvs          24 of 24 items passed, 939 s
    FAIL  drc          3 of 5 items passed, 3858 s

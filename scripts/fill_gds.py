@@ -34,10 +34,10 @@ MACRO_KEEPOUT = 2.0
 FILL_DATATYPE = 22
 NOFILL_DATATYPE = 23
 
-# A hardened block is filled in its own flow, since the chip's decks take it as signed off alone. Its wires leave gaps
-# of a few tracks, where one box size on a fixed grid left Metal2 at 17.9% over the partition, so each layer takes the largest
-# box first and then smaller ones in what is left, at the least fill spacing (MFil.b). The layers missing here keep
-# the chip's box and pitch, which their sparse wiring leaves room for.
+# A hardened block is filled in its own flow, since the chip's decks take it as signed off alone. Its wires leave
+# gaps of a few tracks, where one box size on a fixed grid left Metal2 at 17.9% over the partition, so each layer
+# takes the largest box first and then smaller ones in what is left, at the least fill spacing (MFil.b). The
+# layers missing here keep the chip's box and pitch, which their sparse wiring leaves room for.
 FILL_SPACING = 0.42
 BLOCK_FILLS = {
     "Metal1": [(5.0, 5.0), (5.0, 2.0), (5.0, 1.0), (3.0, 1.0), (2.0, 1.0), (1.0, 1.0)],
@@ -118,7 +118,8 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--margin", type=float, required=True, help="fill-free band inside the die edge, um")
     parser.add_argument("--def", dest="def_file", help="a hardened block's DEF: fill its die on the layers it wires")
-    parser.add_argument("--blocks", nargs="*", default=[], help="LEF files of hardened blocks that fill their own layers")
+    parser.add_argument("--blocks", nargs="*", default=[],
+                        help="LEF files of hardened blocks that fill their own layers")
     args = parser.parse_args()
 
     layout = kdb.Layout()
@@ -236,7 +237,8 @@ def main():
                 if not layout.cell(index).parent_cells():
                     layout.delete_cell(index)
             left = kdb.Region(top.begin_shapes_rec(fill_layer)).space_check(um(layout, spacing)).count()
-            print(f"fill: {name}: {doomed.count()} boxes closer than {spacing:g} um removed, {left} pairs left", flush=True)
+            print(f"fill: {name}: {doomed.count()} boxes closer than {spacing:g} um removed, {left} pairs left",
+                  flush=True)
             if left:
                 sys.exit(f"fill: {name}: {left} pairs of fill boxes stay closer than {spacing:g} um")
             print(f"fill: {name}: {total / 1e6:.3f} mm2, in {time.time() - start:.0f} s", flush=True)
