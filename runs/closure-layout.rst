@@ -166,6 +166,15 @@ Both items read the partition's own report, and decoder-signoff-6 was still runn
 chip's run started, so the chip's run found no passing report of the partition. The sign-off order is the
 partition first, then the chip, which ``make signoff`` keeps.
 
+chip-signoff-7 ran the two items again on the same files once decoder-signoff-6 had passed
+(``--only lvs,levels``)::
+
+   PASS  lvs          25 of 25 items passed, 688 s
+   PASS  levels       1 of 1 items passed, 0 s
+
+Every item of the chip's sign-off has therefore passed on chip-final-4, but in two runs, and only a single
+whole run that ends in SIGNOFF PASS signs the chip off.
+
 .. list-table:: Worst slack of chip-signoff-6 (ns)
    :header-rows: 1
 
@@ -200,7 +209,8 @@ Power from the workload was 56.4 mW for the chip with the partition's 11.12 mW.
 Open items and weaknesses
 -------------------------
 
-- The chip's lvs and levels items need a chip run after the partition's run has passed on the same GDS.
+- The chip is signed off only by one whole run that ends in SIGNOFF PASS; chip-signoff-6 and chip-signoff-7
+  together passed every item.
 - Mutants that survive the bench, each of which needs a better test (the mutant checks pass, since the
   counts stay above their limits):
 

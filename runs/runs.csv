@@ -54,3 +54,8 @@ decoder-signoff-6,hawfinch_decoder,signoff,rtl/,1.528,0.000,0.093,0,0,34131,6238
 chip-final-4,hawfinch_chip,final,rtl/,0.691,0.000,0.079,0,0,20226,440765,58.6,closure-layout.rst
 flat-4,hawfinch_chip with hawfinch_decoder,final,rtl/,0.662,0.000,0.054,not run,not run,not recorded,not recorded,not recorded,closure-layout.rst
 chip-signoff-6,hawfinch_chip,signoff,rtl/,0.796,0.000,0.030,0,0,20226,440765,58.6,closure-layout.rst
+decoder-fill-1,hawfinch_decoder,signoff decks,rtl/,not run,not run,not run,0,97,not recorded,not recorded,not recorded,partition-fill.rst
+decoder-fill-2,hawfinch_decoder,signoff decks,rtl/,not run,not run,not run,0,0,not recorded,not recorded,not recorded,partition-fill.rst
+chip-fill-1,hawfinch_chip,gds,rtl/,not run,not run,not run,0,not run,not recorded,not recorded,not recorded,partition-fill.rst
+chip-fill-decks-1,hawfinch_chip,signoff decks,rtl/,not run,not run,not run,0,0,not recorded,not recorded,not recorded,partition-fill.rst
+chip-signoff-7,hawfinch_chip,signoff lvs and levels,rtl/,not run,not run,not run,0,not run,20226,440765,58.6,closure-layout.rst
