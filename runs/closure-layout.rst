@@ -206,6 +206,25 @@ whole run that ends in SIGNOFF PASS signs the chip off.
 
 Power from the workload was 56.4 mW for the chip with the partition's 11.12 mW.
 
+make signoff on a clean checkout (release-1)
+--------------------------------------------
+
+``make signoff THREADS=8`` ran on a clean checkout of 9a41ffb with an empty build folder and an empty HOME.
+It rebuilt both levels to GDS, gave ``SIGNOFF PASS hawfinch_decoder: 27 passed`` and then, for the chip,
+``SIGNOFF FAIL hawfinch_chip (not signed off): 29 passed; failed: record``::
+
+   fail power_mw: 67.561, recorded as 56.442 (within 1.13)
+
+The figure that chip-signoff-6 recorded was wrong: that run counted the partition's power as nothing, since
+the partition's run had not yet finished (67.561 - 56.442 = 11.119 mW, the partition's own figure). A run with
+``--only power --record`` on chip-final-4 (chip-signoff-8) recorded 67.561 mW, with the note "each
+hawfinch_decoder counts with the 11.12 mW of its own run". Every other item of the chip passed in release-1,
+lvs and levels among them. The layout of release-1 equals the build's: the same figures to the last digit.
+
+The project's scripts then ran on release-1's build from the same checkout, as the signoff target runs them:
+the clock report and its failing bad input, the floorplan check, equivalence (PASS), flat timing (PASS in
+4 sessions) and the scan shift (PASS).
+
 Open items and weaknesses
 -------------------------
 

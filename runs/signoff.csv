@@ -9,7 +9,7 @@ hawfinch_chip,exceptions,21
 hawfinch_chip,hold_slack_ns,0.029534
 hawfinch_chip,max_delays_ns,60
 hawfinch_chip,period_ns,10
-hawfinch_chip,power_mw,56.442
+hawfinch_chip,power_mw,67.5613
 hawfinch_chip,setup_slack_ns,0.796489
 hawfinch_chip,synth_cells,11842
 hawfinch_chip,timed_endpoints,28073
