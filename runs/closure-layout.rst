@@ -225,11 +225,27 @@ The project's scripts then ran on release-1's build from the same checkout, as t
 the clock report and its failing bad input, the floorplan check, equivalence (PASS), flat timing (PASS in
 4 sessions) and the scan shift (PASS).
 
+release-2
+---------
+
+The chip's sign-off command ran again on release-1's build, from a checkout of 5eac047 (release-1's commit
+with the corrected power figure and these records), as the signoff target runs it::
+
+   PASS  lvs          25 of 25 items passed, 837 s
+   PASS  drc          3 of 3 items passed, 2205 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hawfinch_chip: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+With release-1's SIGNOFF PASS of the partition and the scripts' passes on the same build, both levels are
+signed off. The lock check is not applicable in a checkout outside the project's working folder, where the
+locked limits are not found; in the working folder it passes (chip-signoff-6, decoder-signoff-6). One
+uninterrupted ``make signoff`` has not yet run to its end: release-1 stopped at the chip's record check, and
+release-2 ran the rest of its steps.
+
 Open items and weaknesses
 -------------------------
 
-- The chip is signed off only by one whole run that ends in SIGNOFF PASS; chip-signoff-6 and chip-signoff-7
-  together passed every item.
 - Mutants that survive the bench, each of which needs a better test (the mutant checks pass, since the
   counts stay above their limits):
 

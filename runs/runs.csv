@@ -61,3 +61,4 @@ chip-fill-decks-1,hawfinch_chip,signoff decks,rtl/,not run,not run,not run,0,0,n
 chip-signoff-7,hawfinch_chip,signoff lvs and levels,rtl/,not run,not run,not run,0,not run,20226,440765,58.6,closure-layout.rst
 release-1,both levels,signoff,rtl/,0.796,0.000,0.030,0,0,20226,440765,58.6,closure-layout.rst
 chip-signoff-8,hawfinch_chip,signoff power,rtl/,not run,not run,not run,0,not run,20226,440765,58.6,closure-layout.rst
+release-2,hawfinch_chip,signoff,rtl/,0.796,0.000,0.030,0,0,20226,440765,58.6,closure-layout.rst
