@@ -20,7 +20,7 @@ RTL_FILES    = $(wildcard $(addsuffix /*.sv,$(RTL_DIRS)))
 
 .PHONY: ci bench unit-tests all synth-decoder place-decoder cts-decoder views-decoder synth-chip place-chip pictures equiv \
         grt-decoder route-decoder eco-decoder final-decoder gds-decoder routed-views-decoder cts-chip shift-chip \
-        grt-chip route-chip eco-chip final-chip gds-chip pictures-routed clock-report test-clock-report signoff handoff \
+        grt-chip route-chip eco-chip final-chip gds-chip views-chip pictures-routed clock-report test-clock-report signoff handoff \
         check-floorplan decoder-sizes unit-sizes test-check-floorplan test-gate clean FORCE
 .DELETE_ON_ERROR:
 
@@ -149,6 +149,12 @@ $(DECODER_DIR)/final.gds: $(DECODER_DIR)/final.odb scripts/stream_gds.py scripts
 	  --margin $(FILL_BLOCK_MARGIN) > $(DECODER_DIR)/logs/fill.out 2>&1 || { cat $(DECODER_DIR)/logs/fill.out; exit 1; }
 	grep '^fill:' $(DECODER_DIR)/logs/fill.out
 
+# Extraction at each corner, from the final stage's nominal one
+$(DECODER_DIR)/final.spef $(DECODER_DIR)/final.v $(DECODER_DIR)/final.def: $(DECODER_DIR)/final.odb
+
+$(DECODER_DIR)/final_%.spef: $(DECODER_DIR)/final.spef scripts/corner_spef.py
+	python3 scripts/corner_spef.py --corner $* --input $< --output $@
+
 cts-decoder: $(DECODER_DIR)/cts.odb
 grt-decoder: $(DECODER_DIR)/grt.odb
 route-decoder: $(DECODER_DIR)/route.odb
@@ -179,13 +185,15 @@ views-decoder: $(DECODER_VIEWS)
 DECODER_ROUTED_VIEWS := $(DECODER_DIR)/routed_views/$(DECODER).lef \
                         $(foreach corner,$(CORNERS),$(DECODER_DIR)/routed_views/$(DECODER)_$(corner).lib)
 
-$(DECODER_DIR)/routed_views.sha: FORCE $(FLOW_COMMON) flow/decoder/views.tcl $(DECODER_DIR)/final.odb $(DECODER_DIR)/views.sdc
+$(DECODER_DIR)/routed_views.sha: FORCE $(FLOW_COMMON) flow/decoder/views.tcl $(DECODER_DIR)/final.odb $(DECODER_DIR)/views.sdc \
+                                  scripts/corner_spef.py
 	$(call stamp,$@,$(filter-out FORCE,$^))
 
-$(DECODER_DIR)/routed_views/$(DECODER)_%.lib: $(DECODER_DIR)/routed_views.sha $(DECODER_DIR)/views.sdc
+# Each corner's view reads that corner's extraction
+$(DECODER_DIR)/routed_views/$(DECODER)_%.lib: $(DECODER_DIR)/routed_views.sha $(DECODER_DIR)/views.sdc $(DECODER_DIR)/final_%.spef
 	mkdir -p $(@D)
 	$(call run_stage,$(DECODER_DIR),routed_views_$*,flow/decoder/views.tcl,$(DECODER_DIR)/final.odb,\
-	  VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SPEF=$(DECODER_DIR)/final.spef LIB_FILES="$(cell_lib_$*)" \
+	  VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SPEF=$(DECODER_DIR)/final_$*.spef LIB_FILES="$(cell_lib_$*)" \
 	  SDC_FILE=$(DECODER_DIR)/views.sdc)
 
 $(DECODER_DIR)/routed_views/$(DECODER).lef: $(DECODER_DIR)/routed_views/$(DECODER)_slow.lib
@@ -332,6 +340,32 @@ $(CHIP_DIR)/signoff.odb: $(CHIP_DIR)/final.odb scripts/export_odb.tcl
 
 gds-chip: $(CHIP_DIR)/final.gds $(CHIP_DIR)/signoff.odb
 
+# Extraction at each corner, from the final stage's nominal one
+$(CHIP_DIR)/final.spef $(CHIP_DIR)/final.v $(CHIP_DIR)/final.def: $(CHIP_DIR)/final.odb
+
+$(CHIP_DIR)/final_%.spef: $(CHIP_DIR)/final.spef scripts/corner_spef.py
+	python3 scripts/corner_spef.py --corner $* --input $< --output $@
+
+# Views of the routed chip, one session for each corner, each on that corner's extraction
+CHIP_VIEWS := $(CHIP_DIR)/views/$(CHIP).lef $(foreach corner,$(CORNERS),$(CHIP_DIR)/views/$(CHIP)_$(corner).lib)
+
+$(CHIP_DIR)/views.sdc: $(CHIP_SDC)
+	grep -v set_driving_cell $< > $@
+
+$(CHIP_DIR)/views.sha: FORCE $(FLOW_COMMON) flow/chip/views.tcl $(CHIP_DIR)/final.odb $(CHIP_DIR)/views.sdc \
+                       scripts/corner_spef.py $(DECODER_ROUTED_VIEWS)
+	$(call stamp,$@,$(filter-out FORCE,$^))
+
+$(CHIP_DIR)/views/$(CHIP)_%.lib: $(CHIP_DIR)/views.sha $(CHIP_DIR)/views.sdc $(CHIP_DIR)/final_%.spef
+	mkdir -p $(@D)
+	$(call run_stage,$(CHIP_DIR),views_$*,flow/chip/views.tcl,$(CHIP_DIR)/final.odb,\
+	  VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SPEF=$(CHIP_DIR)/final_$*.spef SDC_FILE=$(CHIP_DIR)/views.sdc \
+	  LIB_FILES="$(cell_lib_$*) $(io_lib_$*) $(sram_libs_$*) $(DECODER_DIR)/routed_views/$(DECODER)_$*.lib")
+
+$(CHIP_DIR)/views/$(CHIP).lef: $(CHIP_DIR)/views/$(CHIP)_slow.lib
+
+views-chip: $(CHIP_VIEWS)
+
 cts-chip: $(CHIP_DIR)/cts.odb
 shift-chip: $(CHIP_DIR)/shift.odb
 grt-chip: $(CHIP_DIR)/grt.odb
@@ -413,10 +447,11 @@ CLOCK_LIMITS = CLOCK_INSERTION_LIMIT=3.5 CLOCK_SKEW_LIMIT=0.6 CLOCK_PARTITION_LI
   CLOCK_PAD_PIN=u_pad_core_clk/pad
 clock_libs_slow = $(cell_lib_slow) $(io_lib_slow) $(sram_libs_slow)
 clock_libs_fast = $(cell_lib_fast) $(io_lib_fast) $(sram_libs_fast)
-CLOCK_INPUTS = $(CHIP_DIR)/final.odb $(DECODER_DIR)/final.odb
+CLOCK_INPUTS = $(CHIP_DIR)/final.odb $(DECODER_DIR)/final.odb $(foreach corner,slow fast,$(CHIP_DIR)/final_$(corner).spef \
+               $(DECODER_DIR)/final_$(corner).spef)
 clock_session = $(CLOCK_LIMITS) CLOCK_CORNER=$(1) CLOCK_LIBS="$(clock_libs_$(1))" CLOCK_TOP=$(CHIP) \
   CLOCK_NETLISTS="$(CHIP_DIR)/final.v $(DECODER_DIR)/final.v" CLOCK_SDC=$(CHIP_SDC) CLOCK_PARTITION=u_core/u_decoder \
-  CLOCK_SPEFS="top $(CHIP_DIR)/final.spef u_core\\/u_decoder $(DECODER_DIR)/final.spef" $(3) \
+  CLOCK_SPEFS="top $(CHIP_DIR)/final_$(1).spef u_core\\/u_decoder $(DECODER_DIR)/final_$(1).spef" $(3) \
   $(call timer,scripts/clock_report.tcl,$(2))
 
 clock-report: $(CLOCK_INPUTS)
@@ -438,29 +473,43 @@ test-clock-report: $(CLOCK_INPUTS)
 	@echo "test: the clock report failed on the late partition feed as it must"
 
 # Both levels to GDS, the sign-off command on each, then the project's own checks; the first failure stops it
-signoff: gds-decoder routed-views-decoder gds-chip
+# The partition's run must end before the chip's, whose levels, lvs and power checks read its report.
+CORNER_SPEFS := $(foreach corner,$(CORNERS),$(DECODER_DIR)/final_$(corner).spef $(CHIP_DIR)/final_$(corner).spef)
+
+signoff: gds-decoder routed-views-decoder gds-chip $(CORNER_SPEFS)
 	signoff run signoff/$(DECODER).toml -j 8 --out $(BUILD)/signoff/$(DECODER)
 	signoff run signoff/$(CHIP).toml -j 8 --out $(BUILD)/signoff/$(CHIP)
 	$(MAKE) --no-print-directory clock-report test-clock-report check-floorplan equiv
 	$(MAKE) --no-print-directory flat-timing scan-shift CHIP_FINAL_NETLIST=$(CHIP_DIR)/final.v \
-	  DECODER_FINAL_NETLIST=$(DECODER_DIR)/final.v CHIP_FINAL_SPEF=$(CHIP_DIR)/final.spef \
-	  DECODER_FINAL_SPEF=$(DECODER_DIR)/final.spef
+	  DECODER_FINAL_NETLIST=$(DECODER_DIR)/final.v CHIP_FINAL_SPEF=$(CHIP_DIR)/final_%.spef \
+	  DECODER_FINAL_SPEF=$(DECODER_DIR)/final_%.spef
 
-# Hand-off views of both levels
+# Hand-off views of both levels, with a manifest of what was built
 HANDOFF := $(BUILD)/handoff
-handoff: gds-decoder routed-views-decoder gds-chip
+MODES   := func shift
+handoff_level = \
+  cp $(1)/final.v $(HANDOFF)/netlist/$(2).v && \
+  $(foreach corner,$(CORNERS),cp $(1)/final_$(corner).spef $(HANDOFF)/spef/$(2)_$(corner).spef && \
+    cp $(3)/$(2)_$(corner).lib $(HANDOFF)/lib/ &&) \
+  cp $(3)/$(2).lef $(HANDOFF)/lef/ && \
+  $(foreach mode,$(MODES),cp constraints/$(2).$(mode).sdc $(HANDOFF)/sdc/ &&) true
+
+HANDOFF_SOURCE = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),+changes)
+
+handoff: gds-decoder routed-views-decoder gds-chip views-chip $(CORNER_SPEFS)
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	echo "hawfinch-ecc $(HANDOFF_SOURCE)" > $(HANDOFF)/SOURCE
 	cp $(CHIP_DIR)/final.gds $(HANDOFF)/gds/$(CHIP).gds
 	cp $(DECODER_DIR)/final.gds $(HANDOFF)/gds/$(DECODER).gds
-	cp $(DECODER_DIR)/routed_views/$(DECODER).lef $(HANDOFF)/lef/
-	cp $(DECODER_DIR)/routed_views/$(DECODER)_*.lib $(HANDOFF)/lib/
-	cp $(CHIP_DIR)/final.v $(HANDOFF)/netlist/$(CHIP).v
-	cp $(DECODER_DIR)/final.v $(HANDOFF)/netlist/$(DECODER).v
-	cp $(CHIP_DIR)/final.spef $(HANDOFF)/spef/$(CHIP).spef
-	cp $(DECODER_DIR)/final.spef $(HANDOFF)/spef/$(DECODER).spef
-	cp constraints/*.sdc $(HANDOFF)/sdc/
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) views in $(HANDOFF)"
+	$(call handoff_level,$(DECODER_DIR),$(DECODER),$(DECODER_DIR)/routed_views)
+	$(call handoff_level,$(CHIP_DIR),$(CHIP),$(CHIP_DIR)/views)
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | \
+	  while read -r file; do printf '%s %12d %s\n' "$$(sha256sum "$$file" | cut -c1-64)" "$$(stat -c %s "$$file")" "$$file"; \
+	  done > MANIFEST
+	@echo "handoff: $(HANDOFF_SOURCE) into $(HANDOFF)"
+	@awk '{printf "handoff: %-44s %12d bytes\n", $$3, $$2}' $(HANDOFF)/MANIFEST
+	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files"
 
 # ---------------------------------------------------------------- tests
 
@@ -580,3 +629,4 @@ test-bus-report:
 	grep -q '^bus: FAIL Test, nowhere to bank-pair select: no register matches u_core/u_no_such_unit/data\*' \
 	  $(BUS_DIR)/test/missing.out
 	@echo "test: the bus report failed on a pattern that matches nothing, as it must"
+

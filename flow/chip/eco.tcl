@@ -26,9 +26,13 @@ puts "eco: [drc_markers $reports/eco.drc.rpt] markers left"
 # of hold at the fast corner once routed. This stage reads the test-mode constraints, so it times the routed
 # wires in that mode and puts one delay cell in front of each endpoint under the floor, then routes only the nets
 # whose pins changed. The functional setup slack of those paths is checked by the final stage and sign-off.
+# The session holds the fast corner alone, so it reads the extraction with that corner's lower capacitance, as
+# sign-off times it. On the nominal wires the flow read 3 ps of a hold miss that sign-off read as 15 ps.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/eco.spef
-read_spef $::env(RESULTS_DIR)/eco.spef
+puts [exec python3 scripts/corner_spef.py --corner fast --input $::env(RESULTS_DIR)/eco.spef \
+  --output $::env(RESULTS_DIR)/eco_fast.spef]
+read_spef $::env(RESULTS_DIR)/eco_fast.spef
 set block [ord::get_db_block]
 set pins_before {}
 foreach net [$block getNets] {
