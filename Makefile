@@ -630,3 +630,31 @@ test-bus-report:
 	  $(BUS_DIR)/test/missing.out
 	@echo "test: the bus report failed on a pattern that matches nothing, as it must"
 
+# ---------------------------------------------------------------- pad list
+
+.PHONY: pad-list check-pad-list test-pad-list
+
+PAD_DIR ?= $(BUILD)/pads
+PAD_DEF ?= $(CHIP_DIR)/final.def
+
+# Pad tables of doc/pad_list.rst from the chip's final DEF, read as it is without building it
+pad-list:
+	$(PYTHON_EXE) scripts/pad_list.py --def $(PAD_DEF) --lef $(IO_LEFS) --update doc/pad_list.rst
+
+check-pad-list:
+	$(PYTHON_EXE) scripts/pad_list.py --def $(PAD_DEF) --lef $(IO_LEFS) --check doc/pad_list.rst
+
+# The pad list must fail on a DEF with two pads swapped and a pad's net renamed
+test-pad-list:
+	mkdir -p $(PAD_DIR)/test
+	printf 'swap u_pad_rc_data_0 u_pad_rc_data_1\n' > $(PAD_DIR)/test/bad_pads.edits
+	python3 tests/cases/make_bad_floorplan.py $(PAD_DIR)/test/bad_pads.edits $(PAD_DEF) $(PAD_DIR)/test/swapped.def
+	sed 's/^\( *\)- irq ( PIN irq )/\1- irq_pad ( PIN irq )/' $(PAD_DIR)/test/swapped.def > $(PAD_DIR)/test/bad_pads.def
+	rm $(PAD_DIR)/test/swapped.def
+	! $(PYTHON_EXE) scripts/pad_list.py --def $(PAD_DIR)/test/bad_pads.def --lef $(IO_LEFS) \
+	  > $(PAD_DIR)/test/bad_pads.out 2>&1
+	grep '^pads: FAIL' $(PAD_DIR)/test/bad_pads.out
+	grep -q '^pads: FAIL west pad 3 is rc_data\[1\], the specification has rc_data\[0\]$$' $(PAD_DIR)/test/bad_pads.out
+	grep -q '^pads: FAIL west pad 4 is rc_data\[0\], the specification has rc_data\[1\]$$' $(PAD_DIR)/test/bad_pads.out
+	grep -q '^pads: FAIL u_pad_irq: its pad pin is on net irq_pad, the port irq is on irq$$' $(PAD_DIR)/test/bad_pads.out
+	@echo "test: the pad list failed on two swapped pads and a renamed pad net, as it must"
