@@ -517,7 +517,7 @@ handoff: gds-decoder routed-views-decoder gds-chip views-chip $(CORNER_SPEFS)
 ci:
 	scripts/ci.sh
 
-# The chip testbench's ten runs, without the sign-off command
+# The chip testbench's eleven runs, without the sign-off command
 bench:
 	tb/run_bench.sh
 
@@ -604,9 +604,9 @@ flat-timing: $(CHIP_FINAL_NETLIST) $(DECODER_FINAL_NETLIST) $(if $(CHIP_FINAL_SP
 .PHONY: bus-report test-bus-report
 
 # The chip's extracted final stage once it exists, else its placement, read as they are without building them
-BUS_STAGE  ?= $(if $(wildcard $(CHIP_DIR)/final.spef),final,placed)
+BUS_STAGE  ?= $(if $(wildcard $(CHIP_DIR)/final_slow.spef),final,placed)
 BUS_DEF    ?= $(CHIP_DIR)/$(BUS_STAGE).def
-BUS_SPEF   ?= $(if $(filter final,$(BUS_STAGE)),$(CHIP_DIR)/final.spef)
+BUS_SPEF   ?= $(if $(filter final,$(BUS_STAGE)),$(CHIP_DIR)/final_%.spef)
 BUS_DIR    ?= $(BUILD)/bus
 BUS_COMMIT  = $(shell git rev-parse --short HEAD 2> /dev/null)$(if $(shell git status --porcelain --untracked-files=no 2> /dev/null),+changes)
 
@@ -629,6 +629,12 @@ test-bus-report:
 	grep -q '^bus: FAIL Test, nowhere to bank-pair select: no register matches u_core/u_no_such_unit/data\*' \
 	  $(BUS_DIR)/test/missing.out
 	@echo "test: the bus report failed on a pattern that matches nothing, as it must"
+	! BUS_EXTRA_EDGE_GROUPS='{Test no_such_ input}' \
+	  $(call bus_report,$(BUS_DIR)/test/missing_pin.log,$(BUS_DIR)/test/missing_pin.csv) > $(BUS_DIR)/test/missing_pin.out 2>&1
+	grep '^bus: FAIL' $(BUS_DIR)/test/missing_pin.out
+	grep -q '^bus: FAIL Test, u_core/u_decoder no_such_\* inputs: no input pin of u_core/u_decoder matches no_such_\*$$' \
+	  $(BUS_DIR)/test/missing_pin.out
+	@echo "test: the bus report failed on a partition pin prefix that matches nothing, as it must"
 
 # ---------------------------------------------------------------- pad list
 

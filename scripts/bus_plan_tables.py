@@ -91,11 +91,17 @@ def sha(path):
     return digest.hexdigest()[:12]
 
 
+# Escape a trailing underscore outside literals, which reStructuredText would take for a reference
+def rst_text(cell):
+    parts = re.split(r"(``.*?``)", str(cell))
+    return "".join(part if part.startswith("``") else re.sub(r"(?<=\w)_(?=\W|$)", r"\\_", part) for part in parts)
+
+
 def list_table(header, rows):
     lines = [".. list-table::", "   :header-rows: 1", ""]
     for row in [header] + rows:
         for index, cell in enumerate(row):
-            lines.append(("   * - " if index == 0 else "     - ") + str(cell))
+            lines.append(("   * - " if index == 0 else "     - ") + rst_text(cell))
     return lines
 
 
@@ -219,13 +225,34 @@ def depths_table(boxes):
     return list_table(["Station", "Registers", "Far edge from the pin edge (um)"], rows)
 
 
+def families(segments):
+    groups = {}
+    for row in segments:
+        groups.setdefault(row["bus"].split(",")[0], []).append(row)
+    return groups
+
+
+def type_dict(text):
+    counts = {}
+    if text != "none":
+        for part in text.split(", "):
+            found = re.fullmatch(r"(\S+) x(\d+)", part)
+            if not found:
+                fail("cannot read the repeater type %r" % part)
+            counts[found.group(1)] = counts.get(found.group(1), 0) + int(found.group(2))
+    return counts
+
+
+def type_list(counts):
+    if not counts:
+        return "none"
+    return ", ".join("%s x%d" % item for item in sorted(counts.items(), key=lambda item: (-item[1], item[0])))
+
+
 # Buses, each over all its segments, weighted by their wire
 def buses_table(segments):
-    families = {}
-    for row in segments:
-        families.setdefault(row["bus"].split(",")[0], []).append(row)
     rows = []
-    for family, members in families.items():
+    for family, members in families(segments).items():
         layers = {}
         bands = {}
         for row in members:
@@ -250,14 +277,69 @@ def buses_table(segments):
                        "Delay cells", "Setup, slow (ns)", "Hold, slow and fast (ns)"], rows)
 
 
+# Buffers, inverters and delay cells of each bus by master, summed over its segments
+def repeaters_table(segments):
+    rows = []
+    for family, members in families(segments).items():
+        counts = {}
+        for row in members:
+            for master, count in type_dict(row["repeater_types"]).items():
+                counts[master] = counts.get(master, 0) + count
+        rows.append([family, sum(int(row["repeaters"]) for row in members),
+                     sum(int(row["inverters"]) for row in members), sum(int(row["delay_cells"]) for row in members),
+                     type_list(counts)])
+    return list_table(["Bus", "Buffers", "Inverters", "Delay cells", "Cells by master"], rows)
+
+
 def segments_table(segments):
     rows = [[row["bus"], row["from"], row["to"], row["bits"], "%.0f" % float(row["length_um"]), row["bands"],
-             row["repeaters"], row["setup_slow_ns"], row["hold_slow_ns"], row["hold_fast_ns"]] for row in segments]
-    return list_table(["Bus", "From", "To", "Bits", "Length (um)", "Bands", "Repeaters", "Setup, slow (ns)",
-                       "Hold, slow (ns)", "Hold, fast (ns)"], rows)
+             shares(share_dict(row["layers"], ":"), " ", 3), row["repeaters"], row["setup_slow_ns"],
+             row["hold_slow_ns"], row["hold_fast_ns"]]
+            for row in segments if row["kind"] == "registers"]
+    return list_table(["Bus", "From", "To", "Bits", "Length (um)", "Bands", "Layers, largest shares", "Repeaters",
+                       "Setup, slow (ns)", "Hold, slow (ns)", "Hold, fast (ns)"], rows)
 
 
-def run_table(segments, log_path, def_path, lef_paths):
+# Registers of an edge segment, each folder named once
+def register_list(text):
+    parts = []
+    folder = None
+    for item in sorted(text.split()):
+        name, count = item.rsplit(":", 1)
+        head, tail = name.rsplit("/", 1)
+        label = "``%s``" % (name if head != folder else tail)
+        folder = head
+        parts.append(label if count == "1" else "%s (%s)" % (label, count))
+    return ", ".join(parts)
+
+
+def edge_table(segments):
+    rows = []
+    for row in segments:
+        if row["kind"] == "registers":
+            continue
+        registers = ("from_x_um", "from_y_um") if row["kind"] == "partition input" else ("to_x_um", "to_y_um")
+        pins = ("to_x_um", "to_y_um") if row["kind"] == "partition input" else ("from_x_um", "from_y_um")
+        rows.append([row["bus"], row["kind"].split()[1], "%s of %s" % (row["bits"], row["partition_pins"]),
+                     register_list(row["registers"]),
+                     "(%.0f, %.0f)" % tuple(float(row[key]) for key in registers),
+                     "(%.0f, %.0f)" % tuple(float(row[key]) for key in pins),
+                     "%.0f" % float(row["length_um"]),
+                     "%.0f (%s)" % (float(row["farthest_um"]), row["farthest_pin"].rsplit("/", 1)[-1]),
+                     "%.0f" % float(row["outline_um"])])
+    return list_table(["Bus", "Pins", "Bits", "Chip registers", "Registers at (um)", "Pins at (um)", "Length (um)",
+                       "Farthest bit (um)", "Registers from the outline (um)"], rows)
+
+
+def edge_timing_table(segments):
+    rows = [[row["bus"], row["kind"].split()[1], row["bands"], shares(share_dict(row["layers"], ":"), " ", 3),
+             row["repeater_types"], row["setup_slow_ns"], row["hold_slow_ns"], row["hold_fast_ns"]]
+            for row in segments if row["kind"] != "registers"]
+    return list_table(["Bus", "Pins", "Bands", "Layers, largest shares", "Buffers, inverters and delay cells",
+                       "Setup, slow (ns)", "Hold, slow (ns)", "Hold, fast (ns)"], rows)
+
+
+def run_table(segments, csv_path, log_path, def_path, lef_paths):
     spef = re.fullmatch(r"extracted \((.*)\)", segments[0]["wires"])
     if not spef:
         fail("the report did not read extracted wires (%s)" % segments[0]["wires"])
@@ -268,15 +350,19 @@ def run_table(segments, log_path, def_path, lef_paths):
     source = "Commit %s" % commit.split("+")[0]
     if commit.endswith("+changes"):
         source += ", with uncommitted edits in the working tree, which the report prints as " + commit
+    folder = os.path.dirname(csv_path)
+    command = "make bus-report" + ("" if folder == os.path.dirname(SOURCE) else " BUS_DIR=" + folder)
     rows = [
-        ["Command", "``make bus-report``"],
+        ["Command", "``%s``" % command],
         ["Chip database", "Final stage of hawfinch_chip, ``%s`` (SHA-256 beginning %s)" % (def_path, sha(def_path))],
-        ["Parasitics", "The stage's extraction, ``%s`` (SHA-256 beginning %s), read at both corners"
-         % (spef_path, sha(spef_path))],
+        ["Parasitics", "The stage's extraction at each corner, ``%s`` (SHA-256 beginning %s at slow and %s at fast)"
+         % (spef_path, sha(spef_path.replace("%", "slow")), sha(spef_path.replace("%", "fast")))
+         if "%" in spef_path else
+         "The stage's extraction, ``%s`` (SHA-256 beginning %s), read at both corners" % (spef_path, sha(spef_path))],
         ["Partition", "Its routed timing views, ``%s`` (slow Liberty %s, fast %s)" % (views, sha(libs[0]), sha(libs[1]))],
         ["Source", source],
         ["Stage, wires and clocks", "%s, %s, %s" % (segments[0]["stage"], segments[0]["wires"], segments[0]["clocks"])],
-        ["Output", "``%s`` and ``%s``" % (SOURCE, log_path)],
+        ["Output", "``%s`` and ``%s``" % (csv_path, log_path)],
     ]
     return list_table(["Item", "Value"], rows)
 
@@ -286,12 +372,27 @@ def generate(csv_path):
         segments = list(csv.DictReader(file))
     if not segments:
         fail(csv_path + " holds no segment")
+    missing = [key for key in ("repeater_types", "inverters", "kind", "partition_pins", "open_pins", "farthest_um",
+                               "farthest_pin", "outline_um", "registers") if key not in segments[0]]
+    if missing:
+        fail("%s has no column %s, so it was written by an older report" % (csv_path, ", ".join(missing)))
     for row in segments:
-        for key in ("setup_slow_ns", "hold_slow_ns", "hold_fast_ns", "length_um", "wire_um"):
+        numbers = ["setup_slow_ns", "hold_slow_ns", "hold_fast_ns", "length_um", "wire_um", "repeaters", "inverters",
+                   "delay_cells", "partition_pins", "open_pins"]
+        if row["kind"] in ("partition input", "partition output"):
+            numbers += ["farthest_um", "outline_um"]
+        elif row["kind"] != "registers":
+            fail("%s, %s to %s: kind is %r" % (row["bus"], row["from"], row["to"], row["kind"]))
+        for key in numbers:
             try:
                 float(row[key])
             except (TypeError, ValueError):
                 fail("%s, %s to %s: %s is %r" % (row["bus"], row["from"], row["to"], key, row[key]))
+        counts = type_dict(row["repeater_types"])
+        if sum(counts.values()) != sum(int(row[key]) for key in ("repeaters", "inverters", "delay_cells")):
+            fail("%s, %s to %s: the repeater types do not add up to the counts" % (row["bus"], row["from"], row["to"]))
+    if not any(row["kind"] != "registers" for row in segments):
+        fail(csv_path + " holds no partition-edge segment")
     if len({(row["stage"], row["wires"], row["commit"]) for row in segments}) != 1:
         fail(csv_path + " mixes runs")
 
@@ -313,9 +414,11 @@ def generate(csv_path):
         "stations": stations_table(boxes),
         "depths": depths_table(boxes),
         "buses": buses_table(segments),
+        "repeaters": repeaters_table(segments),
         "segments": segments_table(segments),
-        "run": run_table(segments, log_path.replace(os.path.dirname(csv_path), os.path.dirname(SOURCE)),
-                         def_path, lef_paths),
+        "edge": edge_table(segments),
+        "edge_timing": edge_timing_table(segments),
+        "run": run_table(segments, csv_path, log_path, def_path, lef_paths),
     }
 
 

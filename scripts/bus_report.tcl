@@ -22,7 +22,7 @@ if {[lsearch -exact $known_stages $stage] < 0} {
 }
 set inputs [concat $::env(LEF_FILES) $::env(BUS_SLOW_LIBS) $::env(BUS_FAST_LIBS) $def_path $::env(BUS_SDC)]
 if {$spef_path ne ""} {
-  lappend inputs $spef_path
+  lappend inputs [string map {% slow} $spef_path] [string map {% fast} $spef_path]
 }
 foreach path $inputs {
   require_file $path
@@ -86,12 +86,17 @@ if {$::clock_tree_built} {
 
 # Take the extracted wires, or estimate them from the placement
 source $::env(PLATFORM_DIR)/setRC.tcl
+# A % in the path stands for the corner, so that each corner reads its own extraction
 if {$spef_path ne ""} {
-  tee -variable spef_messages [list read_spef $spef_path]
-  if {[regexp {\[ERROR} $spef_messages]} {
-    fail "cannot read $spef_path"
+  set spef_warnings 0
+  foreach corner {slow fast} {
+    set corner_spef [string map [list % $corner] $spef_path]
+    tee -variable spef_messages [list read_spef -corner $corner $corner_spef]
+    if {[regexp {\[ERROR} $spef_messages]} {
+      fail "cannot read $corner_spef"
+    }
+    incr spef_warnings [llength [lsearch -all [split $spef_messages \n] {*\[WARNING*}]]
   }
-  set spef_warnings [llength [lsearch -all [split $spef_messages \n] {*\[WARNING*}]]
   if {$spef_warnings} {
     puts "bus: $spef_warnings warnings reading $spef_path, so every net of a segment is checked for parasitics below"
   }
@@ -159,6 +164,18 @@ if {[info exists ::env(BUS_EXTRA_SEGMENTS)]} {
   set segments [concat $::env(BUS_EXTRA_SEGMENTS) $segments]
 }
 
+# Partition-edge groups: bus, pin name prefix on the partition, directions
+set edge_groups {
+  {"Partition rd_" rd_ {input output}}
+  {"Partition fix_" fix_ {output input}}
+  {"Partition flag_" flag_ {input output}}
+  {"Partition cw_" cw_ output}
+  {"Partition pass_" pass_ input}
+}
+if {[info exists ::env(BUS_EXTRA_EDGE_GROUPS)]} {
+  set edge_groups [concat $::env(BUS_EXTRA_EDGE_GROUPS) $edge_groups]
+}
+
 # Tell registers from the cells between them, and place a group of registers
 proc sequential {cell} {
   string match sg13g2_*df* [get_property $cell ref_name]
@@ -174,6 +191,95 @@ proc center {cells} {
   }
   set count [llength $cells]
   list [expr {$x / $count / $::units}] [expr {$y / $count / $::units}]
+}
+
+proc pin_center {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] placed pin_x pin_y
+    if {!$placed} {
+      fail "pin [get_full_name $pin] has no shape"
+    }
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set count [llength $pins]
+  list [expr {$x / $count / $::units}] [expr {$y / $count / $::units}]
+}
+
+# Give the largest Manhattan distance between a partition pin and a register that it reaches
+proc farthest {pins direction} {
+  set largest {0.0 "" ""}
+  foreach pin $pins {
+    lassign [pin_center [list $pin]] pin_x pin_y
+    if {$direction eq "input"} {
+      set cells [get_fanin -to $pin -flat -only_cells -startpoints_only -trace_arcs enabled]
+    } else {
+      set cells [get_fanout -from $pin -flat -only_cells -endpoints_only -trace_arcs enabled]
+    }
+    foreach cell $cells {
+      if {[sequential $cell]} {
+        lassign [center [list $cell]] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance > [lindex $largest 0]} {
+          set largest [list $distance [get_full_name $pin] [get_full_name $cell]]
+        }
+      }
+    }
+  }
+  return $largest
+}
+
+# Give the largest distance of a register from the partition's outline, the larger of its x and y gaps
+proc outline_distance {cells} {
+  set box $::partition_box
+  set largest 0.0
+  foreach cell $cells {
+    lassign [center [list $cell]] x y
+    set gap_x [expr {max([$box xMin] / double($::units) - $x, $x - [$box xMax] / double($::units), 0.0)}]
+    set gap_y [expr {max([$box yMin] / double($::units) - $y, $y - [$box yMax] / double($::units), 0.0)}]
+    set largest [expr {max($largest, $gap_x, $gap_y)}]
+  }
+  return $largest
+}
+
+proc name_set {objects} {
+  set names {}
+  foreach object $objects {
+    dict set names [get_full_name $object] $object
+  }
+  return $names
+}
+
+proc driven_nets {pins} {
+  set nets {}
+  foreach pin $pins {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Give register names by bus, with a count of bits each
+proc register_groups {cells} {
+  set groups {}
+  foreach cell $cells {
+    regsub {\[[0-9]+\]$} [regsub {\$.*$} [get_full_name $cell] {}] {} base
+    dict incr groups $base
+  }
+  join [lmap {base count} $groups {string cat $base : $count}] " "
+}
+
+proc unit_label {cells} {
+  set units {}
+  foreach cell $cells {
+    set parent [file dirname [get_full_name $cell]]
+    dict set units [expr {$parent eq "u_core" ? "u_core" : [file tail $parent]}] 1
+  }
+  join [lsort [dict keys $units]] " and "
 }
 
 # Find each segment's registers and the cells and nets between them
@@ -204,14 +310,8 @@ foreach segment $segments {
     fail "$label: the end registers have no D pins"
   }
 
-  set fanin {}
-  foreach cell [get_fanin -to $end_pins -flat -only_cells -trace_arcs enabled] {
-    dict set fanin [get_full_name $cell] 1
-  }
-  set fanout {}
-  foreach cell [get_fanout -from $start_pins -flat -only_cells -trace_arcs enabled] {
-    dict set fanout [get_full_name $cell] $cell
-  }
+  set fanin [name_set [get_fanin -to $end_pins -flat -only_cells -trace_arcs enabled]]
+  set fanout [name_set [get_fanout -from $start_pins -flat -only_cells -trace_arcs enabled]]
   set launching [lmap cell $starts {expr {[dict exists $fanin [get_full_name $cell]] ? $cell : [continue]}}]
   set capturing [lmap cell $ends {expr {[dict exists $fanout [get_full_name $cell]] ? $cell : [continue]}}]
   if {![llength $launching] || ![llength $capturing]} {
@@ -224,15 +324,74 @@ foreach segment $segments {
     }
   }
 
-  set nets {}
-  foreach pin [get_pins -of_objects [concat $launching $between] -filter "direction == output"] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [lsearch -exact $nets $net] < 0} {
-      lappend nets $net
-    }
-  }
-  lappend found [list $bus $from $to $launching $capturing $between $nets]
+  set nets [driven_nets [get_pins -of_objects [concat $launching $between] -filter "direction == output"]]
+  lappend found [dict create bus $bus from $from to $to kind registers launching $launching capturing $capturing \
+                   start_pins {} end_pins [get_pins -of_objects $capturing -filter "lib_pin_name == D"] \
+                   between $between nets $nets pins 0 open_pins 0 registers {}]
   puts "bus: found $label, [llength $launching] start and [llength $capturing] end registers, [llength $between] cells between"
+}
+
+# Find each partition-edge group's pins, the chip registers in their fanin or fanout, and the cells between
+# The partition is a macro here, so a path ends at an input pin's setup and hold checks or starts at an output pin.
+set macro [get_cells $partition]
+foreach group $edge_groups {
+  lassign $group bus prefix directions
+  foreach direction $directions {
+    set label "$bus, $partition $prefix* ${direction}s"
+    set pins [get_pins -quiet $partition/$prefix* -filter "direction == $direction"]
+    if {![llength $pins]} {
+      fail "$label: no $direction pin of $partition matches $prefix*"
+    }
+
+    if {$direction eq "input"} {
+      set registers [lmap cell [get_fanin -to $pins -flat -only_cells -startpoints_only -trace_arcs enabled] {
+        expr {[sequential $cell] ? $cell : [continue]}
+      }]
+      if {![llength $registers]} {
+        fail "$label: no register drives the pins"
+      }
+      set register_pins [get_pins -of_objects $registers -filter "direction == output"]
+      set reached [name_set [get_fanout -from $register_pins -flat -trace_arcs enabled]]
+      set fanin [name_set [get_fanin -to $pins -flat -only_cells -trace_arcs enabled]]
+      set fanout [name_set [get_fanout -from $register_pins -flat -only_cells -trace_arcs enabled]]
+    } else {
+      set registers [lmap cell [get_fanout -from $pins -flat -only_cells -endpoints_only -trace_arcs enabled] {
+        expr {[sequential $cell] ? $cell : [continue]}
+      }]
+      if {![llength $registers]} {
+        fail "$label: the pins drive no register"
+      }
+      set register_pins [get_pins -of_objects $registers -filter "lib_pin_name == D"]
+      set reached [name_set [get_fanin -to $register_pins -flat -trace_arcs enabled]]
+      set fanin [name_set [get_fanin -to $register_pins -flat -only_cells -trace_arcs enabled]]
+      set fanout [name_set [get_fanout -from $pins -flat -only_cells -trace_arcs enabled]]
+    }
+    set edge_pins [lmap pin $pins {expr {[dict exists $reached [get_full_name $pin]] ? $pin : [continue]}}]
+    set open_pins [lmap pin $pins {expr {[dict exists $reached [get_full_name $pin]] ? [continue] : [get_full_name $pin]}}]
+    if {[llength $open_pins]} {
+      puts "bus: $label, [llength $open_pins] of [llength $pins] pins reach no register: [join [lsort -dictionary $open_pins] { }]"
+    }
+    set between {}
+    dict for {name cell} $fanout {
+      if {[dict exists $fanin $name] && ![sequential $cell] && $name ne $partition} {
+        lappend between $cell
+      }
+    }
+
+    if {$direction eq "input"} {
+      set nets [driven_nets [concat $register_pins [get_pins -of_objects $between -filter "direction == output"]]]
+      set entry [dict create from [unit_label $registers] to "u_decoder inputs" kind "partition input" \
+                   launching $registers capturing {} start_pins {} end_pins $edge_pins]
+    } else {
+      set nets [driven_nets [concat $edge_pins [get_pins -of_objects $between -filter "direction == output"]]]
+      set entry [dict create from "u_decoder outputs" to [unit_label $registers] kind "partition output" \
+                   launching {} capturing $registers start_pins $edge_pins end_pins $register_pins]
+    }
+    lappend found [dict merge $entry [dict create bus $bus between $between nets $nets pins [llength $pins] \
+                                        open_pins [llength $open_pins] registers [register_groups $registers]]]
+    puts "bus: found $label, [llength $edge_pins] of [llength $pins] pins on a path to or from [llength $registers]\
+          registers, [llength $between] cells between"
+  }
 }
 
 # Check that every net of a segment has extracted parasitics
@@ -243,7 +402,7 @@ if {$spef_path ne ""} {
     dict set unannotated [string map {\\ {}} [string trim $line]] 1
   }
   foreach entry $found {
-    lassign $entry bus from to launching capturing between nets
+    dict with entry {}
     foreach net $nets {
       foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
         if {[dict exists $unannotated [get_full_name $pin]]} {
@@ -306,15 +465,47 @@ proc shares {lengths separator} {
   join $parts " "
 }
 
+# Sort the cells between by the Liberty function of their masters
+# The kit's delay gates are buffers by function, so they are told apart by name.
+proc repeater_kind {cell} {
+  set lib_cell [get_property $cell liberty_cell]
+  if {[get_property $lib_cell is_inverter]} {
+    return inverter
+  }
+  if {![get_property $lib_cell is_buffer]} {
+    return logic
+  }
+  expr {[string match sg13g2_dlygate* [get_name $lib_cell]] ? "delay" : "buffer"}
+}
+
+proc type_counts {counts} {
+  if {![dict size $counts]} {
+    return none
+  }
+  set sorted [lsort -stride 2 -index 0 $counts]
+  join [lmap {master count} [lsort -integer -decreasing -stride 2 -index 1 $sorted] {string cat "$master x$count"}] ", "
+}
+
+proc csv_field {value} {
+  if {[regexp {[ ,"]} $value]} {
+    return "\"[string map {\" \"\"} $value]\""
+  }
+  return $value
+}
+
 # Time each segment and read its wires
 set rows {}
 foreach entry $found {
-  lassign $entry bus from to launching capturing between nets
+  dict with entry {}
   set label "$bus, $from to $to"
-  set end_pins [get_pins -of_objects $capturing -filter "lib_pin_name == D"]
   set slacks {}
   foreach {delay corner} {max slow min slow min fast} {
-    set paths [find_timing_paths -from $launching -to $end_pins -path_delay $delay -corner $corner -group_path_count 1]
+    if {$kind eq "partition output"} {
+      set paths [find_timing_paths -from $macro -through $start_pins -to $end_pins -path_delay $delay -corner $corner \
+                   -group_path_count 1]
+    } else {
+      set paths [find_timing_paths -from $launching -to $end_pins -path_delay $delay -corner $corner -group_path_count 1]
+    }
     if {![llength $paths]} {
       fail "$label: no constrained $delay path at the $corner corner"
     }
@@ -325,14 +516,13 @@ foreach entry $found {
     }
   }
 
-  set repeaters 0
-  set delay_cells 0
+  set counts {buffer 0 inverter 0 delay 0 logic 0}
+  set types {}
   foreach cell $between {
-    set master [get_property $cell ref_name]
-    if {[string match sg13g2_buf_* $master]} {
-      incr repeaters
-    } elseif {[string match sg13g2_dlygate* $master]} {
-      incr delay_cells
+    set cell_kind [repeater_kind $cell]
+    dict incr counts $cell_kind
+    if {$cell_kind ne "logic"} {
+      dict incr types [get_property $cell ref_name]
     }
   }
 
@@ -353,53 +543,85 @@ foreach entry $found {
   }
 
   # Count a bus bit once where a queue holds it in several entries
-  set bits [expr {min([llength $launching], [llength $capturing])}]
-  lassign [center $launching] from_x from_y
-  lassign [center $capturing] to_x to_y
+  switch $kind {
+    registers {
+      set bits [expr {min([llength $launching], [llength $capturing])}]
+      lassign [center $launching] from_x from_y
+      lassign [center $capturing] to_x to_y
+      set farthest {"" "" ""}
+    }
+    "partition input" {
+      set bits [expr {min([llength $launching], [llength $end_pins])}]
+      lassign [center $launching] from_x from_y
+      lassign [pin_center $end_pins] to_x to_y
+      set farthest [farthest $end_pins input]
+    }
+    "partition output" {
+      set bits [expr {min([llength $start_pins], [llength $capturing])}]
+      lassign [pin_center $start_pins] from_x from_y
+      lassign [center $capturing] to_x to_y
+      set farthest [farthest $start_pins output]
+    }
+  }
   set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-  lappend rows [list $bus $from $to $bits $from_x $from_y $to_x $to_y $length $layers \
-                  $repeaters $delay_cells {*}$slacks $worst $wire_length $corridor]
-  puts [format "bus: timed %s: setup %.3f ns, hold %.3f ns slow, %.3f ns fast" $label {*}$slacks]
+  lassign $farthest farthest farthest_pin farthest_register
+  set outline ""
+  if {$farthest ne ""} {
+    set farthest [format %.1f $farthest]
+    set outline [format %.1f [outline_distance [concat $launching $capturing]]]
+    puts "bus: $label, farthest bit $farthest um, $farthest_pin and $farthest_register,\
+          registers within $outline um of the partition's outline"
+  }
+  lappend rows [dict create bus $bus from $from to $to bits $bits from_x $from_x from_y $from_y to_x $to_x to_y $to_y \
+                  length $length layers $layers repeaters [dict get $counts buffer] \
+                  inverters [dict get $counts inverter] delay_cells [dict get $counts delay] \
+                  setup [lindex $slacks 0] hold_slow [lindex $slacks 1] hold_fast [lindex $slacks 2] worst $worst \
+                  wire_length $wire_length corridor $corridor types [type_counts $types] kind $kind pins $pins \
+                  open_pins $open_pins farthest $farthest farthest_pin $farthest_pin outline $outline registers $registers]
+  puts [format "bus: timed %s: setup %.3f ns, hold %.3f ns slow, %.3f ns fast, repeaters %s" $label {*}$slacks \
+          [type_counts $types]]
 }
 
 # Print the table
-set row_format "%-29s %-22s %-22s %4s %12s %12s %6s %4s %5s %7s %7s %7s  %-16s %s"
+set row_format "%-29s %-22s %-22s %4s %12s %12s %6s %4s %4s %5s %7s %7s %7s  %-16s %s"
 puts ""
 puts "Long buses of hawfinch_chip, $stage stage, commit $::env(BUS_COMMIT)"
 puts "Wires $wires, clocks $clocks, slack in ns"
 puts "Bands: share of wire north, south, west or east of the partition, P over it"
-puts [format $row_format Bus From To Bits "From (um)" "To (um)" Length Rep Delay \
+puts [format $row_format Bus From To Bits "From (um)" "To (um)" Length Rep Inv Delay \
         Setup Hold Hold Bands Layers]
-puts [format $row_format "" "" "" "" "" "" "(um)" "" cells slow slow fast "" ""]
+puts [format $row_format "" "" "" "" "" "" "(um)" "" "" cells slow slow fast "" ""]
 foreach row $rows {
-  lassign $row bus from to bits from_x from_y to_x to_y length layers repeaters delay_cells setup hold_slow hold_fast \
-    worst wire_length corridor
+  dict with row {}
   puts [format $row_format $bus $from $to $bits [format "%.0f, %.0f" $from_x $from_y] \
-          [format "%.0f, %.0f" $to_x $to_y] [format %.0f $length] $repeaters $delay_cells \
+          [format "%.0f, %.0f" $to_x $to_y] [format %.0f $length] $repeaters $inverters $delay_cells \
           [format %.3f $setup] [format %.3f $hold_slow] [format %.3f $hold_fast] $corridor $layers]
 }
 puts ""
 
 # Write the table as CSV
 set csv [open $::env(BUS_CSV) w]
-puts $csv [join {bus from to bits from_x_um from_y_um to_x_um to_y_um length_um layers repeaters delay_cells
-  setup_slow_ns hold_slow_ns hold_fast_ns worst_setup_path wire_um bands stage wires clocks commit} ,]
+puts $csv [join {bus from to bits from_x_um from_y_um to_x_um to_y_um length_um layers repeaters inverters delay_cells
+  repeater_types setup_slow_ns hold_slow_ns hold_fast_ns worst_setup_path wire_um bands kind partition_pins open_pins
+  farthest_um farthest_pin outline_um registers stage wires clocks commit} ,]
 foreach row $rows {
-  lassign $row bus from to bits from_x from_y to_x to_y length layers repeaters delay_cells setup hold_slow hold_fast worst \
-    wire_length corridor
-  puts $csv [join [list "\"$bus\"" $from $to $bits [format %.1f $from_x] [format %.1f $from_y] \
-                     [format %.1f $to_x] [format %.1f $to_y] [format %.1f $length] $layers $repeaters $delay_cells \
-                     [format %.3f $setup] [format %.3f $hold_slow] [format %.3f $hold_fast] $worst \
-                     $wire_length $corridor $stage \
-                     "\"$wires\"" $clocks $::env(BUS_COMMIT)] ,]
+  dict with row {}
+  set fields [list $bus $from $to $bits [format %.1f $from_x] [format %.1f $from_y] [format %.1f $to_x] \
+                [format %.1f $to_y] [format %.1f $length] $layers $repeaters $inverters $delay_cells $types \
+                [format %.3f $setup] [format %.3f $hold_slow] [format %.3f $hold_fast] $worst $wire_length $corridor \
+                $kind $pins $open_pins $farthest $farthest_pin $outline $registers $stage $wires $clocks \
+                $::env(BUS_COMMIT)]
+  puts $csv [join [lmap field $fields {csv_field $field}] ,]
 }
 close $csv
 
-set setups [lmap row $rows {lindex $row 12}]
-set holds [concat [lmap row $rows {lindex $row 13}] [lmap row $rows {lindex $row 14}]]
+set setups [lmap row $rows {dict get $row setup}]
+set holds [concat [lmap row $rows {dict get $row hold_slow}] [lmap row $rows {dict get $row hold_fast}]]
 set negative [llength [lmap row $rows {
-  expr {min([lindex $row 12], [lindex $row 13], [lindex $row 14]) < 0 ? 1 : [continue]}
+  expr {min([dict get $row setup], [dict get $row hold_slow], [dict get $row hold_fast]) < 0 ? 1 : [continue]}
 }]]
-puts [format "bus: %d segments of %d buses, worst setup %.3f ns, worst hold %.3f ns, %d segments below zero, table in %s" \
-        [llength $rows] [llength [lsort -unique [lmap row $rows {lindex $row 0}]]] [tcl::mathfunc::min {*}$setups] \
-        [tcl::mathfunc::min {*}$holds] $negative $::env(BUS_CSV)]
+set edge_segments [llength [lmap row $rows {expr {[dict get $row kind] eq "registers" ? [continue] : 1}}]]
+puts [format "bus: %d segments of %d buses, %d of them at the partition edge, worst setup %.3f ns, worst hold %.3f ns,\
+              %d segments below zero, table in %s" \
+        [llength $rows] [llength [lsort -unique [lmap row $rows {dict get $row bus}]]] $edge_segments \
+        [tcl::mathfunc::min {*}$setups] [tcl::mathfunc::min {*}$holds] $negative $::env(BUS_CSV)]
