@@ -841,8 +841,8 @@ Size
 
 The first estimate was about 32,000 cells as placed, 23,000 in the
 partition and 9,000 in the rest of the core. At CHIEN_POSITIONS = 4 the
-design places 49,847 standard cells, 32,628 in the partition and 17,219 at
-the chip level (runs decoder-place-4 and chip-place-15), so the planned
+design places 49,747 standard cells, 32,628 in the partition and 17,119 at
+the chip level (placed stages of run release-3), so the planned
 size is about 50,000 cells. The design is neither padded nor cut to reach
 a figure. Two positions, the value nearest the first estimate, save about
 2,100 cells but miss the turnaround limit in the workload (search positions
@@ -882,17 +882,17 @@ registers or macro pins it feeds.
      - 783
      -
    * - Chip, eight bank stations
-     - 3,358
+     - 3,298
      - 1,176
      - Read, merge, fix and port-B registers of every bank
    * - Chip, tie cells and input logic at the SRAM pins
-     - 2,314
+     - 2,300
      - 0
      - About 2,170 tie cells hold the SRAMs' test and unused inputs. The
        kit's fanout limit of 8 gives nearly every pin its own.
    * - Chip, flag port, drain, scan sequencer, deinterleaver, correction
        distributor
-     - 9,346
+     - 9,320
      - 2,730
      -
    * - Chip, pass controller, registers, SPI, reset control, edge
@@ -1109,10 +1109,12 @@ the channels to 20% density, and a 25 um band round the partition to 50%.
        (740.09, 2393.63)
    * - u_decoder (partition)
      - R0
-     - (1141.44, 1141.14) to (2138.88, 2139.06)
+     - (1141.92, 1141.14) to (2138.40, 2139.06)
 
-The positions are those of chip-place-14, on the 0.48 by 0.42 um routing
-grid, so the nine channels measure 142.51 to 142.99 um. Each row ends
+The positions are those of chip-place-14, and the partition's that of
+release-3, whose partition outline (996.48 by 997.92 um) follows its
+synthesized area. They stand on the 0.48 by 0.42 um routing grid, so the
+nine channels measure 142.51 to 142.99 um. Each row ends
 114.2 um from the core edge, where the north and south pads next to the
 corners come in. The east column's middle channel faces host_data[5] and
 host_data[6]. The west column leaves 408.29 um between u_bis and u_flags,

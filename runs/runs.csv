@@ -62,3 +62,7 @@ chip-signoff-7,hawfinch_chip,signoff lvs and levels,rtl/,not run,not run,not run
 release-1,both levels,signoff,rtl/,0.796,0.000,0.030,0,0,20226,440765,58.6,closure-layout.rst
 chip-signoff-8,hawfinch_chip,signoff power,rtl/,not run,not run,not run,0,not run,20226,440765,58.6,closure-layout.rst
 release-2,hawfinch_chip,signoff,rtl/,0.796,0.000,0.030,0,0,20226,440765,58.6,closure-layout.rst
+work-1,both levels,signoff,rtl/,0.796,0.000,0.030,0,0,20226,440765,58.6,corner-parasitics.rst
+signoff-probe-decoder,hawfinch_decoder,signoff parasitics,rtl/,not run,not run,not run,not run,not run,34131,623891,64.7,corner-parasitics.rst
+release-3,hawfinch_decoder,signoff,rtl/,1.527,0.000,0.093,0,0,34131,623891,64.7,release-1.0.rst
+release-3,hawfinch_chip,signoff,rtl/,0.722,0.000,0.045,0,0,20415,444241,58.6,release-1.0.rst
