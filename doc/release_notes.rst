@@ -1,0 +1,108 @@
+==========================
+Hawfinch-ECC release notes
+==========================
+
+Release 1.0
+===========
+
+Release 1.0 is the first signed-off release of Hawfinch-ECC, the product-code
+Reed-Solomon decoder chip in IHP SG13G2 at 100 MHz. It is built and signed
+off from commit 548fb0c. The commits after it up to the release's tag add the
+records and documents of that run and the bus report's partition-edge groups,
+and change no layout stage, sign-off configuration or check that the run
+used.
+
+What it contains
+----------------
+
+- The RTL of both levels, hawfinch_chip with its 80-pad ring and ten SRAMs,
+  and the hardened partition hawfinch_decoder, with CHIEN_POSITIONS = 4.
+- The testbench with its eleven runs, the reference model and its cases, the
+  unit tests and the loop-latency, four-state and scan-shift simulations.
+- The constraints of the func and shift modes for both levels.
+- The synthesis, floorplan, scan, power grid, placement, clock tree,
+  routing, ECO, fill, extraction and view scripts of both levels.
+- The sign-off configurations of both levels and the project's own checks
+  (flat timing, clock report, floorplan check, bus report, pad list,
+  equivalence).
+- The documents: specification, interface, design review, bus plan, pad
+  list, integration notes and these notes.
+
+``make handoff`` builds the views that chip integration receives, listed in
+Hawfinch-ECC integration, section Views and how they were made. They are
+built from the sources and are not committed.
+
+What is signed off
+------------------
+
+One ``make signoff`` from a clean checkout of 548fb0c (run release-3,
+``runs/release-1.0.rst``) gave SIGNOFF PASS for hawfinch_decoder with 28
+checks and for hawfinch_chip with 31 checks, and the project's own scripts
+passed on the same build. The main figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.0
+   * - Turnaround of the workload's worst block
+     - 20,700 cycles
+     - 20,150, on the RTL and on every netlist
+   * - Longest pass of the workload
+     - about 2,160 cycles
+     - 2,205
+   * - Correction loop, row and column passes
+     - 7 cycles
+     - 3 and 3, on the RTL
+   * - Worst setup slack at the slow corner, chip and partition
+     - 0
+     - +0.722 ns and +1.527 ns
+   * - Worst hold slack at the fast corner, chip and partition
+     - 0
+     - +0.045 ns and +0.093 ns
+   * - Flat timing across both levels, setup and hold
+     - 0
+     - +0.598 ns and +0.033 ns
+   * - Core clock insertion and skew, slow corner
+     - 3.5 ns and 0.6 ns
+     - 2.713 ns and 0.216 ns
+   * - Static IR drop, chip and partition
+     - 2% and 1%
+     - 0.473% and 0.042%
+   * - Workload power, typical corner
+     - none
+     - 67.71 mW for the chip, 11.12 mW of it in the partition
+   * - Die
+     - 3,280 um square
+     - 3,280 um square, 49,747 cells placed
+
+Changes since the closure build
+-------------------------------
+
+- Each level's slow and fast SPEF is the final nominal extraction with the
+  capacitance of the sign-off corners, and the partition's timing views, the
+  chip's ECO, the clock report, flat timing and the bus report read the file
+  of their corner. The chip was laid out again on those views
+  (``runs/corner-parasitics.rst``).
+- ``make handoff`` writes both levels' views at every corner with a
+  manifest, the chip's own LEF and Liberty included.
+- The bus plan covers the partition-edge groups and counts the repeaters by
+  cell type. The pad list is generated and checked from the final layout.
+
+What stays open
+---------------
+
+Nothing is pending in the sign-off configuration. These weaknesses are known.
+
+- Mutants that survive the testbench: chip 15, 24 and 96, partition 7, 13,
+  28, 99, 101 and 103. The mutant checks pass on count, but each of these
+  needs a better test.
+- The partition's rtl check leaves 42 registers of Chien positions 1 to 3
+  undecided in its proof. The equivalence run proves them.
+- The kit has one set of extraction rules, so the corner SPEF files are
+  scaled from the nominal extraction.
+- The hand-off SDC files source the sign-off command's SDC helper, and the
+  timing views hold no test-mode timing.
+- The loop latency is measured on the RTL only.
+- No silicon has been built or measured.
