@@ -7,7 +7,7 @@ an empty folder, an empty HOME and only PATH, PDK_ROOT, PDK, FLOW_HOME and PYTHO
 
    make signoff THREADS=8 CPUS=7-14 && make handoff THREADS=8 CPUS=7-14
 
-It started at 22:06 and ended at 23:13 (67 minutes): 9 minutes of synthesis, layout, fill and streaming of
+It started at 22:06 and ended at 23:12 (66 minutes): 9 minutes of synthesis, layout, fill and streaming of
 both levels, 16 minutes of the partition's sign-off, 35 minutes of the chip's, whose DRC check was the longest
 at 35 minutes, 6 minutes of the project's scripts and 1 of the hand-off.
 
