@@ -223,6 +223,7 @@ module hawfinch_tb;
   realtime instance_last_symbol [MAX_INSTANCES];
   realtime instance_decoded [MAX_INSTANCES];
   realtime instance_last_word [MAX_INSTANCES];
+  logic [63:0] instance_status [MAX_INSTANCES];
 
   int drain_queue [$];
   int decode_queue [$];
@@ -242,6 +243,72 @@ module hawfinch_tb;
     instance_last_symbol[id] = 0.0;
     instance_decoded[id] = 0.0;
     instance_last_word[id] = 0.0;
+    instance_status[id] = case_status[block][63:0];
+  endtask
+
+  function automatic logic [15:0] instance_result(input int id);
+    return {8'(instance_number[id]), 3'b000, instance_status[id][4:2], instance_status[id][1:0]};
+  endfunction
+
+  // Added errors
+  // Each row of ERROR_ROWS gets eight errors and fails in pass 1, so each column of ERROR_COLUMNS
+  // holds 16 wrong flagged symbols in pass 2 and fills a whole bank of 16 correction slots
+  // (Hawfinch-ECC specification, section Chien search and Forney evaluation). Row 1 is the last
+  // root of every such search and row 93 the eleventh. ERASED_ROWS take ten wrong erasures each
+  // in the row pairs scanned just before row 93, so that row 93's search ends after the clean rows
+  // 92, 94 and 95 of its flag word are decided, and its failure must still flag it for pass 2. On
+  // the host case's clean block the reference model gives VERIFIED after three passes, with 228
+  // corrections.
+  localparam int ERROR_ROWS [16] = '{129, 128, 121, 120, 113, 112, 105, 104, 97, 96, 93, 89, 88, 81, 80, 1};
+  localparam int ERROR_COLUMNS [8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+  localparam int ERASED_ROWS [10] = '{22, 23, 90, 91, 56, 57, 124, 125, 24, 25};
+  localparam int ERASED_COLUMNS [10] = '{10, 18, 26, 34, 42, 50, 58, 66, 74, 82};
+  localparam int ADDED_CORRECTED = 228;
+  localparam int ADDED_PASSES = 3;
+
+  bit add_errors_next = 1'b0;
+  int added_errors_instance = -1;
+
+  // Symbol k of the stream XORed with this gives what is sent
+  function automatic logic [9:0] added_error(input int id, input int k);
+    int column;
+    int place;
+    int row;
+    bit error_row;
+    bit error_column;
+    bit erased_row;
+    bit erased_column;
+    logic [9:0] pattern;
+    if (id < 0 || id != added_errors_instance) return 10'h0;
+    k = k - block_first[instance_block[id]];
+    if (k < 0 || k >= BLOCK_SYMBOLS) return 10'h0;
+    column = k / 138;
+    place = k % 138;
+    if (place == 68 || place == 137) return 10'h0;
+    row = (place < 68) ? place : place - 1;
+    error_row = 1'b0;
+    error_column = 1'b0;
+    erased_row = 1'b0;
+    erased_column = 1'b0;
+    foreach (ERROR_ROWS[i]) error_row |= (row == ERROR_ROWS[i]);
+    foreach (ERROR_COLUMNS[i]) error_column |= (column == ERROR_COLUMNS[i]);
+    foreach (ERASED_ROWS[i]) erased_row |= (row == ERASED_ROWS[i]);
+    foreach (ERASED_COLUMNS[i]) erased_column |= (column == ERASED_COLUMNS[i]);
+    pattern = 10'((row * 37 + column * 11) % 255 + 1);
+    if (error_row && error_column) return pattern;
+    if (erased_row && erased_column) return 10'h100 | pattern;
+    return 10'h0;
+  endfunction
+
+  // The case block must be clean, so that every added error is one correction
+  task automatic add_errors(input int id);
+    int block;
+    block = instance_block[id];
+    if (case_status[block][31:16] != 16'h0 || case_status[block][4:0] != 5'b01001)
+      fail($sformatf("block %0d of the case is not clean and cannot take added errors", block));
+    added_errors_instance = id;
+    instance_status[id][31:16] = 16'(ADDED_CORRECTED);
+    instance_status[id][4:2] = 3'(ADDED_PASSES);
   endtask
 
   // Read channel. Inputs change LAUNCH after the rc_clk edge, as the board delays allow.
@@ -272,10 +339,13 @@ module hawfinch_tb;
     if (valid) rc_symbols_sent++;
   endtask
 
-  // Drop rc_valid in every cycle that no task drives, so that a symbol is never repeated
+  // Drop rc_valid in every cycle that no task drives, so that a symbol is never repeated. A run
+  // that drives the pins on core_clk in test mode sets rc_on_core_clk.
+  bit rc_on_core_clk = 1'b0;
+
   always @(posedge rc_clk) begin
     #(LAUNCH + 0.5);
-    if (!rc_driven) rc_valid = 1'b0;
+    if (!rc_driven && !rc_on_core_clk) rc_valid = 1'b0;
     rc_driven = 1'b0;
   end
 
@@ -297,7 +367,7 @@ module hawfinch_tb;
         rc_edge_taken = 1'b1;
         if ($realtime + RC_PERIOD >= rc_stop_time) return;
       end
-      rc_drive(case_symbols[k][9:0], 1'b1);
+      rc_drive(case_symbols[k][9:0] ^ added_error(id, k), 1'b1);
       if (k == last_of_block) rc_pending_last = id;
     end
   endtask
@@ -309,6 +379,11 @@ module hawfinch_tb;
   // Send one block of the case, with any stray symbols that follow it
   task automatic send_block(input int block, input bit drains, input int gap_percent, output int id);
     new_instance(block, id);
+    if (add_errors_next) begin
+      add_errors_next = 1'b0;
+      add_errors(id);
+      note($sformatf("block %0d carries added errors for %0d corrections", block, ADDED_CORRECTED));
+    end
     if (drains) begin
       if (!block_whole(block)) fail($sformatf("block %0d of the case is not whole and cannot drain", block));
       drain_queue.push_back(id);
@@ -591,7 +666,7 @@ module hawfinch_tb;
     int polls;
 
     block = instance_block[id];
-    expected = expected_result(block, instance_number[id]);
+    expected = instance_result(id);
     spi_lock.get();
     polls = 0;
     do begin
@@ -607,10 +682,10 @@ module hawfinch_tb;
 
     if (result !== expected)
       fail($sformatf("block %0d: RESULT %04h, expected %04h", block, result, expected));
-    if (corrected !== case_status[block][31:16])
-      fail($sformatf("block %0d: CORRECTED %0d, expected %0d", block, corrected, case_status[block][31:16]));
-    if (failed !== case_status[block][47:32])
-      fail($sformatf("block %0d: FAILED %0d, expected %0d", block, failed, case_status[block][47:32]));
+    if (corrected !== instance_status[id][31:16])
+      fail($sformatf("block %0d: CORRECTED %0d, expected %0d", block, corrected, instance_status[id][31:16]));
+    if (failed !== instance_status[id][47:32])
+      fail($sformatf("block %0d: FAILED %0d, expected %0d", block, failed, instance_status[id][47:32]));
     note($sformatf("block %0d: RESULT %04h, CORRECTED %0d, FAILED %0d, as the model gives", block, result,
                    corrected, failed));
   endtask
@@ -635,9 +710,8 @@ module hawfinch_tb;
       spi_lock.put();
       if (previous < 0) begin
         if ({result, corrected, failed} !== 48'h0) fail("result registers not 0 during the first drain");
-      end else if (result !== expected_result(instance_block[previous], instance_number[previous]) ||
-                   corrected !== case_status[instance_block[previous]][31:16] ||
-                   failed !== case_status[instance_block[previous]][47:32]) begin
+      end else if (result !== instance_result(previous) || corrected !== instance_status[previous][31:16] ||
+                   failed !== instance_status[previous][47:32]) begin
         fail($sformatf("result registers changed before host_last (RESULT %04h)", result));
       end
     end
@@ -812,9 +886,10 @@ module hawfinch_tb;
     start_chip();
     spi_write(REG_IRQ_ENABLE, 16'(1 << ST_OVERFLOW));
 
-    // Fill both buffers with the host stalled
+    // Fill both buffers with the host stalled, the second block with added errors
     host_mode = HOST_STALLED;
     send_block(1, 1'b1, 0, id);
+    add_errors_next = 1'b1;
     send_block(0, 1'b1, 0, id);
 
     // The next block start finds no free buffer
@@ -1260,6 +1335,35 @@ module hawfinch_tb;
     capture_frame({1'b1, REG_IRQ_ENABLE, 16'h0003, 8'h00}, 24, 1'b0, 1'b1, "write of IRQ_ENABLE in capture");
     idle_core(4);
     capture_frame({1'b0, REG_STATUS, 24'h0}, 8, 1'b1, 1'b1, "read of STATUS in capture");
+    idle_core(4);
+
+    // rst_n in capture. Every reset then follows rst_n at once (Hawfinch-ECC specification, section
+    // Modes), so the read-channel port opens as soon as the FIFO's alive flags have crossed both
+    // ways on core_clk: the write side's on edge 1, its two-flop copy and the read side's own on
+    // edges 2 to 4, and that one's copy on edges 5 and 6. A block start sampled on edge 6 is then
+    // taken, and a second one must cut it, which irq shows once cut_block is enabled.
+    note("block start in capture, six edges after rst_n");
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    idle_core(4);
+    @(negedge core_clk);
+    rst_n = 1'b1;
+    rc_on_core_clk = 1'b1;
+    for (int number = 1; number <= 46; number++) begin
+      rc_valid = (number >= 6);
+      rc_block_start = (number == 6) || (number == 36);
+      rc_erasure = 1'b0;
+      rc_data = 8'(number);
+      @(negedge core_clk);
+    end
+    rc_valid = 1'b0;
+    rc_block_start = 1'b0;
+    rc_on_core_clk = 1'b0;
+    test_mode = 1'b0;
+    idle_core(4);
+    capture_frame({1'b1, REG_IRQ_ENABLE, 16'(1 << ST_CUT_BLOCK), 8'h00}, 24, 1'b0, 1'b1,
+                  "block start six edges after rst_n in capture, then a second");
     idle_core(4);
 
     // Test mode: host_clk_out carries core_clk, in capture and in shift. rst_n is held low
