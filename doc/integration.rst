@@ -69,7 +69,7 @@ specification, section Pads.
      - 11
      - 11
 
-In release-3 the pad centres stand 129 um apart on every side, from 409 um
+In release-4 the pad centres stand 129 um apart on every side, from 409 um
 to 2,860 um along the edge, as the pad list gives them.
 
 Ports
@@ -341,17 +341,17 @@ root. The tester drives and strobes every pin against the core_clk pin.
      - Run
    * - Length of each chain
      - 2,364 flip-flops
-     - release-3, ``make scan-shift`` on the final netlists and the
+     - release-4, ``make scan-shift`` on the final netlists and the
        floorplan check on the placed ones
    * - Flip-flops of each chain inside the partition
      - 1,271, 1,271, 1,271 and 1,272 (chains 0 to 3)
-     - release-3, as above
+     - release-4, as above
    * - Shift slack, slow and fast corner
      - setup +21.919 and +23.555 ns, hold +0.128 and +0.045 ns
-     - release-3, chip sign-off
+     - release-4, chip sign-off
    * - Shift hold across both levels, slow and fast corner
      - +0.116 and +0.033 ns
-     - release-3, flat timing
+     - release-4, flat timing
 
 Note that a capture reads the SRAMs, which the shift has written while
 registers without reset were still unknown. Mask the stations' read
@@ -394,11 +394,11 @@ the chip takes 2% and the partition 1%.
    * - Chip, fed at its 16 core supply pads
      - 2%
      - VDD 0.473% of 1.2 V (5.67 mV), VSS 0.433% (5.2 mV)
-     - release-3, chip sign-off
+     - release-4, chip sign-off
    * - Partition, fed at its own TopMetal1 pins, without the chip's share
      - 1%
      - VDD 0.042% of 1.2 V (0.506 mV), VSS 0.038% (0.458 mV)
-     - release-3, partition sign-off
+     - release-4, partition sign-off
 
 The analysis is static, with ideal supplies at the pads or pins. The chip's
 figure leaves out the pads' own current, and IOVDD and IOVSS are not
@@ -412,10 +412,10 @@ analysed because they feed no logic cell or macro.
      - Run
    * - Chip, with the partition
      - 67.706 mW
-     - release-3, chip sign-off
+     - release-4, chip sign-off
    * - Partition
      - 11.119 mW
-     - release-3, partition sign-off
+     - release-4, partition sign-off
 
 The chip's figure counts the partition at the 11.12 mW of its own run, and
 33.39 mW of it is drawn by the pads. Both figures are taken at the typical
@@ -483,7 +483,7 @@ rst_n and irq are asynchronous. The constraints bound rst_n to the reset
 synchronizers' clear pins and the SPI registers, and the path to the irq pad,
 at 10 ns each.
 
-.. list-table:: Worst slack of the chip's sign-off (ns), run release-3
+.. list-table:: Worst slack of the chip's sign-off (ns), run release-4
    :header-rows: 1
 
    * - Check
@@ -552,23 +552,23 @@ that mean.
      - Run
    * - Partition alone against its budgets, setup and hold
      - +1.527 ns, +0.093 ns
-     - release-3, partition sign-off
+     - release-4, partition sign-off
    * - Both levels flat, func slow, setup and hold
      - +0.598 ns, +0.235 ns
-     - release-3, flat timing
+     - release-4, flat timing
    * - Both levels flat, func fast, setup and hold
      - +3.134 ns, +0.054 ns
-     - release-3, flat timing
+     - release-4, flat timing
    * - Partition clock against the core's mean, slow and fast (limit 0.3 ns)
      - +0.049 ns, +0.011 ns
-     - release-3, ``make clock-report``
+     - release-4, ``make clock-report``
 
 The flat timing reads each level's SPEF at its own corner. It also reports
 the worst paths that cross the partition's edge, given below. A positive
 clock offset means that the partition's registers are clocked after the
 core's mean.
 
-.. list-table:: Paths across the partition's edge, setup / hold (ns), run release-3
+.. list-table:: Paths across the partition's edge, setup / hold (ns), run release-4
    :header-rows: 1
 
    * - Mode, corner
@@ -611,13 +611,13 @@ burst-indicator status. It is a single core_clk domain with one supply pair.
      - Run
    * - Outline
      - 996.48 x 997.92 um, placed at (1141.92, 1141.14) um in the chip
-     - release-3, the partition's LEF and the chip's final DEF
+     - release-4, the partition's LEF and the chip's final DEF
    * - Cells
      - 34,131, 64.7% utilization
-     - release-3, partition sign-off
+     - release-4, partition sign-off
    * - Registers
      - 5,085
-     - release-3, partition sign-off and ``make clock-report``
+     - release-4, partition sign-off and ``make clock-report``
 
 Abstract
 --------
@@ -682,7 +682,7 @@ extracted wires. Every port arc counts from the core_clk pin, and core_clk
 carries the tree's insertion as min_clock_tree_path and max_clock_tree_path
 arcs. The chip's clock stage reads that insertion from the slow view at the
 pin's slew and adds delay cells on the partition's feed, aiming to land its
-registers 80 ps before the core's mean. On the extracted wires of release-3
+registers 80 ps before the core's mean. On the extracted wires of release-4
 they land 0.049 ns after it at the slow corner (see Partition budgets). Your
 clock tree must balance against the same arcs.
 
@@ -695,10 +695,10 @@ clock tree must balance against the same arcs.
    * - Mean clock arrival at the registers from the core_clk pin, slow,
        typical and fast
      - 1.236, 0.790 and 0.535 ns
-     - release-3, partition sign-off
+     - release-4, partition sign-off
    * - Skew over the registers
      - 0.141 ns, corner not given in the report
-     - release-3, partition sign-off
+     - release-4, partition sign-off
    * - Insertion and skew, slow
      - 1.243 ns, 0.149 ns
      - partition clock report on decoder-final-1
@@ -708,7 +708,7 @@ clock tree must balance against the same arcs.
 
 No partition clock report is recorded after decoder-final-1, so the
 insertion of the partition's tree and its skew at each corner are not
-recorded for release-3.
+recorded for release-4.
 
 Because the views are made from the functional constraints, in which scan_en
 is held at 0, scan_en has no timing arc in them. Time test mode, and
@@ -763,8 +763,8 @@ Views and how they were made
 ``build/handoff`` and copies the views into it, and writes the manifest
 ``MANIFEST``, which gives the SHA-256 checksum, size and path of every file.
 It prints the commit that it was built from, marked when the checkout has
-changes, and writes it to ``SOURCE``. In release-3 it wrote the 23 files
-below and their manifest from commit 548fb0c, with no changes in the
+changes, and writes it to ``SOURCE``. In release-4 it wrote the 23 files
+below and their manifest from commit 7ea54df, with no changes in the
 checkout.
 
 .. list-table::
@@ -859,9 +859,13 @@ Sign-off
    * - Run
      - Level, files
      - Result
-   * - release-3
+   * - release-4
      - Both levels rebuilt by ``make signoff`` from a clean checkout of
-       548fb0c, followed by ``make handoff``
+       7ea54df, followed by ``make handoff``
+     - Partition SIGNOFF PASS, 28 checks. Chip SIGNOFF PASS, 31 checks.
+   * - release-3
+     - The same from 548fb0c, before the last testbench change. Its final
+       DEF files are byte-equal to release-4's.
      - Partition SIGNOFF PASS, 28 checks. Chip SIGNOFF PASS, 31 checks.
    * - release-1 and release-2
      - Both levels from 9a41ffb, the chip signed off again from 5eac047
@@ -872,7 +876,7 @@ Sign-off
      - Partition PASS, 28 checks. Chip 28 checks passed, then lvs and levels
        once the partition's run had passed.
 
-In release-3, frozen, rebuilt and faults are not applicable at either
+In release-4, frozen, rebuilt and faults are not applicable at either
 level, and macros, levels and goals are not applicable to the partition,
 which holds no macro or hardened block and whose configuration sets no goal.
 The lock check passed at both levels. ``make signoff`` ran through to its
@@ -890,12 +894,12 @@ The project's own checks
      - Seen to fail on a bad input
    * - Flat timing of both levels, routed and extracted, clocks propagated
      - ``make flat-timing``
-     - release-3, PASS in 4 sessions, each level's SPEF at its own corner
+     - release-4, PASS in 4 sessions, each level's SPEF at its own corner
      - Core clock at 5 ns, a missing SPEF, and the chip's SPEF given as the
        partition's
    * - Scan shift through every chain, two-state and four-state
      - ``make scan-shift``
-     - release-3, PASS on the final netlists
+     - release-4, PASS on the final netlists
      - Two swapped scan links in chain 2
    * - Four-state control outputs after rst_n
      - ``make ci``
@@ -903,23 +907,23 @@ The project's own checks
      - not recorded
    * - Core clock insertion and skew over every core_clk sink
      - ``make clock-report``
-     - release-3, insertion 2.713 and 1.110 ns, skew 0.216 and 0.101 ns
+     - release-4, insertion 2.713 and 1.110 ns, skew 0.216 and 0.101 ns
        (slow and fast), within the limits
-     - ``make test-clock-report``, a late partition feed, release-3
+     - ``make test-clock-report``, a late partition feed, release-4
    * - Floorplan and stations
      - ``make check-floorplan``
-     - Placed stages of release-3, partition 6 of 6, chip 14 of 14
+     - Placed stages of release-4, partition 6 of 6, chip 14 of 14
      - ``make test-check-floorplan``, a turned macro and two swapped pads
    * - Long buses
      - ``make bus-report``
-     - release-3's final stage (report of 14940f1), 83 segments of 21 buses,
+     - release-4's final stage (report of 7ea54df), 83 segments of 21 buses,
        8 of them at the partition's edge, worst setup +3.510 ns, worst hold
        +0.108 ns
      - ``make test-bus-report`` on the same layout, a pattern that matches no
        register and a partition pin prefix that matches no pin
    * - Equivalence of the placed partition with its RTL
      - ``make equiv``
-     - release-3, EQUIVALENT
+     - release-4, EQUIVALENT
      - not recorded
 
 Note that the bus report counts negative slack but does not fail on it. The
@@ -959,19 +963,19 @@ These weaknesses stay open.
   - chip 15, ``u_scan_sequencer.beat`` never reset, and chip 96,
     ``u_pass_controller.finish_decoding`` inverted in the logic of
     ``stored_corrected``
-  - chip 24, test_mode stuck at 0 at the bypass mux of the decoder reset
-    synchronizer. The bench does not check that the partition leaves reset
-    at once when rst_n rises in test mode.
-  - partition 7, 13, 28, 99, 101 and 103 (burst status never reset, a slot
-    target bit, a decided bit, the search's output_free and bank enable,
-    and the flag update's all_written)
+  - partition 7, 13, 99 and 103 (burst status never reset, a slot target
+    bit, the search's output_free and the flag update's all_written)
+
+  For all but partition 13 no input at the pins was found that tells them
+  from the design (``runs/release-1.0.rst``, section Mutants). Chip 24 and
+  partition 28 and 101 are caught since the testbench of 7ea54df.
 
 - The partition's rtl check leaves 42 registers of Chien positions 1 to 3
   undecided in its proof. They rest on its random runs, and ``make equiv``
   proves the placed netlist equal to the RTL.
 - The chip's ECO stage selects endpoints by the flow's own extraction, which
   read -0.003 ns on the path where sign-off read -0.015 ns. An endpoint
-  0.02 ns above zero in the flow could still miss in sign-off. In release-3
+  0.02 ns above zero in the flow could still miss in sign-off. In release-4
   the ECO, reading the fast corner's SPEF, found +0.053 ns as the worst
   test-mode hold, where sign-off gave +0.045 ns and the flat timing
   +0.033 ns.

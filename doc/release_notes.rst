@@ -7,10 +7,8 @@ Release 1.0
 
 Release 1.0 is the first signed-off release of Hawfinch-ECC, the product-code
 Reed-Solomon decoder chip in IHP SG13G2 at 100 MHz. It is built and signed
-off from commit 548fb0c. The commits after it up to the release's tag add the
-records and documents of that run and the bus report's partition-edge groups,
-and change no layout stage, sign-off configuration or check that the run
-used.
+off from commit 7ea54df. The commits after it add only the records and
+documents of that run.
 
 What it contains
 ----------------
@@ -35,7 +33,7 @@ built from the sources and are not committed.
 What is signed off
 ------------------
 
-One ``make signoff`` from a clean checkout of 548fb0c (run release-3,
+One ``make signoff`` from a clean checkout of 7ea54df (run release-4,
 ``runs/release-1.0.rst``) gave SIGNOFF PASS for hawfinch_decoder with 28
 checks and for hawfinch_chip with 31 checks, and the project's own scripts
 passed on the same build. The main figures:
@@ -89,15 +87,20 @@ Changes since the closure build
   manifest, the chip's own LEF and Liberty included.
 - The bus plan covers the partition-edge groups and counts the repeaters by
   cell type. The pad list is generated and checked from the final layout.
+- The testbench's host run carries a block with added errors that fills a
+  whole search bank, and its reset_length run sends a block start just
+  after rst_n in capture mode. They catch chip mutant 24 and partition
+  mutants 28 and 101.
 
 What stays open
 ---------------
 
 Nothing is pending in the sign-off configuration. These weaknesses are known.
 
-- Mutants that survive the testbench: chip 15, 24 and 96, partition 7, 13,
-  28, 99, 101 and 103. The mutant checks pass on count, but each of these
-  needs a better test.
+- Mutants that survive the testbench: chip 15 and 96, partition 7, 13, 99
+  and 103. The mutant checks pass on count. For all but partition 13 no input
+  at the pins was found that tells them from the design
+  (``runs/release-1.0.rst``).
 - The partition's rtl check leaves 42 registers of Chien positions 1 to 3
   undecided in its proof. The equivalence run proves them.
 - The kit has one set of extraction rules, so the corner SPEF files are

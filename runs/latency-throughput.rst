@@ -10,7 +10,7 @@ gate-level runs measure it, on the netlists, with the workload's power.
 Runs
 ----
 
-- release-3: ``make signoff`` from a clean checkout of 548fb0c. The bench check of each level runs the eleven
+- release-4: ``make signoff`` from a clean checkout of 7ea54df. The bench check of each level runs the eleven
   testbench runs on the RTL. The gatesim check of the partition runs them with the partition's synthesized and
   final netlists inside the chip's RTL, and that of the chip with the chip's netlists and the partition's RTL,
   each from three random start states and from all ones. The workload run prints its figures in each.
@@ -43,32 +43,32 @@ Figures
      - 20,700 cycles
      - 20,150
      - 20,150 in all 16 gate-level workload runs
-     - release-3, bench and gatesim
+     - release-4, bench and gatesim
    * - Turnaround, best block of the workload
      - none
      - 11,194
      - not printed by the gate-level runs
-     - release-3, bench
+     - release-4, bench
    * - Longest pass of the workload
      - about 2,160 cycles
      - 2,205
      - 2,205 in all 16 gate-level workload runs
-     - release-3, bench and gatesim
+     - release-4, bench and gatesim
    * - Shortest pass of the workload
      - none
      - 2,134
      - not printed by the gate-level runs
-     - release-3, bench
+     - release-4, bench
    * - Workload power of the chip, typical corner
      - none
      - 67.71 mW
      - from the final netlist with its parasitics
-     - release-3, chip power check
+     - release-4, chip power check
    * - Workload power of the partition, typical corner
      - none
      - 11.12 mW
      - from the final netlist with its parasitics
-     - release-3, partition power check
+     - release-4, partition power check
 
 The gate-level workload runs print the same figures as the RTL, because the netlists are cycle-equal to the
 RTL and the runs apply the same stimulus. The loop-latency testbench is not among the sign-off command's runs,

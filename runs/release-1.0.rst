@@ -1,15 +1,21 @@
 Release 1.0 sign-off run
 ========================
 
-Run release-3 rebuilt both levels from a clean checkout of 548fb0c and signed them off in one pass. It ran in
-``/work/release-rc1``, a fresh clone of the project beside its working folder, with the build folder linked to
+Run release-4 rebuilt both levels from a clean checkout of 7ea54df and signed them off in one pass. It ran in
+``/work/release-1.0``, a fresh clone of the project beside its working folder, with the build folder linked to
 an empty folder, an empty HOME and only PATH, PDK_ROOT, PDK, FLOW_HOME and PYTHON_EXE set::
 
-   make signoff THREADS=8 CPUS=7-14 && make handoff THREADS=8 CPUS=7-14
+   make signoff THREADS=8 CPUS=7-14 && make handoff check-pad-list THREADS=8 CPUS=7-14
 
-It started at 22:06 and ended at 23:12 (66 minutes): 9 minutes of synthesis, layout, fill and streaming of
-both levels, 16 minutes of the partition's sign-off, 35 minutes of the chip's, whose DRC check was the longest
-at 35 minutes, 6 minutes of the project's scripts and 1 of the hand-off.
+It started at 23:56 and ended at 01:00 (64 minutes). Synthesis, layout, fill and streaming of both levels
+took 9 minutes, the partition's sign-off 15 and the chip's 34, of which its DRC check took all but one. The
+project's scripts and the hand-off took the last 6.
+
+An earlier full run, release-3, had done the same from a clean checkout of 548fb0c, at 22:06 to 23:12.
+Between the two commits only the testbench, the bus report and the documents changed. Both runs built
+byte-equal final DEF files of both levels, and every sign-off figure of the two runs is equal but the mutant
+counts and the bench's run time. The pad list, the bus plan and the pictures were first made on release-3's
+build, and release-4's checks of the pad list and the bus plan found every table equal.
 
 Verdicts
 --------
@@ -26,7 +32,7 @@ Verdicts
    equiv: PASS, hawfinch_decoder netlist equals its RTL
    flat timing: PASS in 4 sessions
    scan shift: PASS (chains of 2364 2364 2364 2364 flip-flops)
-   handoff: 548fb0c into build/handoff
+   handoff: 7ea54df into build/handoff
 
 The lock check passed in both runs, because the clone stands beside the project's working folder, where the
 locked limits are found.
@@ -59,8 +65,8 @@ Main figures
      - 1.236 ns, 0.141 ns
      - 2.803 ns, 1.000 ns (the chip's own registers, all clocks)
    * - Mutants caught, all and control
-     - 27 of 30, 17 of 20
-     - 28 of 30, 19 of 20
+     - 28 of 30, 18 of 20 (release-3: 27 and 17)
+     - 29 of 30, 19 of 20 (release-3: 28 and 19)
    * - Lines and branches covered
      - 99.5%, 98.2%
      - 99.6%, 98.8%
@@ -111,13 +117,54 @@ Not done
 - The partition's and the chip's timing views are written from the func constraints, so they hold no
   test-mode timing.
 
+Mutants
+-------
+
+The testbench commit 7ea54df added two checks against the mutants that survived release-3. The host run's
+clean second block carries added errors: 16 rows fail in pass 1, so each of columns 0 to 7 holds 16 wrong
+flagged symbols and fills a whole search bank in pass 2, and ten rows with ten erasures each make row 93's
+search end after the clean rows of its flag word. The reference model gives VERIFIED after three passes with
+228 corrections. The reset_length run pulses rst_n in capture mode and sends a block start six core_clk edges
+after it, which a second start must cut. In release-4 they catch chip mutant 24 (test_mode stuck at 0 at the
+decoder reset synchronizer's bypass mux) and partition mutants 28 (a decided bit) and 101 (a search slot's bank
+enable).
+
+Six mutants still survive. Each was made by hand in a copy of the RTL and run through the bench, and for five
+of them no input at the pins was found that tells them from the design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why the bench cannot see it
+   * - chip 15
+     - ``u_scan_sequencer.beat`` never reset
+     - beat is set to 0 when a pair starts, and before that it reaches only signals whose valid bit is 0
+   * - chip 96
+     - ``finish_decoding`` inverted in the logic of ``stored_corrected``
+     - the corrected count cannot change between the end of one decode and the start of the next, so the
+       stored value is the same
+   * - partition 7
+     - burst status never reset
+     - pass 0 clears it before pass 1 reads it, and the group marks are off until then
+   * - partition 99
+     - ``output_free`` stuck at 1 in the logic of ``fix_index_q``
+     - it needs the correction output to stall, which needs 9 or more queued corrections in the distributor;
+       a probe of the RTL with the added-error block saw at most 5 and no stall
+   * - partition 103
+     - ``all_written`` stuck at 1 outside the row pass
+     - the only cycle in which it could end a column pass early always has a codeword result or flag write
+       in flight
+   * - partition 13
+     - ``slot_target[14]`` inverted in the compare of ``slot_data``
+     - not shown to be invisible. The added-error block was made for another bit of the slot compare, and
+       this one still survives; a test for it remains to be written
+
 Open weaknesses
 ---------------
 
-- Mutants that survive the testbench: chip 15 (``u_scan_sequencer.beat`` never reset), 24 (test_mode stuck at
-  0 at the decoder reset synchronizer's bypass mux) and 96 (``finish_decoding`` inverted in the logic of
-  ``stored_corrected``); partition 7 (burst status never reset), 13 (a slot target bit), 28 (a decided bit),
-  99 and 101 (the search's output_free and bank enable) and 103 (the flag update's all_written). The mutant
+- Mutants that survive the testbench: chip 15 and 96, partition 7, 13, 99 and 103 (see Mutants). The mutant
   checks pass on count.
 - The partition's rtl check leaves 42 registers of Chien positions 1 to 3 undecided in its proof. The
   equivalence run proves the placed netlist equal to the RTL.

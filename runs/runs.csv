@@ -66,3 +66,5 @@ work-1,both levels,signoff,rtl/,0.796,0.000,0.030,0,0,20226,440765,58.6,corner-p
 signoff-probe-decoder,hawfinch_decoder,signoff parasitics,rtl/,not run,not run,not run,not run,not run,34131,623891,64.7,corner-parasitics.rst
 release-3,hawfinch_decoder,signoff,rtl/,1.527,0.000,0.093,0,0,34131,623891,64.7,release-1.0.rst
 release-3,hawfinch_chip,signoff,rtl/,0.722,0.000,0.045,0,0,20415,444241,58.6,release-1.0.rst
+release-4,hawfinch_decoder,signoff,rtl/,1.527,0.000,0.093,0,0,34131,623891,64.7,release-1.0.rst
+release-4,hawfinch_chip,signoff,rtl/,0.722,0.000,0.045,0,0,20415,444241,58.6,release-1.0.rst
