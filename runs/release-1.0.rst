@@ -109,9 +109,11 @@ and fast, its routed netlist, its SPEF at slow, typ and fast, the SDC of each mo
 Not done
 --------
 
-- The record check compares with ``runs/signoff.csv``, which still holds the figures of the layouts before
-  the corner extraction. They lie within its 2% (the chip's cells 20,226 against 20,415), so it passed, and
-  the file was not recorded again.
+- The record check of release-4 compared with ``runs/signoff.csv`` as it stood, with the figures of the
+  layouts before the corner extraction. They lay within its 2% (the chip's cell area 440,765 against 444,241
+  um²), so it passed. After the run, the figures were recorded again from release-4's build (run
+  release-4-record, the bench, size, placement, routing, slack, exceptions, constrained and power checks of
+  both levels with ``--record``), and the file now holds release-4's figures.
 - The loop latency is measured on the RTL only (``runs/latency-throughput.rst``).
 - The hand-off SDC files source the sign-off command's SDC helper for the partition's port budgets.
 - The partition's and the chip's timing views are written from the func constraints, so they hold no

@@ -1,30 +1,30 @@
 name,figure,value
 hawfinch_chip,bench_pass_cycles,2205
 hawfinch_chip,bench_turnaround_cycles,20150
-hawfinch_chip,cell_area_um2,440765
+hawfinch_chip,cell_area_um2,444241
 hawfinch_chip,core_area_um2,6.60696e+06
 hawfinch_chip,die_area_um2,1.07584e+07
 hawfinch_chip,excepted_endpoints,338
 hawfinch_chip,exceptions,21
-hawfinch_chip,hold_slack_ns,0.029534
+hawfinch_chip,hold_slack_ns,0.044936
 hawfinch_chip,max_delays_ns,60
 hawfinch_chip,period_ns,10
-hawfinch_chip,power_mw,67.5613
-hawfinch_chip,setup_slack_ns,0.796489
+hawfinch_chip,power_mw,67.706
+hawfinch_chip,setup_slack_ns,0.721506
 hawfinch_chip,synth_cells,11842
 hawfinch_chip,timed_endpoints,28073
-hawfinch_chip,wire_length_um,2.48553e+06
+hawfinch_chip,wire_length_um,2.47645e+06
 hawfinch_decoder,bench_pass_cycles,2205
 hawfinch_decoder,bench_turnaround_cycles,20150
-hawfinch_decoder,cell_area_um2,621664
-hawfinch_decoder,core_area_um2,965188
-hawfinch_decoder,die_area_um2,995365
+hawfinch_decoder,cell_area_um2,623891
+hawfinch_decoder,core_area_um2,964245
+hawfinch_decoder,die_area_um2,994407
 hawfinch_decoder,excepted_endpoints,0
 hawfinch_decoder,exceptions,1
 hawfinch_decoder,hold_slack_ns,0.093197
 hawfinch_decoder,period_ns,10
 hawfinch_decoder,power_mw,11.1193
 hawfinch_decoder,setup_slack_ns,1.52748
-hawfinch_decoder,synth_cells,29240
+hawfinch_decoder,synth_cells,29248
 hawfinch_decoder,timed_endpoints,33412
-hawfinch_decoder,wire_length_um,1.76291e+06
+hawfinch_decoder,wire_length_um,1.79101e+06
