@@ -266,8 +266,20 @@ module hawfinch_tb;
   localparam int ADDED_CORRECTED = 228;
   localparam int ADDED_PASSES = 3;
 
-  bit add_errors_next = 1'b0;
+  // A column search tests row 135 - 4m - p at position p of its cycle m (Hawfinch-ECC specification,
+  // section Chien search and Forney evaluation), and each root takes the next free slot. Every row of
+  // POSITION_ROWS lies 4m + 1 below row 135, so position 1 finds every root of a column of
+  // POSITION_COLUMNS and writes slots 0 to 15 in turn. The rows fail in pass 1 as above. On the basic
+  // case's block 0 the reference model gives VERIFIED after three passes, with 128 corrections.
+  localparam int POSITION_ROWS [16] = '{118, 114, 110, 106, 102, 98, 94, 90, 86, 82, 78, 74, 70, 66, 62, 58};
+  localparam int POSITION_COLUMNS [8] = '{100, 101, 102, 103, 104, 105, 106, 107};
+  localparam int POSITION_CORRECTED = 128;
+  localparam int POSITION_PASSES = 3;
+
+  // Pattern for the next block sent: 1 fills a bank, 2 places every root at position 1
+  int add_errors_next = 0;
   int added_errors_instance = -1;
+  int added_errors_pattern = 0;
 
   // Symbol k of the stream XORed with this gives what is sent
   function automatic logic [9:0] added_error(input int id, input int k);
@@ -290,10 +302,15 @@ module hawfinch_tb;
     error_column = 1'b0;
     erased_row = 1'b0;
     erased_column = 1'b0;
-    foreach (ERROR_ROWS[i]) error_row |= (row == ERROR_ROWS[i]);
-    foreach (ERROR_COLUMNS[i]) error_column |= (column == ERROR_COLUMNS[i]);
-    foreach (ERASED_ROWS[i]) erased_row |= (row == ERASED_ROWS[i]);
-    foreach (ERASED_COLUMNS[i]) erased_column |= (column == ERASED_COLUMNS[i]);
+    if (added_errors_pattern == 2) begin
+      foreach (POSITION_ROWS[i]) error_row |= (row == POSITION_ROWS[i]);
+      foreach (POSITION_COLUMNS[i]) error_column |= (column == POSITION_COLUMNS[i]);
+    end else begin
+      foreach (ERROR_ROWS[i]) error_row |= (row == ERROR_ROWS[i]);
+      foreach (ERROR_COLUMNS[i]) error_column |= (column == ERROR_COLUMNS[i]);
+      foreach (ERASED_ROWS[i]) erased_row |= (row == ERASED_ROWS[i]);
+      foreach (ERASED_COLUMNS[i]) erased_column |= (column == ERASED_COLUMNS[i]);
+    end
     pattern = 10'((row * 37 + column * 11) % 255 + 1);
     if (error_row && error_column) return pattern;
     if (erased_row && erased_column) return 10'h100 | pattern;
@@ -301,14 +318,15 @@ module hawfinch_tb;
   endfunction
 
   // The case block must be clean, so that every added error is one correction
-  task automatic add_errors(input int id);
+  task automatic add_errors(input int id, input int pattern);
     int block;
     block = instance_block[id];
     if (case_status[block][31:16] != 16'h0 || case_status[block][4:0] != 5'b01001)
       fail($sformatf("block %0d of the case is not clean and cannot take added errors", block));
     added_errors_instance = id;
-    instance_status[id][31:16] = 16'(ADDED_CORRECTED);
-    instance_status[id][4:2] = 3'(ADDED_PASSES);
+    added_errors_pattern = pattern;
+    instance_status[id][31:16] = 16'((pattern == 2) ? POSITION_CORRECTED : ADDED_CORRECTED);
+    instance_status[id][4:2] = 3'((pattern == 2) ? POSITION_PASSES : ADDED_PASSES);
   endtask
 
   // Read channel. Inputs change LAUNCH after the rc_clk edge, as the board delays allow.
@@ -379,10 +397,10 @@ module hawfinch_tb;
   // Send one block of the case, with any stray symbols that follow it
   task automatic send_block(input int block, input bit drains, input int gap_percent, output int id);
     new_instance(block, id);
-    if (add_errors_next) begin
-      add_errors_next = 1'b0;
-      add_errors(id);
-      note($sformatf("block %0d carries added errors for %0d corrections", block, ADDED_CORRECTED));
+    if (add_errors_next != 0) begin
+      add_errors(id, add_errors_next);
+      add_errors_next = 0;
+      note($sformatf("block %0d carries added errors for %0d corrections", block, instance_status[id][31:16]));
     end
     if (drains) begin
       if (!block_whole(block)) fail($sformatf("block %0d of the case is not whole and cannot drain", block));
@@ -834,7 +852,11 @@ module hawfinch_tb;
 
     for (int b = 0; b < block_count; b++) order.push_back(b);
     if (name == "failure") order = '{1, 0, 2};
-    foreach (order[i]) send_block(order[i], 1'b1, 0, id);
+    foreach (order[i]) begin
+      // Put every root of basic block 0 at search position 1
+      if (name == "basic" && order[i] == 0) add_errors_next = 2;
+      send_block(order[i], 1'b1, 0, id);
+    end
     rc_idle(1);
     note("every block sent");
     wait_drained(block_count, 30000, "last block");
@@ -856,7 +878,7 @@ module hawfinch_tb;
       block = instance_block[i];
       turnaround = core_cycles(instance_last_symbol[i], instance_last_word[i]);
       decode = core_cycles(instance_last_symbol[i], instance_decoded[i]);
-      passes = block_passes(block);
+      passes = int'(instance_status[i][4:2]);
       pass = (decode - PASS_ZERO_ALLOWANCE + passes - 1) / passes;
       note($sformatf("block %0d: %0d passes, decode_cycles %0d, pass_cycles %0d, turnaround_cycles %0d", block,
                      passes, decode, pass, turnaround));
@@ -889,7 +911,7 @@ module hawfinch_tb;
     // Fill both buffers with the host stalled, the second block with added errors
     host_mode = HOST_STALLED;
     send_block(1, 1'b1, 0, id);
-    add_errors_next = 1'b1;
+    add_errors_next = 1;
     send_block(0, 1'b1, 0, id);
 
     // The next block start finds no free buffer
