@@ -963,12 +963,13 @@ These weaknesses stay open.
   - chip 15, ``u_scan_sequencer.beat`` never reset, and chip 96,
     ``u_pass_controller.finish_decoding`` inverted in the logic of
     ``stored_corrected``
-  - partition 7, 13, 99 and 103 (burst status never reset, a slot target
-    bit, the search's output_free and the flag update's all_written)
+  - partition 7, 99 and 103 (burst status never reset, the search's
+    output_free and the flag update's all_written)
 
-  For all but partition 13 no input at the pins was found that tells them
-  from the design (``runs/release-1.0.rst``, section Mutants). Chip 24 and
-  partition 28 and 101 are caught since the testbench of 7ea54df.
+  For each of them no input at the pins was found that tells them from the
+  design (``runs/release-1.0.rst``, section Mutants). Chip 24 and partition
+  28 and 101 are caught since the testbench of 7ea54df, and partition 13
+  since f2aac8e, after release 1.0.
 
 - The partition's rtl check leaves 42 registers of Chien positions 1 to 3
   undecided in its proof. They rest on its random runs, and ``make equiv``

@@ -7,8 +7,10 @@ Release 1.0
 
 Release 1.0 is the first signed-off release of Hawfinch-ECC, the product-code
 Reed-Solomon decoder chip in IHP SG13G2 at 100 MHz. It is built and signed
-off from commit 7ea54df. The commits after it add only the records and
-documents of that run.
+off from commit 7ea54df, and tagged v1.0 on the commit that records that run.
+The commits after the tag add the record of its sign-off figures and a
+testbench check (f2aac8e) that catches one more mutant. They are not part of
+release 1.0.
 
 What it contains
 ----------------
@@ -100,7 +102,8 @@ Nothing is pending in the sign-off configuration. These weaknesses are known.
 - Mutants that survive the testbench: chip 15 and 96, partition 7, 13, 99
   and 103. The mutant checks pass on count. For all but partition 13 no input
   at the pins was found that tells them from the design
-  (``runs/release-1.0.rst``).
+  (``runs/release-1.0.rst``). A testbench change after the release, f2aac8e,
+  catches partition 13.
 - The partition's rtl check leaves 42 registers of Chien positions 1 to 3
   undecided in its proof. The equivalence run proves them.
 - The kit has one set of extraction rules, so the corner SPEF files are

@@ -160,14 +160,23 @@ of them no input at the pins was found that tells them from the design:
        in flight
    * - partition 13
      - ``slot_target[14]`` inverted in the compare of ``slot_data``
-     - not shown to be invisible. The added-error block was made for another bit of the slot compare, and
-       this one still survives; a test for it remains to be written
+     - caught after the release, see below
+
+After the release, commit f2aac8e adds a third pattern of added errors, on the basic run's clean block 0:
+errors in columns 100 to 107 on the 16 rows that search position 1 tests, so that position 1 writes every
+correction slot in turn (VERIFIED after three passes with 128 corrections, by the reference model). Mutant 13
+inverts bit 14 of the flattened slot_target array, which is bit 2 of position 1's target, since the first
+element stands at the top. A first try on position 2, from a hand-made mutant, did not catch it. Run bench2,
+``signoff run --only lock,design,bench,coverage,mutants`` at both levels on f2aac8e, passed and caught it: the
+partition's mutants are now 29 of 30 caught (control 18 of 20) and the chip's 29 of 30 (control 19 of 20). The
+eleven runs took 31.9 s, with unchanged figures. This commit is not part of release 1.0, and its gate-level
+runs were not repeated.
 
 Open weaknesses
 ---------------
 
-- Mutants that survive the testbench: chip 15 and 96, partition 7, 13, 99 and 103 (see Mutants). The mutant
-  checks pass on count.
+- Mutants that survive the testbench of release 1.0: chip 15 and 96, partition 7, 13, 99 and 103 (see
+  Mutants). Partition 13 is caught since f2aac8e. The mutant checks pass on count.
 - The partition's rtl check leaves 42 registers of Chien positions 1 to 3 undecided in its proof. The
   equivalence run proves the placed netlist equal to the RTL.
 - The macro channels are 142.9 um, wider than the plan's 80 to 100 um, because narrower ones would inset the

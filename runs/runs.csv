@@ -69,3 +69,4 @@ release-3,hawfinch_chip,signoff,rtl/,0.722,0.000,0.045,0,0,20415,444241,58.6,rel
 release-4,hawfinch_decoder,signoff,rtl/,1.527,0.000,0.093,0,0,34131,623891,64.7,release-1.0.rst
 release-4,hawfinch_chip,signoff,rtl/,0.722,0.000,0.045,0,0,20415,444241,58.6,release-1.0.rst
 release-4-record,both levels,signoff record,rtl/,0.722,0.000,0.045,not run,not run,20415,444241,58.6,release-1.0.rst
+bench2,both levels,signoff function,rtl/,not run,not run,not run,not run,not run,not recorded,not recorded,not recorded,release-1.0.rst
