@@ -3,12 +3,13 @@
 
 SIM_BUILD ?= build/tests
 FOUR_STATE_SEED ?= 1
+FOUR_STATE_ROOT ?= .
 
 .PHONY: four-state loop-latency
 
 four-state:
 	@mkdir -p $(SIM_BUILD)/four_state
-	tb/file_list.sh > $(SIM_BUILD)/four_state/files.f
+	(cd $(FOUR_STATE_ROOT) && tb/file_list.sh) | sed '/^\//!s|^|$(FOUR_STATE_ROOT)/|' > $(SIM_BUILD)/four_state/files.f
 	echo tests/four_state_tb.sv >> $(SIM_BUILD)/four_state/files.f
 	poppy sim -f $(SIM_BUILD)/four_state/files.f +define+FUNCTIONAL --timescale 1ns/1ps \
 	  --top four_state_tb --seed $(FOUR_STATE_SEED) > $(SIM_BUILD)/four_state/sim.log 2>&1 || \
