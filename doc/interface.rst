@@ -482,6 +482,16 @@ alone.
    * - 5
      - block_drained
      - A block's host_last word was transferred
+   * - 6
+     - block_failed
+     - The host_last word of a block whose result is FAILED was transferred,
+       in the same cycle as block_drained. From release 1.1 on.
+
+Bits 15:7 of STATUS and IRQ_ENABLE read 0. In release 1.0, bit 6 of both
+registers reads 0 too and cannot be written, so a host that must run on
+either release reads RESULT after every block_drained. From release 1.1 on,
+you can enable block_failed alone and take an interrupt on failed blocks
+only. A block with the result VERIFIED or UNVERIFIED never sets it.
 
 .. list-table:: RESULT fields
    :header-rows: 1

@@ -422,6 +422,9 @@ side takes a new access only after the acknowledge of the one before has
 returned, which the frame timing of Hawfinch-ECC interface, section SPI
 frames, always allows. The register block is in the core domain.
 The interrupt is the OR of the enabled STATUS bits, from a core_clk register.
+From release 1.1 on, STATUS bit 6 (block_failed) is set with block_drained
+when the drained block's result is FAILED, and IRQ_ENABLE bit 6 enables it.
+Release 1.0 has no bit 6, and its STATUS and IRQ_ENABLE read 0 there.
 Frames, registers and fields are given in Hawfinch-ECC interface, section
 Registers.
 
