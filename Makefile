@@ -13,6 +13,8 @@ DECODER     := hawfinch_decoder
 CHIP        := hawfinch_chip
 DECODER_DIR := $(BUILD)/$(DECODER)
 CHIP_DIR    := $(BUILD)/$(CHIP)
+ECO_DIR     := $(BUILD)/eco
+ECO_CHIP_DIR := $(ECO_DIR)/$(CHIP)
 DECODER_SDC ?= constraints/$(DECODER).func.sdc
 CHIP_SDC    ?= constraints/$(CHIP).func.sdc
 RTL_FILES    = $(wildcard $(addsuffix /*.sv,$(RTL_DIRS)))
@@ -21,7 +23,8 @@ RTL_FILES    = $(wildcard $(addsuffix /*.sv,$(RTL_DIRS)))
 .PHONY: ci bench unit-tests all synth-decoder place-decoder cts-decoder views-decoder synth-chip place-chip pictures equiv \
         grt-decoder route-decoder eco-decoder final-decoder gds-decoder routed-views-decoder cts-chip shift-chip \
         grt-chip route-chip eco-chip final-chip gds-chip views-chip pictures-routed clock-report test-clock-report signoff handoff \
-        check-floorplan decoder-sizes unit-sizes test-check-floorplan test-gate clean FORCE
+        check-floorplan decoder-sizes unit-sizes test-check-floorplan test-gate clean FORCE \
+        routed-views-shift-decoder check-shift-views test-shift-views handoff-sdc test-handoff-sdc
 .DELETE_ON_ERROR:
 
 all: place-decoder views-decoder place-chip check-floorplan
@@ -316,27 +319,37 @@ FILL_MARGIN ?= 60
 # and of the top level's TopMetal1 outside it (TM1Fil.c, 3 um)
 FILL_BLOCK_MARGIN ?= 4
 
-$(CHIP_DIR)/routed.gds: $(CHIP_DIR)/final.odb $(DECODER_DIR)/final.gds scripts/stream_gds.py
-	$(PYTHON_EXE) scripts/stream_gds.py --def $(CHIP_DIR)/final.def --lef $(CHIP_LEFS) --map $(LAYER_MAP) \
-	  --cells $(CELL_GDS) $(IO_GDS) $(SRAM_GDS) --blocks $(DECODER_DIR)/final.gds --out $@ \
-	  > $(CHIP_DIR)/logs/gds.out 2>&1 || { cat $(CHIP_DIR)/logs/gds.out; exit 1; }
-	grep '^stream:' $(CHIP_DIR)/logs/gds.out
+# Each recipe takes the chip's layout folder, so that release 1.0's chip and the ECO's share them
+chip_stream = $(PYTHON_EXE) scripts/stream_gds.py --def $(1)/final.def --lef $(CHIP_LEFS) --map $(LAYER_MAP) \
+  --cells $(CELL_GDS) $(IO_GDS) $(SRAM_GDS) --blocks $(DECODER_DIR)/final.gds --out $(1)/routed.gds \
+  > $(1)/logs/gds.out 2>&1 || { cat $(1)/logs/gds.out; exit 1; }; \
+  grep '^stream:' $(1)/logs/gds.out
 
-$(CHIP_DIR)/filled.gds: $(CHIP_DIR)/routed.gds $(DECODER_DIR)/routed_views/$(DECODER).lef scripts/fill_gds.py
-	$(PYTHON_EXE) scripts/fill_gds.py --input $< --output $@ --margin $(FILL_MARGIN) \
-	  --blocks $(DECODER_DIR)/routed_views/$(DECODER).lef \
-	  > $(CHIP_DIR)/logs/fill.out 2>&1 || { cat $(CHIP_DIR)/logs/fill.out; exit 1; }
-	grep '^fill:' $(CHIP_DIR)/logs/fill.out
+chip_fill = $(PYTHON_EXE) scripts/fill_gds.py --input $(1)/routed.gds --output $(1)/filled.gds --margin $(FILL_MARGIN) \
+  --blocks $(DECODER_DIR)/routed_views/$(DECODER).lef \
+  > $(1)/logs/fill.out 2>&1 || { cat $(1)/logs/fill.out; exit 1; }; \
+  grep '^fill:' $(1)/logs/fill.out
 
-$(CHIP_DIR)/final.gds: $(CHIP_DIR)/filled.gds
-	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(SEAL_RING) -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
-	  -rd input=$< -rd output=$@ > $(CHIP_DIR)/logs/seal_ring.out 2>&1 || { cat $(CHIP_DIR)/logs/seal_ring.out; exit 1; }
-	test -s $@
+chip_seal = $(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(SEAL_RING) -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+  -rd input=$(1)/filled.gds -rd output=$(1)/final.gds > $(1)/logs/seal_ring.out 2>&1 || \
+  { cat $(1)/logs/seal_ring.out; exit 1; }; \
+  test -s $(1)/final.gds
 
 # The open tools' database of the routed chip, which reads the pads' and the partition's LEF with the DEF
+chip_export = EXPORT_LEFS="$(CHIP_LEFS)" EXPORT_DEF=$(1)/final.def EXPORT_ODB=$(1)/signoff.odb \
+  $(call open_layout,scripts/export_odb.tcl,$(1)/logs/export.log) | grep '^export:'
+
+$(CHIP_DIR)/routed.gds: $(CHIP_DIR)/final.odb $(DECODER_DIR)/final.gds scripts/stream_gds.py
+	$(call chip_stream,$(CHIP_DIR))
+
+$(CHIP_DIR)/filled.gds: $(CHIP_DIR)/routed.gds $(DECODER_DIR)/routed_views/$(DECODER).lef scripts/fill_gds.py
+	$(call chip_fill,$(CHIP_DIR))
+
+$(CHIP_DIR)/final.gds: $(CHIP_DIR)/filled.gds
+	$(call chip_seal,$(CHIP_DIR))
+
 $(CHIP_DIR)/signoff.odb: $(CHIP_DIR)/final.odb scripts/export_odb.tcl
-	EXPORT_LEFS="$(CHIP_LEFS)" EXPORT_DEF=$(CHIP_DIR)/final.def EXPORT_ODB=$@ \
-	  $(call open_layout,scripts/export_odb.tcl,$(CHIP_DIR)/logs/export.log) | grep '^export:'
+	$(call chip_export,$(CHIP_DIR))
 
 gds-chip: $(CHIP_DIR)/final.gds $(CHIP_DIR)/signoff.odb
 
@@ -346,23 +359,26 @@ $(CHIP_DIR)/final.spef $(CHIP_DIR)/final.v $(CHIP_DIR)/final.def: $(CHIP_DIR)/fi
 $(CHIP_DIR)/final_%.spef: $(CHIP_DIR)/final.spef scripts/corner_spef.py
 	python3 scripts/corner_spef.py --corner $* --input $< --output $@
 
-# Views of the routed chip, one session for each corner, each on that corner's extraction
+# Views of a routed chip folder, one session for each corner, each on that corner's extraction
+define chip_views
+$(1)/views.sdc: $$(CHIP_SDC)
+	grep -v set_driving_cell $$< > $$@
+
+$(1)/views.sha: FORCE $$(FLOW_COMMON) flow/chip/views.tcl $(1)/final.odb $(1)/views.sdc \
+                       scripts/corner_spef.py $$(DECODER_ROUTED_VIEWS)
+	$$(call stamp,$$@,$$(filter-out FORCE,$$^))
+
+$(1)/views/$$(CHIP)_%.lib: $(1)/views.sha $(1)/views.sdc $(1)/final_%.spef
+	mkdir -p $$(@D)
+	$$(call run_stage,$(1),views_$$*,flow/chip/views.tcl,$(1)/final.odb,\
+	  VIEW_CORNER=$$* VIEW_DIR=$$(@D) VIEW_SPEF=$(1)/final_$$*.spef SDC_FILE=$(1)/views.sdc \
+	  LIB_FILES="$$(cell_lib_$$*) $$(io_lib_$$*) $$(sram_libs_$$*) $$(DECODER_DIR)/routed_views/$$(DECODER)_$$*.lib")
+
+$(1)/views/$$(CHIP).lef: $(1)/views/$$(CHIP)_slow.lib
+endef
+
 CHIP_VIEWS := $(CHIP_DIR)/views/$(CHIP).lef $(foreach corner,$(CORNERS),$(CHIP_DIR)/views/$(CHIP)_$(corner).lib)
-
-$(CHIP_DIR)/views.sdc: $(CHIP_SDC)
-	grep -v set_driving_cell $< > $@
-
-$(CHIP_DIR)/views.sha: FORCE $(FLOW_COMMON) flow/chip/views.tcl $(CHIP_DIR)/final.odb $(CHIP_DIR)/views.sdc \
-                       scripts/corner_spef.py $(DECODER_ROUTED_VIEWS)
-	$(call stamp,$@,$(filter-out FORCE,$^))
-
-$(CHIP_DIR)/views/$(CHIP)_%.lib: $(CHIP_DIR)/views.sha $(CHIP_DIR)/views.sdc $(CHIP_DIR)/final_%.spef
-	mkdir -p $(@D)
-	$(call run_stage,$(CHIP_DIR),views_$*,flow/chip/views.tcl,$(CHIP_DIR)/final.odb,\
-	  VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SPEF=$(CHIP_DIR)/final_$*.spef SDC_FILE=$(CHIP_DIR)/views.sdc \
-	  LIB_FILES="$(cell_lib_$*) $(io_lib_$*) $(sram_libs_$*) $(DECODER_DIR)/routed_views/$(DECODER)_$*.lib")
-
-$(CHIP_DIR)/views/$(CHIP).lef: $(CHIP_DIR)/views/$(CHIP)_slow.lib
+$(eval $(call chip_views,$(CHIP_DIR)))
 
 views-chip: $(CHIP_VIEWS)
 
@@ -447,18 +463,20 @@ CLOCK_LIMITS = CLOCK_INSERTION_LIMIT=3.5 CLOCK_SKEW_LIMIT=0.6 CLOCK_PARTITION_LI
   CLOCK_PAD_PIN=u_pad_core_clk/pad
 clock_libs_slow = $(cell_lib_slow) $(io_lib_slow) $(sram_libs_slow)
 clock_libs_fast = $(cell_lib_fast) $(io_lib_fast) $(sram_libs_fast)
-CLOCK_INPUTS = $(CHIP_DIR)/final.odb $(DECODER_DIR)/final.odb $(foreach corner,slow fast,$(CHIP_DIR)/final_$(corner).spef \
+CLOCK_CHIP_DIR ?= $(CHIP_DIR)
+CLOCK_DIR      ?= $(BUILD)/clocks
+CLOCK_INPUTS = $(CLOCK_CHIP_DIR)/final.odb $(DECODER_DIR)/final.odb $(foreach corner,slow fast,$(CLOCK_CHIP_DIR)/final_$(corner).spef \
                $(DECODER_DIR)/final_$(corner).spef)
 clock_session = $(CLOCK_LIMITS) CLOCK_CORNER=$(1) CLOCK_LIBS="$(clock_libs_$(1))" CLOCK_TOP=$(CHIP) \
-  CLOCK_NETLISTS="$(CHIP_DIR)/final.v $(DECODER_DIR)/final.v" CLOCK_SDC=$(CHIP_SDC) CLOCK_PARTITION=u_core/u_decoder \
-  CLOCK_SPEFS="top $(CHIP_DIR)/final_$(1).spef u_core\\/u_decoder $(DECODER_DIR)/final_$(1).spef" $(3) \
+  CLOCK_NETLISTS="$(CLOCK_CHIP_DIR)/final.v $(DECODER_DIR)/final.v" CLOCK_SDC=$(CHIP_SDC) CLOCK_PARTITION=u_core/u_decoder \
+  CLOCK_SPEFS="top $(CLOCK_CHIP_DIR)/final_$(1).spef u_core\\/u_decoder $(DECODER_DIR)/final_$(1).spef" $(3) \
   $(call timer,scripts/clock_report.tcl,$(2))
 
 clock-report: $(CLOCK_INPUTS)
-	mkdir -p $(BUILD)/clocks
+	mkdir -p $(CLOCK_DIR)
 	status=0; \
-	$(call clock_session,slow,$(BUILD)/clocks/slow.out) || status=1; grep '^clock:' $(BUILD)/clocks/slow.out; \
-	$(call clock_session,fast,$(BUILD)/clocks/fast.out) || status=1; grep '^clock:' $(BUILD)/clocks/fast.out; \
+	$(call clock_session,slow,$(CLOCK_DIR)/slow.out) || status=1; grep '^clock:' $(CLOCK_DIR)/slow.out; \
+	$(call clock_session,fast,$(CLOCK_DIR)/fast.out) || status=1; grep '^clock:' $(CLOCK_DIR)/fast.out; \
 	exit $$status
 
 # The clock report must fail on a chip whose partition feed buffer is swapped for a delay cell
@@ -473,7 +491,8 @@ test-clock-report: $(CLOCK_INPUTS)
 	@echo "test: the clock report failed on the late partition feed as it must"
 
 # Both levels to GDS, the sign-off command on each, then the project's own checks; the first failure stops it
-# The partition's run must end before the chip's, whose levels, lvs and power checks read its report.
+# The partition's run must end before the chip's, whose levels, lvs and power checks read its report. The ECO
+# chip follows from release 1.0's build, with its sign-off run and the same checks.
 CORNER_SPEFS := $(foreach corner,$(CORNERS),$(DECODER_DIR)/final_$(corner).spef $(CHIP_DIR)/final_$(corner).spef)
 
 signoff: gds-decoder routed-views-decoder gds-chip $(CORNER_SPEFS)
@@ -483,27 +502,146 @@ signoff: gds-decoder routed-views-decoder gds-chip $(CORNER_SPEFS)
 	$(MAKE) --no-print-directory flat-timing scan-shift CHIP_FINAL_NETLIST=$(CHIP_DIR)/final.v \
 	  DECODER_FINAL_NETLIST=$(DECODER_DIR)/final.v CHIP_FINAL_SPEF=$(CHIP_DIR)/final_%.spef \
 	  DECODER_FINAL_SPEF=$(DECODER_DIR)/final_%.spef
+	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory eco-checks
+
+MODES := func shift
+
+# Test-mode views of the routed partition, for timing scan paths at the chip; the chip's layout reads the func views
+DECODER_SHIFT_SDC ?= constraints/$(DECODER).shift.sdc
+DECODER_SHIFT_VIEWS := $(foreach corner,$(CORNERS),$(DECODER_DIR)/routed_views_shift/$(DECODER)_shift_$(corner).lib)
+
+$(DECODER_DIR)/views_shift.sdc: $(DECODER_SHIFT_SDC)
+	grep -v set_driving_cell $< > $@
+
+$(DECODER_DIR)/routed_views_shift.sha: FORCE $(FLOW_COMMON) flow/decoder/views.tcl $(DECODER_DIR)/final.odb \
+                                        $(DECODER_DIR)/views_shift.sdc scripts/corner_spef.py
+	$(call stamp,$@,$(filter-out FORCE,$^))
+
+# The design name only names the library and its file. The slow session also writes the abstract, which must
+# equal the func views' one, so it is compared and dropped.
+$(DECODER_DIR)/routed_views_shift/$(DECODER)_shift_%.lib: $(DECODER_DIR)/routed_views_shift.sha $(DECODER_DIR)/views_shift.sdc \
+                                                         $(DECODER_DIR)/final_%.spef
+	mkdir -p $(@D)
+	$(call run_stage,$(DECODER_DIR),routed_views_shift_$*,flow/decoder/views.tcl,$(DECODER_DIR)/final.odb,\
+	  DESIGN_NAME=$(DECODER)_shift VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SPEF=$(DECODER_DIR)/final_$*.spef \
+	  LIB_FILES="$(cell_lib_$*)" SDC_FILE=$(DECODER_DIR)/views_shift.sdc)
+	if [ -f $(@D)/$(DECODER)_shift.lef ]; then \
+	  cmp $(@D)/$(DECODER)_shift.lef $(DECODER_DIR)/routed_views/$(DECODER).lef && rm $(@D)/$(DECODER)_shift.lef; \
+	fi
+
+routed-views-shift-decoder: $(DECODER_SHIFT_VIEWS)
+
+# Scan ports' arcs in each shift view against the func view, then scan paths through the shift views at the chip
+shift_view_arcs = { $(PYTHON_EXE) scripts/view_arcs.py --func $(1) --shift $(2) > $(3) 2>&1; status=$$?; \
+  grep '^views:' $(3) || tail -20 $(3); test $$status -eq 0; }
+shift_view_timing = { SHIFT_CORNER=$(1) SHIFT_LIBS="$(cell_lib_$(1)) $(io_lib_$(1)) $(sram_libs_$(1)) $(2)" \
+  SHIFT_NETLIST=$(CHIP_DIR)/final.v SHIFT_SPEF=$(CHIP_DIR)/final_$(1).spef SHIFT_SDC=$(CHIP_SHIFT_SDC) \
+  SHIFT_PARTITION=u_core/u_decoder $(call timer,scripts/shift_view_timing.tcl,$(3)); status=$$?; \
+  grep '^views:' $(3) || tail -20 $(3); test $$status -eq 0; }
+SHIFT_VIEW_DIR := $(BUILD)/shift-views
+
+check-shift-views: $(DECODER_SHIFT_VIEWS) $(DECODER_ROUTED_VIEWS) $(CHIP_DIR)/final.v \
+                   $(foreach corner,slow fast,$(CHIP_DIR)/final_$(corner).spef)
+	mkdir -p $(SHIFT_VIEW_DIR)
+	$(foreach corner,$(CORNERS),$(call shift_view_arcs,$(DECODER_DIR)/routed_views/$(DECODER)_$(corner).lib,\
+	  $(DECODER_DIR)/routed_views_shift/$(DECODER)_shift_$(corner).lib,$(SHIFT_VIEW_DIR)/arcs_$(corner).out) &&) true
+	$(foreach corner,slow fast,$(call shift_view_timing,$(corner),\
+	  $(DECODER_DIR)/routed_views_shift/$(DECODER)_shift_$(corner).lib,$(SHIFT_VIEW_DIR)/timing_$(corner).out) &&) true
+
+# The arc check must fail on a func view given as the shift view
+test-shift-views: $(DECODER_ROUTED_VIEWS)
+	mkdir -p $(SHIFT_VIEW_DIR)/test
+	! $(call shift_view_arcs,$(DECODER_DIR)/routed_views/$(DECODER)_fast.lib,\
+	  $(DECODER_DIR)/routed_views/$(DECODER)_fast.lib,$(SHIFT_VIEW_DIR)/test/func_as_shift.out)
+	grep -q '^views: FAIL .*scan_en' $(SHIFT_VIEW_DIR)/test/func_as_shift.out
+	@echo "test: the arc check failed on the func view given as the shift view, as it must"
+
+# Stand-alone constraints for the hand-off, written from the routed layouts and checked in a fresh timer session
+# against the project's constraints. The partition's differ by corner, the chip's are one file per mode.
+# Release 1.1 hands off the ECO chip beside release 1.0's partition
+HANDOFF_CHIP_DIR ?= $(ECO_CHIP_DIR)
+HANDOFF_SDC_DIR := $(BUILD)/handoff-sdc
+DECODER_HANDOFF_SDCS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF_SDC_DIR)/$(DECODER).$(mode).$(corner).sdc))
+CHIP_HANDOFF_SDCS := $(foreach mode,$(MODES),$(HANDOFF_SDC_DIR)/$(CHIP).$(mode).sdc)
+chip_partition_lib_func = $(DECODER_DIR)/routed_views/$(DECODER)_$(1).lib
+chip_partition_lib_shift = $(DECODER_DIR)/routed_views_shift/$(DECODER)_shift_$(1).lib
+
+# Step, level, mode, corner, netlist, SPEF, libraries, stand-alone file, log, further variables
+handoff_sdc = { $(10) HANDOFF_STEP=$(1) HANDOFF_TOP=$(2) HANDOFF_SDC=constraints/$(2).$(3).sdc HANDOFF_CORNER=$(4) \
+  HANDOFF_NETLIST=$(strip $(5)) HANDOFF_SPEF=$(strip $(6)) HANDOFF_LIBS="$(strip $(7))" HANDOFF_OUT=$(strip $(8)) \
+  HANDOFF_FIGURES=$(basename $(strip $(8))).figures HANDOFF_TARGET=handoff-sdc \
+  $(call timer,scripts/handoff_sdc.tcl,$(strip $(9))); status=$$?; \
+  grep '^handoff-sdc:' $(9) || tail -20 $(9); test $$status -eq 0; }
+
+# Write, then check in a session of its own
+decoder_handoff_sdc = mkdir -p $(HANDOFF_SDC_DIR)/logs && \
+  $(foreach step,write check,$(call handoff_sdc,$(step),$(DECODER),$(1),$(2),$(DECODER_DIR)/final.v,\
+    $(DECODER_DIR)/final_$(2).spef,$(cell_lib_$(2)),$(3),$(HANDOFF_SDC_DIR)/logs/$(notdir $(basename $(3))).$(step).out) &&) true
+
+$(HANDOFF_SDC_DIR)/$(DECODER).func.%.sdc: scripts/handoff_sdc.tcl constraints/$(DECODER).func.sdc $(DECODER_DIR)/final.v \
+                                          $(DECODER_DIR)/final_%.spef
+	$(call decoder_handoff_sdc,func,$*,$@)
+
+$(HANDOFF_SDC_DIR)/$(DECODER).shift.%.sdc: scripts/handoff_sdc.tcl constraints/$(DECODER).shift.sdc $(DECODER_DIR)/final.v \
+                                           $(DECODER_DIR)/final_%.spef
+	$(call decoder_handoff_sdc,shift,$*,$@)
+
+# The chip's file is written at the slow corner and checked there and at the fast one, where it is written again and
+# must come out the same
+chip_handoff_sdc = mkdir -p $(HANDOFF_SDC_DIR)/logs/fast && \
+  $(foreach corner,slow fast,$(foreach step,write check,$(call handoff_sdc,$(step),$(CHIP),$(1),$(corner),\
+    $(HANDOFF_CHIP_DIR)/final.v,$(HANDOFF_CHIP_DIR)/final_$(corner).spef,\
+    $(cell_lib_$(corner)) $(io_lib_$(corner)) $(sram_libs_$(corner)) $(call chip_partition_lib_$(1),$(corner)),\
+    $(if $(filter fast,$(corner)),$(dir $(2))logs/fast/$(notdir $(2)),$(2)),\
+    $(HANDOFF_SDC_DIR)/logs/$(CHIP).$(1).$(corner).$(step).out) &&)) \
+  cmp $(2) $(dir $(2))logs/fast/$(notdir $(2))
+
+$(HANDOFF_SDC_DIR)/$(CHIP).func.sdc: scripts/handoff_sdc.tcl constraints/$(CHIP).func.sdc $(HANDOFF_CHIP_DIR)/final.v \
+                                     $(foreach corner,slow fast,$(HANDOFF_CHIP_DIR)/final_$(corner).spef) $(DECODER_ROUTED_VIEWS)
+	$(call chip_handoff_sdc,func,$@)
+
+$(HANDOFF_SDC_DIR)/$(CHIP).shift.sdc: scripts/handoff_sdc.tcl constraints/$(CHIP).shift.sdc $(HANDOFF_CHIP_DIR)/final.v \
+                                      $(foreach corner,slow fast,$(HANDOFF_CHIP_DIR)/final_$(corner).spef) $(DECODER_SHIFT_VIEWS)
+	$(call chip_handoff_sdc,shift,$@)
+
+handoff-sdc: $(DECODER_HANDOFF_SDCS) $(CHIP_HANDOFF_SDCS)
+
+# The check must fail on a partition file whose resolved clock arrival is 0.1 ns late
+test-handoff-sdc: $(DECODER_DIR)/final.v $(DECODER_DIR)/final_slow.spef
+	mkdir -p $(HANDOFF_SDC_DIR)/test
+	$(call handoff_sdc,write,$(DECODER),func,slow,$(DECODER_DIR)/final.v,\
+	  $(DECODER_DIR)/final_slow.spef,$(cell_lib_slow),$(HANDOFF_SDC_DIR)/test/$(DECODER).func.slow.sdc,\
+	  $(HANDOFF_SDC_DIR)/test/late.write.out,HANDOFF_ARRIVAL_SHIFT=0.1)
+	! $(call handoff_sdc,check,$(DECODER),func,slow,$(DECODER_DIR)/final.v,$(DECODER_DIR)/final_slow.spef,\
+	  $(cell_lib_slow),$(HANDOFF_SDC_DIR)/test/$(DECODER).func.slow.sdc,$(HANDOFF_SDC_DIR)/test/late.check.out)
+	grep -q '^handoff-sdc: FAIL $(DECODER).func.slow.sdc at slow: .* slacks differ' $(HANDOFF_SDC_DIR)/test/late.check.out
+	@echo "test: the stand-alone check failed on a clock arrival 0.1 ns late, as it must"
 
 # Hand-off views of both levels, with a manifest of what was built
 HANDOFF := $(BUILD)/handoff
-MODES   := func shift
 handoff_level = \
   cp $(1)/final.v $(HANDOFF)/netlist/$(2).v && \
   $(foreach corner,$(CORNERS),cp $(1)/final_$(corner).spef $(HANDOFF)/spef/$(2)_$(corner).spef && \
     cp $(3)/$(2)_$(corner).lib $(HANDOFF)/lib/ &&) \
   cp $(3)/$(2).lef $(HANDOFF)/lef/ && \
-  $(foreach mode,$(MODES),cp constraints/$(2).$(mode).sdc $(HANDOFF)/sdc/ &&) true
+  cp $(4) $(HANDOFF)/sdc/
 
 HANDOFF_SOURCE = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),+changes)
 
-handoff: gds-decoder routed-views-decoder gds-chip views-chip $(CORNER_SPEFS)
+handoff: gds-decoder routed-views-decoder $(HANDOFF_CHIP_DIR)/final.gds $(foreach corner,$(CORNERS),\
+         $(DECODER_DIR)/final_$(corner).spef $(HANDOFF_CHIP_DIR)/final_$(corner).spef $(HANDOFF_CHIP_DIR)/views/$(CHIP)_$(corner).lib) \
+         $(DECODER_SHIFT_VIEWS) $(DECODER_HANDOFF_SDCS) $(CHIP_HANDOFF_SDCS)
+	$(MAKE) --no-print-directory check-pad-list PAD_DEF=$(HANDOFF_CHIP_DIR)/final.def
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/doc
 	echo "hawfinch-ecc $(HANDOFF_SOURCE)" > $(HANDOFF)/SOURCE
-	cp $(CHIP_DIR)/final.gds $(HANDOFF)/gds/$(CHIP).gds
+	cp $(HANDOFF_CHIP_DIR)/final.gds $(HANDOFF)/gds/$(CHIP).gds
 	cp $(DECODER_DIR)/final.gds $(HANDOFF)/gds/$(DECODER).gds
-	$(call handoff_level,$(DECODER_DIR),$(DECODER),$(DECODER_DIR)/routed_views)
-	$(call handoff_level,$(CHIP_DIR),$(CHIP),$(CHIP_DIR)/views)
+	$(call handoff_level,$(DECODER_DIR),$(DECODER),$(DECODER_DIR)/routed_views,$(DECODER_HANDOFF_SDCS))
+	cp $(DECODER_SHIFT_VIEWS) $(HANDOFF)/lib/
+	$(call handoff_level,$(HANDOFF_CHIP_DIR),$(CHIP),$(HANDOFF_CHIP_DIR)/views,$(CHIP_HANDOFF_SDCS))
+	cp doc/pad_list.rst $(HANDOFF)/doc/
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | \
 	  while read -r file; do printf '%s %12d %s\n' "$$(sha256sum "$$file" | cut -c1-64)" "$$(stat -c %s "$$file")" "$$file"; \
 	  done > MANIFEST
@@ -664,3 +802,153 @@ test-pad-list:
 	grep -q '^pads: FAIL west pad 4 is rc_data\[0\], the specification has rc_data\[1\]$$' $(PAD_DIR)/test/bad_pads.out
 	grep -q '^pads: FAIL u_pad_irq: its pad pin is on net irq_pad, the port irq is on irq$$' $(PAD_DIR)/test/bad_pads.out
 	@echo "test: the pad list failed on two swapped pads and a renamed pad net, as it must"
+
+# ---------------------------------------------------------------- functional ECO 1
+
+.PHONY: eco-sources eco-bench eco-synth eco-patch eco-final eco-gds eco-views
+
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := eco/registers.patch $(wildcard eco/testbench.patch)
+ECO_TREE    := $(RTL_FILES) $(wildcard tb/*) $(wildcard tests/models/*) $(wildcard tests/cases/*.hex)
+
+# A copy of the RTL and the testbench with the ECO's patches applied; rtl/ and tb/ stay as release 1.0 has them
+$(ECO_SRC)/applied: $(ECO_TREE) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb $(ECO_SRC)/
+	cp -r tests/models tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; patch --quiet --no-backup-if-mismatch -d $(ECO_SRC) -p1 < $$patch || exit 1; \
+	done
+	touch $@
+
+eco-sources: $(ECO_SRC)/applied
+
+# The testbench's eleven runs on the patched RTL
+eco-bench: $(ECO_SRC)/applied
+	$(ECO_SRC)/tb/run_bench.sh
+
+# Synthesis of the patched chip RTL, with the settings of release 1.0's; this netlist is the ECO's reference
+ECO_RTL      := $(ECO_SRC)/rtl
+
+$(ECO_CHIP_DIR)/synth.sha: FORCE $(ECO_SRC)/applied tools/synth.tcl $(CHIP_SDC)
+	$(call stamp,$@,$(ECO_SRC)/rtl/*.sv tools/synth.tcl $(CHIP_SDC),$(ECO_RTL))
+
+$(ECO_CHIP_DIR)/synth.v: $(ECO_CHIP_DIR)/synth.sha
+	mkdir -p $(@D)/logs
+	SYNTH_TOP=$(CHIP) SYNTH_OUT=$(@D) SYNTH_SDC=$(CHIP_SDC) SYNTH_RTL_DIRS="$(ECO_RTL)" \
+	SYNTH_PACKAGES="$(wildcard $(ECO_RTL)/*_pkg.sv)" SYNTH_BLACKBOXES=$(DECODER) SYNTH_THREADS=$(THREADS) SYNTH_PARAMETERS= \
+	SYNTH_LIBS="$(cell_lib_slow) $(io_lib_slow) $(sram_libs_slow)" SYNTH_LEFS="$(CELL_LEFS) $(IO_LEFS) $(SRAM_LEFS)" \
+	$(SYNTHESIS) > $(@D)/logs/synth.out 2>&1 || { tail -30 $(@D)/logs/synth.out; exit 1; }
+	grep '^synthesis:' $(@D)/logs/synth.out
+
+eco-synth: $(ECO_CHIP_DIR)/synth.v
+
+# The patch: cones of the changed and new registers, on the nets of release 1.0's routed chip
+ECO_LIBERTY := --liberty $(cell_lib_slow) --opaque $(io_lib_slow) $(sram_libs_slow) \
+               --partition-lef $(DECODER_DIR)/routed_views/$(DECODER).lef
+
+$(ECO_CHIP_DIR)/patch.tcl: $(ECO_CHIP_DIR)/synth.v $(CHIP_DIR)/synth.v $(CHIP_DIR)/final.v scripts/eco_patch.py
+	python3 scripts/eco_patch.py $(ECO_LIBERTY) --release $(CHIP_DIR)/synth.v --patched $(ECO_CHIP_DIR)/synth.v \
+	  --routed $(CHIP_DIR)/final.v --output $(@D)/patch.json --report $(@D)/patch.rpt --tcl $@.new > $(@D)/logs/patch_script.out 2>&1 || \
+	  { tail -20 $(@D)/logs/patch_script.out; exit 1; }
+	grep -E '^eco: [0-9]+ (register|logic)' $(@D)/logs/patch_script.out
+	mv $@.new $@
+
+eco-patch: $(ECO_CHIP_DIR)/patch.tcl
+
+$(ECO_CHIP_DIR)/%: export DESIGN_NAME = $(CHIP)
+$(ECO_CHIP_DIR)/%: export SDC_FILE = $(CHIP_SDC)
+$(ECO_CHIP_DIR)/%: export LIB_FILES = $(cell_lib_slow) $(io_lib_slow) $(sram_libs_slow) $(DECODER_DIR)/routed_views/$(DECODER)_slow.lib
+$(ECO_CHIP_DIR)/%: export LEF_FILES = $(CHIP_LEFS)
+$(ECO_CHIP_DIR)/%: export DECODER_SCAN_REPORT = $(DECODER_DIR)/scan_chains.rpt
+$(ECO_CHIP_DIR)/%: export RELEASE_SCAN_REPORT = $(CHIP_DIR)/scan_chains.rpt
+
+# Cells in, legalized with every other cell held, the changed nets routed again
+ECO_FLOW := $(CHIP_FLOW) flow/eco/settings.tcl flow/eco/patch.tcl flow/eco/place.tcl flow/eco/chains.tcl
+
+$(ECO_CHIP_DIR)/patch.sha: FORCE $(ECO_FLOW) $(ECO_CHIP_DIR)/patch.tcl $(CHIP_DIR)/final.odb \
+                          $(CHIP_DIR)/scan_chains.rpt $(DECODER_DIR)/scan_chains.rpt
+	$(call stamp,$@,$(filter-out FORCE,$^))
+$(ECO_CHIP_DIR)/patch.odb: $(ECO_CHIP_DIR)/patch.sha
+	mkdir -p $(@D)/reports
+	cp $(CHIP_DIR)/reports/grt.global_route.rpt $(@D)/reports/
+	$(call run_stage,$(@D),patch,flow/eco/patch.tcl,$(CHIP_DIR)/final.odb,$(CHIP_LATE) ECO_PATCH=$(@D)/patch.tcl)
+	grep '^eco:' $(@D)/logs/patch.out | tail -4
+
+# Markers and test-mode hold on the patched wires, then fill, extraction and reports, by the chip's own stages
+$(ECO_CHIP_DIR)/eco.sha: FORCE $(CHIP_FLOW) flow/chip/eco.tcl $(ECO_CHIP_DIR)/patch.odb $(CHIP_SHIFT_SDC)
+	$(call stamp,$@,$(filter-out FORCE,$^))
+$(ECO_CHIP_DIR)/eco.odb: $(ECO_CHIP_DIR)/eco.sha
+	$(call run_stage,$(@D),eco,flow/chip/eco.tcl,$(@D)/patch.odb,$(CHIP_FAST_ONLY) SDC_FILE=$(CHIP_SHIFT_SDC))
+
+$(ECO_CHIP_DIR)/final.sha: FORCE $(CHIP_FLOW) flow/chip/final.tcl $(ECO_CHIP_DIR)/eco.odb
+	$(call stamp,$@,$(filter-out FORCE,$^))
+$(ECO_CHIP_DIR)/final.odb: $(ECO_CHIP_DIR)/final.sha
+	$(call run_stage,$(@D),final,flow/chip/final.tcl,$(@D)/eco.odb,$(CHIP_LATE))
+
+$(ECO_CHIP_DIR)/final.spef $(ECO_CHIP_DIR)/final.v $(ECO_CHIP_DIR)/final.def: $(ECO_CHIP_DIR)/final.odb
+$(ECO_CHIP_DIR)/scan_chains.rpt: $(ECO_CHIP_DIR)/patch.odb
+
+$(ECO_CHIP_DIR)/final_%.spef: $(ECO_CHIP_DIR)/final.spef scripts/corner_spef.py
+	python3 scripts/corner_spef.py --corner $* --input $< --output $@
+
+$(ECO_CHIP_DIR)/routed.gds: $(ECO_CHIP_DIR)/final.odb $(DECODER_DIR)/final.gds scripts/stream_gds.py
+	$(call chip_stream,$(ECO_CHIP_DIR))
+
+$(ECO_CHIP_DIR)/filled.gds: $(ECO_CHIP_DIR)/routed.gds $(DECODER_DIR)/routed_views/$(DECODER).lef scripts/fill_gds.py
+	$(call chip_fill,$(ECO_CHIP_DIR))
+
+$(ECO_CHIP_DIR)/final.gds: $(ECO_CHIP_DIR)/filled.gds
+	$(call chip_seal,$(ECO_CHIP_DIR))
+
+$(ECO_CHIP_DIR)/signoff.odb: $(ECO_CHIP_DIR)/final.odb scripts/export_odb.tcl
+	$(call chip_export,$(ECO_CHIP_DIR))
+
+ECO_CORNER_SPEFS := $(foreach corner,$(CORNERS),$(ECO_CHIP_DIR)/final_$(corner).spef)
+ECO_VIEWS := $(ECO_CHIP_DIR)/views/$(CHIP).lef $(foreach corner,$(CORNERS),$(ECO_CHIP_DIR)/views/$(CHIP)_$(corner).lib)
+$(eval $(call chip_views,$(ECO_CHIP_DIR)))
+
+eco-views: $(ECO_VIEWS)
+
+eco-final: $(ECO_CHIP_DIR)/final.odb
+eco-gds: $(ECO_CHIP_DIR)/final.gds $(ECO_CHIP_DIR)/signoff.odb
+
+# The patched testbench must fail on release 1.0's RTL, in its failure run at least
+.PHONY: test-eco-bench
+
+ECO_OLD_RTL := $(ECO_DIR)/tb-on-1.0
+
+test-eco-bench: $(ECO_TREE) eco/testbench.patch
+	rm -rf $(ECO_OLD_RTL) && mkdir -p $(ECO_OLD_RTL)/tests
+	cp -r rtl tb $(ECO_OLD_RTL)/
+	cp -r tests/models tests/cases $(ECO_OLD_RTL)/tests/
+	patch --quiet --no-backup-if-mismatch -d $(ECO_OLD_RTL) -p1 < eco/testbench.patch
+	! $(ECO_OLD_RTL)/tb/run_bench.sh > $(ECO_OLD_RTL)/bench.out 2>&1
+	cat $(ECO_OLD_RTL)/bench.out
+	grep -q '^failure  *FAIL' $(ECO_OLD_RTL)/bench.out
+	@echo "test: the patched testbench failed on release 1.0's RTL, as it must"
+
+# ---------------------------------------------------------------- ECO: all stages, checks and sign-off
+
+.PHONY: eco eco-checks eco-signoff
+
+eco: eco-gds $(ECO_CORNER_SPEFS) $(ECO_CHIP_DIR)/scan_chains.rpt
+
+# The project's own checks on the ECO build, as on release 1.0's
+eco-checks: eco
+	$(MAKE) --no-print-directory clock-report CLOCK_CHIP_DIR=$(ECO_CHIP_DIR) CLOCK_DIR=$(ECO_DIR)/clocks
+	CHECK_LEVEL=$(CHIP) CHECK_FLOW=chip CHECK_DEF=$(ECO_CHIP_DIR)/final.def LEF_FILES="$(CHIP_LEFS)" \
+	  CHECK_PARTITION_CHAINS=$(DECODER_DIR)/scan_chains.rpt CHECK_PARTITION_METRICS=$(DECODER_DIR)/placed.metrics \
+	  $(call open_layout,scripts/check_floorplan.tcl,$(ECO_CHIP_DIR)/logs/check_floorplan.log) | grep '^check:'
+	$(MAKE) --no-print-directory flat-timing scan-shift CHIP_FINAL_NETLIST=$(ECO_CHIP_DIR)/final.v \
+	  DECODER_FINAL_NETLIST=$(DECODER_DIR)/final.v CHIP_FINAL_SPEF=$(ECO_CHIP_DIR)/final_%.spef \
+	  DECODER_FINAL_SPEF=$(DECODER_DIR)/final_%.spef CHIP_SCAN_CHAINS=$(ECO_CHIP_DIR)/scan_chains.rpt \
+	  SCAN_FLAT_DIR=$(ECO_DIR)/scanflat
+	$(MAKE) --no-print-directory four-state FOUR_STATE_ROOT=$(ECO_SRC) SIM_BUILD=$(ECO_DIR)/tests
+	$(MAKE) --no-print-directory check-pad-list PAD_DEF=$(ECO_CHIP_DIR)/final.def
+	$(MAKE) --no-print-directory bus-report BUS_DEF=$(ECO_CHIP_DIR)/final.def BUS_SPEF=$(ECO_CHIP_DIR)/final_%.spef \
+	  BUS_DIR=$(ECO_DIR)/bus
+
+# The sign-off command on the ECO chip, after release 1.0's partition
+eco-signoff: eco
+	signoff run signoff/$(CHIP)_eco.toml -j 8 --out $(BUILD)/signoff/$(CHIP)_eco

@@ -710,10 +710,55 @@ No partition clock report is recorded after decoder-final-1, so the
 insertion of the partition's tree and its skew at each corner are not
 recorded for release-4.
 
-Because the views are made from the functional constraints, in which scan_en
-is held at 0, scan_en has no timing arc in them. Time test mode, and
-scan_en's fanout inside the partition, with the partition's netlist and
-SPEF, as the flat timing does.
+The functional views are made from the functional constraints, in which
+scan_en is held at 0, so scan_en has no timing arc in them. For test mode
+the partition also has shift views (hawfinch_decoder_shift_slow, _typ and
+_fast). ``make routed-views-shift-decoder`` writes them into
+``build/hawfinch_decoder/routed_views_shift`` in the same way, one session
+per corner on that corner's SPEF, from the partition's test-mode constraints
+with the set_driving_cell line removed. Their cell is hawfinch_decoder, as in
+the functional views, so you read the shift view in place of the functional
+one for a test-mode session. The chip's layout reads the functional views
+only.
+
+In each shift view scan_en has setup and hold arcs to core_clk, which the
+functional view lacks. Every scan_in[k] has setup and hold arcs and every
+scan_out[k] a clock-to-output arc in both views, and no other port's arcs
+differ. ``make check-shift-views`` checks this at each corner, then times the
+chip's final netlist and SPEF with the shift view and the chip's test-mode
+constraints, and fails on a scan port of the partition that is untimed or
+has negative slack. ``make test-shift-views`` shows the arc check failing on
+a functional view given as the shift view.
+
+.. list-table:: Test mode at the chip with the partition's shift view, run
+   ``make check-shift-views`` on the release-4 layouts
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - Chip worst setup and hold
+     - +21.400 ns, +0.136 ns
+     - +23.481 ns, +0.033 ns
+   * - Both levels flat, setup and hold (release-4, flat timing)
+     - +21.244 ns, +0.116 ns
+     - +23.370 ns, +0.033 ns
+   * - Worst setup and hold at scan_in[3:0]
+     - +21.448 ns, +26.419 ns
+     - +23.481 ns, +25.535 ns
+   * - Worst setup and hold through scan_out[3:0]
+     - +24.034 ns, +1.089 ns
+     - +24.412 ns, +0.381 ns
+   * - scan_en setup and hold
+     - +27.490 ns, +3.697 ns
+     - +35.132 ns, +1.453 ns
+
+The hold at scan_in is large because the chains enter the partition from
+lockup latches that open on the low phase of core_clk (scan_lockup_1 on
+scan_in[0] in the fast report). Against the flat timing, the view gives
+0.156 ns more setup and 0.020 ns more hold at the slow corner, and 0.111 ns
+more setup and the same hold at the fast corner. The cause of the difference
+was not analysed.
 
 Port rules
 ----------
@@ -794,6 +839,11 @@ checkout.
    * - lef/hawfinch_chip.lef
      - The chip's abstract
      - The chip's views stage, in its slow session
+   * - lib/hawfinch_decoder_shift_<corner>.lib, corner slow, typ and fast
+     - The partition's timing model at each corner in test mode (see Timing
+       views)
+     - ``make routed-views-shift-decoder``, one session per corner, each on
+       that corner's SPEF
    * - lib/hawfinch_chip_<corner>.lib, corner slow, typ and fast
      - The chip's timing model at its pads, in func mode
      - The chip's views stage, one session per corner, each on that
@@ -815,11 +865,12 @@ checkout.
      - The final stage's extraction, scaled to each corner by
        ``scripts/corner_spef.py``
    * - sdc/hawfinch_chip.func.sdc, hawfinch_chip.shift.sdc
-     - The chip's constraints in func and in test mode
-     - Copied from ``constraints/``
-   * - sdc/hawfinch_decoder.func.sdc, hawfinch_decoder.shift.sdc
-     - The partition's constraints in func and in test mode
-     - Copied from ``constraints/``
+     - The chip's constraints in func and in test mode, for every corner
+     - ``make handoff-sdc``, from ``constraints/`` without the source line
+   * - sdc/hawfinch_decoder.<mode>.<corner>.sdc, mode func and shift,
+       corner slow, typ and fast
+     - The partition's constraints in each mode at each corner
+     - ``make handoff-sdc``, from ``constraints/`` and the routed layout
    * - SOURCE
      - The commit of the build
      - ``make handoff``
@@ -835,14 +886,83 @@ capacitance at the same resistance, the factors that the sign-off's own
 corner parasitics use. To time the whole chip, read both netlists and read
 the partition's SPEF with the path ``u_core/u_decoder``.
 
-The SDC files source the sign-off command's SDC helper, whose
-at_mean_arrival sets the partition's port delays from the mean clock
-arrival. You need that helper, or an equivalent of its procedures, to read
-the files in another timer.
+The SDC files in the hand-off stand alone and source no other file. The
+project's own constraints source the sign-off command's SDC helper. The
+chip's use none of its procedures, so their hand-off copies only drop the
+source line. The partition's take the clock reference of their port delays
+from the helper's at_mean_arrival, which names core_clk with a reference pin,
+the register clock pin nearest the mean arrival of the routed tree. The
+hand-off files give that reference as a number instead. Each input delay has
+the pin's clock arrival added and each output delay has it subtracted, with
+-clock core_clk, so that every port delay counts from the edge at the core_clk
+port. As with the reference pin, -max takes the late arrival and -min the
+early one, derates included. The files set core_clk as propagated, because
+the numbers hold only with the partition's own tree timed. The arrival
+differs by corner, so the partition has one file per mode and corner. Its
+head names the make target, the constraints file and the layout it came
+from, and a comment gives the pin and its arrival.
+
+.. list-table:: Clock arrival behind the partition's port delays, both modes,
+   run ``make handoff-sdc`` on the release-4 layout
+   :header-rows: 1
+
+   * - Corner
+     - Reference pin
+     - Early (-min), late (-max)
+   * - Slow
+     - u_chien_forney/evaluator_q[88]$_DFFE_PN0P_/CLK
+     - 1.1490 ns, 1.2699 ns
+   * - Typical
+     - u_key_equation/lambda[85]$_DFF_PN0_/CLK
+     - 0.7200 ns, 0.7957 ns
+   * - Fast
+     - u_syndrome/hold_locator[246]$_DFF_P_/CLK
+     - 0.4759 ns, 0.5259 ns
+
+``make handoff-sdc`` writes the files into ``build/handoff-sdc`` and checks
+each of them. The level's routed netlist and the corner's SPEF are timed with
+the project's constraints, then with the stand-alone file in a fresh timer
+session, and the worst setup slack, the worst hold slack and the setup and
+hold slack of every port must agree within 1 ps. The partition's files are
+checked at their own corner, the chip's at the slow and fast corners with the
+partition's views of the same mode. Every file passed, with the 426 port
+slacks of the partition and the 76 (func) and 82 (shift) of the chip.
+``make test-handoff-sdc`` writes the partition's func file at the slow corner
+with the arrival 0.1 ns late, and the check must fail on it. It failed on
+425 of the 428 figures.
+
+.. list-table:: Worst slack with the stand-alone files, setup / hold (ns),
+   run ``make handoff-sdc`` on the release-4 layouts
+   :header-rows: 1
+
+   * - File
+     - Slow
+     - Typical
+     - Fast
+   * - hawfinch_decoder.func.<corner>.sdc
+     - +1.392 / +0.256
+     - +3.821 / +0.186
+     - +4.881 / +0.104
+   * - hawfinch_decoder.shift.<corner>.sdc
+     - +39.821 / +0.256
+     - +42.548 / +0.186
+     - +44.114 / +0.104
+   * - hawfinch_chip.func.sdc
+     - +0.792 / +0.279
+     - not checked
+     - +3.175 / +0.074
+   * - hawfinch_chip.shift.sdc
+     - +21.400 / +0.136
+     - not checked
+     - +23.481 / +0.033
+
+The chip's figures are those of the chip level with the partition as its
+view, not the flat figures of both levels.
 
 The chip's Liberty views are made from the func constraints, in which
 test_mode and scan_en are held at 0, so they hold no test-mode timing. Use
-the shift constraints with the netlists and SPEF for that. The hand-off has
+the shift constraints with the netlists and SPEF for that. The partition's
+test-mode timing is in its shift views. The hand-off has
 no DEF, SDF, IBIS model, transistor netlist, power intent file, or views of
 the placed partition.
 
@@ -995,4 +1115,17 @@ These weaknesses stay open.
 - Why the chip's earlier fill inside the partition's outline drew markers on
   the partition's wires was not found. With that fill gone the chip's decks
   draw none there.
-- The partition's views carry no arc for scan_en (see Timing views).
+- The partition's functional views carry no arc for scan_en. Its shift
+  views do (see Timing views).
+- When the timer reads a level's SPEF before the partition's project
+  constraints, at_mean_arrival times the design halfway through the file,
+  and the timer keeps the wire models that it reduced then, without the
+  later set_load and set_driving_cell. On release-4's partition at the slow
+  corner the output slacks then came out up to 5 ps high (cw_valid +5.9587 ns
+  against +5.9532 ns with the wires read again). ``make handoff-sdc`` reads
+  the SPEF again after the constraints. Which other sessions of the project
+  read the SPEF first was not checked.
+- ``make handoff`` has not been run since the shift views and the
+  stand-alone files were added. It would now write 30 files and the
+  manifest. The chip's typical corner is not checked by ``make handoff-sdc``,
+  because the release-4 build holds no typical SPEF of the chip.
