@@ -1,0 +1,686 @@
+#!/usr/bin/env python3
+"""Functional ECO patch
+
+Compares the synthesized netlist of the patched RTL with that of the release, register by register, and
+writes the cells that the routed database needs: the fan-in cones of the changed and new registers, built
+from the new netlist, with every net whose function the routed netlist already has taken from it.
+
+Functions are compared by simulation with random and biased vectors over the cut points (register and
+macro outputs, ports), which can only show that two nets differ. The patched database is proved against
+the new netlist afterwards by the equivalence check; nothing here stands in for that proof.
+"""
+
+import argparse
+import hashlib
+import json
+import re
+import sys
+
+import numpy as np
+
+WORDS = 256
+
+
+# ---------------------------------------------------------------- Liberty
+
+def read_liberty(paths):
+    """Cells of the standard-cell Liberty: {cell: {"inputs": [...], "outputs": {pin: function}, "sequential": bool}}"""
+    cells = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"\n\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", text):
+            name = match.group(1)
+            body = group_body(text, match.end() - 1)
+            cell = {"inputs": [], "outputs": {}, "sequential": bool(re.search(r"\b(ff|latch|statetable)\s*\(", body))}
+            for pin in re.finditer(r"\n\s*(?:pin|bus)\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", body):
+                pin_body = group_body(body, pin.end() - 1)
+                head = pin_body.split("timing", 1)[0].split("internal_power", 1)[0]
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", head)
+                function = re.search(r"function\s*:\s*\"([^\"]*)\"", head)
+                if direction is None:
+                    continue
+                if pin.group(1) in cell["inputs"] or pin.group(1) in cell["outputs"]:
+                    continue
+                if direction.group(1) == "input":
+                    cell["inputs"].append(pin.group(1))
+                elif direction.group(1) == "output":
+                    cell["outputs"][pin.group(1)] = function.group(1) if function else None
+            cells[name] = cell
+    return cells
+
+
+def group_body(text, brace):
+    depth = 0
+    for index in range(brace, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[brace + 1:index]
+    raise ValueError("eco: unbalanced Liberty group")
+
+
+def compile_function(expression):
+    """A Liberty function as a Python expression over numpy words, and its pin names"""
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[!()*+^&|]|\S", expression)
+    out = []
+    names = []
+    previous = None
+    for token in tokens:
+        if re.match(r"[A-Za-z_]", token):
+            if previous is not None and (re.match(r"[A-Za-z_0-9)]", previous)):
+                out.append("&")
+            out.append(f"v[{token!r}]")
+            names.append(token)
+        elif token in "01" and len(token) == 1:
+            out.append("ONES" if token == "1" else "ZERO")
+        elif token == "!":
+            if previous is not None and re.match(r"[A-Za-z_0-9)]", previous):
+                out.append("&")
+            out.append("~")
+        elif token in ("*", "&"):
+            out.append("&")
+        elif token in ("+", "|"):
+            out.append("|")
+        elif token == "^":
+            out.append("^")
+        elif token == "(":
+            if previous is not None and re.match(r"[A-Za-z_0-9)]", previous):
+                out.append("&")
+            out.append("(")
+        elif token == ")":
+            out.append(")")
+        else:
+            raise ValueError(f"eco: cannot read the Liberty function {expression!r}")
+        previous = token
+    return compile("".join(out), expression, "eval"), names
+
+
+# ---------------------------------------------------------------- Verilog
+
+TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdD][0-9a-fA-FxXzZ_]+)|(\d+)|(/\*.*?\*/)|(//[^\n]*)|(\S)",
+                   re.S)
+
+
+class Netlist:
+    def __init__(self, path):
+        self.path = path
+        self.ports = {}         # port bit -> direction
+        self.instances = {}     # name -> (master, {pin: net})
+        self.assigns = {}       # net -> net
+        self.parse(open(path).read())
+
+    def parse(self, text):
+        tokens = []
+        for match in TOKEN.finditer(text):
+            escaped, word, constant, number, block, line, other = match.groups()
+            if block or line:
+                continue
+            if escaped is not None:
+                tokens.append(("id", escaped))
+            elif word is not None:
+                tokens.append(("word", word))
+            elif constant is not None:
+                tokens.append(("const", constant))
+            elif number is not None:
+                tokens.append(("num", number))
+            else:
+                tokens.append(("punct", other))
+        self.tokens = tokens
+        self.position = 0
+        modules = 0
+        while self.position < len(tokens):
+            kind, value = self.next()
+            if kind == "word" and value == "module":
+                modules += 1
+                if modules > 1:
+                    raise ValueError(f"eco: {self.path} holds more than one module")
+                self.skip_to(";")
+            elif kind == "word" and value in ("input", "output", "inout"):
+                self.declaration(value)
+            elif kind == "word" and value == "wire":
+                self.skip_to(";")
+            elif kind == "word" and value == "assign":
+                target = self.net()
+                self.expect("=")
+                source = self.net()
+                self.expect(";")
+                self.assigns[target] = source
+            elif kind == "word" and value == "endmodule":
+                continue
+            elif kind in ("word", "id"):
+                self.instance(value)
+            else:
+                raise ValueError(f"eco: unexpected {value!r} in {self.path}")
+
+    def next(self):
+        token = self.tokens[self.position]
+        self.position += 1
+        return token
+
+    def peek(self):
+        return self.tokens[self.position] if self.position < len(self.tokens) else (None, None)
+
+    def expect(self, value):
+        kind, found = self.next()
+        if found != value:
+            raise ValueError(f"eco: expected {value!r}, found {found!r} in {self.path}")
+
+    def skip_to(self, value):
+        while self.next()[1] != value:
+            pass
+
+    def declaration(self, direction):
+        width = None
+        if self.peek()[1] == "[":
+            self.next()
+            high = int(self.next()[1])
+            self.expect(":")
+            low = int(self.next()[1])
+            self.expect("]")
+            width = (high, low)
+        while True:
+            kind, name = self.next()
+            if width is None:
+                self.ports[name] = direction
+            else:
+                for bit in range(min(width), max(width) + 1):
+                    self.ports[f"{name}[{bit}]"] = direction
+            kind, value = self.next()
+            if value == ";":
+                return
+            if value != ",":
+                raise ValueError(f"eco: bad declaration in {self.path}")
+
+    def net(self):
+        kind, value = self.next()
+        if kind == "const":
+            bits = value.split("'")[1][1:]
+            if value.split("'")[1][0] not in "bB" or len(bits) != 1:
+                raise ValueError(f"eco: constant {value} is not one bit")
+            return "1'b" + bits
+        if kind not in ("id", "word"):
+            raise ValueError(f"eco: expected a net, found {value!r} in {self.path}")
+        if self.peek()[1] == "[":
+            self.next()
+            index = self.next()[1]
+            self.expect("]")
+            value = f"{value}[{index}]"
+        return value
+
+    def instance(self, master):
+        kind, name = self.next()
+        self.expect("(")
+        pins = {}
+        while True:
+            kind, value = self.next()
+            if value == ")":
+                break
+            if value == ",":
+                continue
+            if value != ".":
+                raise ValueError(f"eco: positional connection in {self.path} at {name}")
+            kind, pin = self.next()
+            self.expect("(")
+            if self.peek()[1] == ")":
+                self.next()
+                continue
+            if self.peek()[1] == "{":
+                self.next()
+                bits = []
+                while True:
+                    bits.append(self.net())
+                    if self.next()[1] == "}":
+                        break
+                for index, net in enumerate(reversed(bits)):
+                    pins[f"{pin}[{index}]"] = net
+            else:
+                pins[pin] = self.net()
+            self.expect(")")
+        self.expect(";")
+        self.instances[name] = (master, pins)
+
+
+# ---------------------------------------------------------------- simulation
+
+def variable_words(key):
+    """Random words for a cut point, the same for the same key in every netlist
+
+    Half the words are uniform; the rest are mostly zeros or mostly ones (one bit in 8 or in 32), so that wide
+    ANDs and ORs take both values too.
+    """
+    seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
+    generator = np.random.default_rng(seed)
+
+    def uniform(count):
+        return generator.integers(0, 2**63, size=count, dtype=np.uint64) * np.uint64(2) + \
+            generator.integers(0, 2, size=count, dtype=np.uint64)
+
+    eighth = WORDS // 8
+    parts = [uniform(4 * eighth)]
+    for depth, ones in ((3, False), (3, True), (5, False), (5, True)):
+        mixed = uniform(eighth)
+        for _ in range(depth - 1):
+            mixed = (mixed | uniform(eighth)) if ones else (mixed & uniform(eighth))
+        parts.append(mixed)
+    return np.concatenate(parts)
+
+
+ZERO = np.zeros(WORDS, dtype=np.uint64)
+ONES = ~ZERO
+
+
+class Simulation:
+    """Net values of one netlist; cut points are sequential and unknown cells' outputs, and input ports"""
+
+    def __init__(self, netlist, cells, clock_nets=()):
+        self.netlist = netlist
+        self.cells = cells
+        self.driver = {}
+        self.loads = {}
+        self.values = {}
+        self.compiled = {}
+        for name, (master, pins) in netlist.instances.items():
+            cell = cells.get(master)
+            for pin, net in pins.items():
+                output = cell is not None and pin in cell["outputs"] or cell is None and self.is_output(master, pin)
+                if output:
+                    if net in self.driver:
+                        raise ValueError(f"eco: net {net} has two drivers in {netlist.path}")
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+        for target, source in netlist.assigns.items():
+            self.driver[target] = ("=", source)
+            self.loads.setdefault(source, []).append(("=", target))
+
+    # Outputs of cells without standard-cell functions: pads, SRAMs and the partition
+    opaque_outputs = {}
+
+    def is_output(self, master, pin):
+        outputs = self.opaque_outputs.get(master)
+        if outputs is not None:
+            return pin in outputs or pin.split("[", 1)[0] in outputs
+        raise ValueError(f"eco: no pin directions for {master}")
+
+    def value(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            inputs = self.inputs_of(current)
+            pending = [item for item in inputs if item not in self.values]
+            if pending:
+                if len(stack) > 200000:
+                    raise ValueError("eco: combinational loop")
+                stack.extend(pending)
+                continue
+            self.values[current] = self.evaluate(current)
+            stack.pop()
+        return self.values[net]
+
+    def inputs_of(self, net):
+        if net in ("1'b0", "1'b1"):
+            return []
+        driver = self.driver.get(net)
+        if driver is None:
+            return []
+        name, pin = driver
+        if name == "=":
+            return [pin]
+        master, pins = self.netlist.instances[name]
+        cell = self.cells.get(master)
+        if cell is None or cell["sequential"] or cell["outputs"].get(pin) is None:
+            return []
+        return [pins[input_pin] for input_pin in self.function(master, pin)[1] if input_pin in pins]
+
+    def function(self, master, pin):
+        key = (master, pin)
+        if key not in self.compiled:
+            self.compiled[key] = compile_function(self.cells[master]["outputs"][pin])
+        return self.compiled[key]
+
+    def cut_key(self, net):
+        """The cut point that a net is, by cell and pin or port; None for a combinational net"""
+        if net in ("1'b0", "1'b1"):
+            return None
+        driver = self.driver.get(net)
+        if driver is None:
+            if self.netlist.ports.get(net) == "input":
+                return "port:" + net
+            return "undriven:" + net
+        name, pin = driver
+        if name == "=":
+            return None
+        master, pins = self.netlist.instances[name]
+        cell = self.cells.get(master)
+        if cell is None or cell["sequential"] or cell["outputs"].get(pin) is None:
+            return "cell:" + register_name(name) + "/" + output_pin_name(pin)
+        return None
+
+    def evaluate(self, net):
+        if net == "1'b0":
+            return ZERO
+        if net == "1'b1":
+            return ONES
+        driver = self.driver.get(net)
+        if driver is not None and driver[0] == "=":
+            return self.values[driver[1]]
+        key = self.cut_key(net)
+        if key is not None:
+            if key.endswith("/QN") or key.endswith("/Q_N"):
+                return ~variable_words(key.rsplit("/", 1)[0] + "/Q")
+            return variable_words(key)
+        name, pin = driver
+        master, pins = self.netlist.instances[name]
+        code, names = self.function(master, pin)
+        local = {input_pin: self.values[pins[input_pin]] if input_pin in pins else ZERO for input_pin in names}
+        return eval(code, {"ONES": ONES, "ZERO": ZERO}, {"v": local})
+
+
+def register_name(instance):
+    """A register's name without the suffix that synthesis gives its cell"""
+    return instance.split("$", 1)[0]
+
+
+def output_pin_name(pin):
+    return "Q" if pin in ("Q", "IQ") else pin
+
+
+def signature(words):
+    return hashlib.sha1(words.tobytes()).hexdigest()
+
+
+# ---------------------------------------------------------------- comparison
+
+def sinks(simulation):
+    """{key: net} of what the logic feeds: register, clock gate and macro inputs, output ports"""
+    found = {}
+    for name, (master, pins) in simulation.netlist.instances.items():
+        cell = simulation.cells.get(master)
+        if cell is not None and not cell["sequential"]:
+            continue
+        for pin, net in pins.items():
+            output = pin in cell["outputs"] if cell is not None else simulation.is_output(master, pin)
+            if not output:
+                found[f"{register_name(name)}/{pin}"] = net
+    for port, direction in simulation.netlist.ports.items():
+        if direction == "output":
+            found["port:" + port] = port
+    return found
+
+
+def tcl_word(text):
+    if re.search(r"[{}\\]", text):
+        raise ValueError(f"eco: {text!r} cannot be written as a braced Tcl word")
+    return "{" + text + "}"
+
+
+def tcl_source(source):
+    kind, value = next(iter(source.items()))
+    if kind == "const":
+        raise ValueError("eco: a constant input needs a tie cell, which this script does not add")
+    return f"{{{kind} {tcl_word(value)}}}"
+
+
+def write_tcl(path, cells_out, registers_out, reconnect):
+    """Generated by scripts/eco_patch.py: the patch as Tcl lists"""
+    lines = ["# Generated by scripts/eco_patch.py from the synthesized netlists and the routed netlist", ""]
+    lines.append("set eco_registers {")
+    for entry in registers_out:
+        pins = " ".join(f"{pin} {tcl_source(source)}" for pin, source in sorted(entry["pins"].items()))
+        lines.append(f"  {{{tcl_word(entry['name'])} {entry['master']} {tcl_word(entry['neighbour'])} {{{pins}}}}}")
+    lines.append("}")
+    lines.append("set eco_cells {")
+    for entry in cells_out:
+        pins = " ".join(f"{pin} {tcl_source(source)}" for pin, source in sorted(entry["pins"].items()))
+        lines.append(f"  {{{entry['name']} {entry['master']} {{{pins}}}}}")
+    lines.append("}")
+    lines.append("set eco_reconnect {")
+    for entry in reconnect:
+        lines.append(f"  {{{tcl_word(entry['instance'])} {entry['pin']} {tcl_word(entry['old'])} {tcl_source(entry['source'])}}}")
+    lines.append("}")
+    open(path, "w").write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--opaque", nargs="+", default=[], help="Liberty files of pads and macros, for pin directions")
+    parser.add_argument("--passive", nargs="*", default=["bondpad_70x70"], help="cells that drive nothing")
+    parser.add_argument("--partition-lef", help="LEF of the partition, for its pin directions")
+    parser.add_argument("--release", required=True, help="synthesized netlist of the release")
+    parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--routed", required=True, help="routed netlist of the release")
+    parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--scan-twins", default="sg13g2_dfrbp_1:sg13g2_sdfrbp_1,sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1")
+    parser.add_argument("--output", required=True, help="patch as JSON")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--tcl", help="patch as Tcl lists for the layout stage")
+    arguments = parser.parse_args()
+
+    cells = read_liberty(arguments.liberty)
+    opaque = {}
+    for path in arguments.opaque:
+        for name, cell in read_liberty([path]).items():
+            opaque[name] = set(cell["outputs"])
+    if arguments.partition_lef:
+        text = open(arguments.partition_lef).read()
+        macro = re.search(r"MACRO\s+(\S+)", text).group(1)
+        opaque[macro] = set(re.findall(r"PIN\s+(\S+)\s+DIRECTION\s+OUTPUT", text))
+    for name in arguments.passive:
+        opaque[name] = set()
+    Simulation.opaque_outputs = opaque
+
+    report = []
+
+    def say(line):
+        print("eco: " + line)
+        report.append(line)
+
+    release = Simulation(Netlist(arguments.release), cells)
+    patched = Simulation(Netlist(arguments.patched), cells)
+    routed = Simulation(Netlist(arguments.routed), cells)
+
+    # Changed and new sinks
+    release_sinks = sinks(release)
+    patched_sinks = sinks(patched)
+    changed = []
+    added = []
+    for key, net in sorted(patched_sinks.items()):
+        if key not in release_sinks:
+            added.append(key)
+        elif signature(patched.value(net)) != signature(release.value(release_sinks[key])):
+            changed.append(key)
+    removed = sorted(set(release_sinks) - set(patched_sinks))
+    say(f"{len(patched_sinks)} register, macro and port inputs compared, {len(changed)} changed, "
+        f"{len(added)} new, {len(removed)} gone")
+    for key in changed:
+        say(f"changed {key}")
+    for key in added:
+        say(f"new {key}")
+    for key in removed:
+        say(f"gone {key}")
+    if removed:
+        say("FAIL the patch removes register or macro inputs, which this script does not handle")
+        sys.exit(1)
+
+    # Functions that the routed netlist has, by signature, on nets that no clock reaches
+    available = {}
+    for net in list(routed.driver) + [port for port, direction in routed.netlist.ports.items() if direction == "input"]:
+        if net.startswith("clknet") or "clock" in net:
+            continue
+        available.setdefault(signature(routed.value(net)), net)
+
+    # New registers, by the cell names of the patched netlist
+    new_registers = {}
+    for key in added:
+        register, pin = key.rsplit("/", 1)
+        for name, (master, pins) in patched.netlist.instances.items():
+            if register_name(name) == register and cells.get(master, {}).get("sequential"):
+                new_registers[name] = (master, pins)
+    for key in added:
+        if key.rsplit("/", 1)[0] not in {register_name(name) for name in new_registers}:
+            say(f"FAIL the new input {key} is not a register's; only new registers are handled")
+            sys.exit(1)
+
+    # Build each changed or new input from the routed netlist's nets where it can
+    twins = dict(item.split(":") for item in arguments.scan_twins.split(","))
+    cells_out = []
+    nets_out = []
+    built = {}
+    register_nets = {}
+    for name, (master, pins) in new_registers.items():
+        for pin, net in pins.items():
+            if pin in cells[master]["outputs"]:
+                register_nets[net] = name
+
+    def build(net):
+        if net in built:
+            return built[net]
+        if net in register_nets:
+            built[net] = {"new": net}
+            return built[net]
+        words = patched.value(net)
+        found = available.get(signature(words))
+        if found is not None:
+            built[net] = {"net": found}
+            return built[net]
+        if net in ("1'b0", "1'b1"):
+            built[net] = {"const": net}
+            return built[net]
+        driver = patched.driver.get(net)
+        if driver is None or driver[0] == "=" or patched.cut_key(net) is not None:
+            raise ValueError(f"eco: the cut point {net} of the patched netlist has no net in the routed netlist")
+        name, pin = driver
+        master, pins = patched.netlist.instances[name]
+        index = len(cells_out)
+        output = f"{arguments.prefix}n{len(nets_out)}"
+        nets_out.append(output)
+        built[net] = {"new": output}
+        connections = {pin: {"new": output}}
+        entry = {"name": f"{arguments.prefix}g{index}", "master": master, "pins": connections, "from": name}
+        cells_out.append(entry)
+        for input_pin in cells[master]["inputs"]:
+            if input_pin in pins:
+                connections[input_pin] = build(pins[input_pin])
+        return built[net]
+
+    registers_out = []
+    for name, (master, pins) in sorted(new_registers.items()):
+        entry = {"name": name, "master": twins.get(master, master), "pins": {}}
+        for pin, net in pins.items():
+            if pin in cells[master]["outputs"]:
+                entry["pins"][pin] = {"new": net}
+                nets_out.append(net)
+            elif pin != "CLK":
+                entry["pins"][pin] = build(net)
+        # The clock of the register one bit below, which the same process clocks
+        match = re.match(r"(.*)\[(\d+)\]$", register_name(name))
+        neighbour = None
+        if match:
+            below = f"{match.group(1)}[{int(match.group(2)) - 1}]"
+            for other in routed.netlist.instances:
+                if register_name(other) == below:
+                    neighbour = other
+        if neighbour is None:
+            say(f"FAIL no neighbour register for {name}")
+            sys.exit(1)
+        clock_new = signature(patched.value(pins["CLK"]))
+        neighbour_patched = [other for other in patched.netlist.instances if register_name(other) == register_name(neighbour)]
+        clock_neighbour = signature(patched.value(patched.netlist.instances[neighbour_patched[0]][1]["CLK"]))
+        if clock_new != clock_neighbour:
+            say(f"FAIL {name} and {neighbour} have different clocks in the patched netlist")
+            sys.exit(1)
+        # The reset of the register one bit below, which has the same function
+        neighbour_reset = routed.netlist.instances[neighbour][1]["RESET_B"]
+        if signature(routed.value(neighbour_reset)) != signature(patched.value(pins["RESET_B"])):
+            say(f"FAIL {name} and {neighbour} have different resets")
+            sys.exit(1)
+        entry["pins"]["RESET_B"] = {"net": neighbour_reset}
+        entry["neighbour"] = neighbour
+        registers_out.append(entry)
+
+    reconnect = []
+    for key in changed:
+        register, pin = key.rsplit("/", 1)
+        targets = [name for name in routed.netlist.instances if register_name(name) == register] if not key.startswith("port:") else []
+        if len(targets) != 1:
+            say(f"FAIL {key} names {len(targets)} cells of the routed netlist")
+            sys.exit(1)
+        target = targets[0]
+        source = build(patched_sinks[key])
+        old = routed.netlist.instances[target][1].get(pin)
+        reconnect.append({"instance": target, "pin": pin, "old": old, "source": source})
+
+    # Gates of the routed netlist that drive nothing once the inputs move, back towards the registers
+    used = {source["net"] for entry in cells_out + registers_out for source in entry["pins"].values() if "net" in source}
+    used |= {entry["source"]["net"] for entry in reconnect if "net" in entry["source"]}
+    loads = {net: list(items) for net, items in routed.loads.items()}
+    for entry in reconnect:
+        loads[entry["old"]].remove((entry["instance"], entry["pin"]))
+    swept = []
+    swept_nets = []
+    touched = set()
+    loose = [entry["old"] for entry in reconnect]
+    while loose:
+        net = loose.pop(0)
+        touched.add(net)
+        if loads.get(net) or net in used or routed.netlist.ports.get(net) == "output":
+            continue
+        driver = routed.driver.get(net)
+        if driver is None or driver[0] == "=":
+            continue
+        name, pin = driver
+        master, pins = routed.netlist.instances[name]
+        cell = cells.get(master)
+        if cell is None or cell["sequential"] or re.search(r"tie", master) or \
+                any(other != pin and pins.get(other) for other in cell["outputs"]):
+            continue
+        swept.append((name, master))
+        swept_nets.append(net)
+        for input_pin in cell["inputs"]:
+            if input_pin in pins:
+                loads[pins[input_pin]].remove((name, input_pin))
+                loose.append(pins[input_pin])
+    touched -= set(swept_nets)
+
+    # Routed nets that gain or lose pins
+    for entry in cells_out + registers_out:
+        for pin, source in entry["pins"].items():
+            if "net" in source:
+                touched.add(source["net"])
+    for entry in registers_out:
+        neighbour_pins = routed.netlist.instances[entry["neighbour"]][1]
+        for pin in ("CLK", "SCE", "RESET_B", "SCD"):
+            touched.add(neighbour_pins[pin])
+    supplies = 2
+    nets_needed = len(nets_out) + len(touched) + len(swept_nets) + supplies
+    say(f"the patch needs: cells_added {len(cells_out) + len(registers_out)}, cells_removed {len(swept)}, "
+        f"nets {nets_needed} ({len(nets_out)} new, {len(touched)} routed nets that gain or lose pins, "
+        f"{len(swept_nets)} removed with the swept gates, and the {supplies} supply nets that the new cells join)")
+    for name, master in swept:
+        say(f"sweep {name} {master}")
+
+    say(f"{len(cells_out)} logic cells and {len(registers_out)} registers to add, {len(reconnect)} inputs to reconnect")
+    for entry in registers_out:
+        say(f"register {entry['name']} ({entry['master']}) beside {entry['neighbour']}")
+    for entry in cells_out:
+        pins = ", ".join(f"{pin}={next(iter(value.values()))}" for pin, value in sorted(entry["pins"].items())
+                         if isinstance(value, dict))
+        say(f"cell {entry['name']} {entry['master']}: {pins}")
+    for entry in reconnect:
+        say(f"reconnect {entry['instance']}/{entry['pin']} from {entry['old']} to {next(iter(entry['source'].values()))}")
+
+    if arguments.tcl:
+        write_tcl(arguments.tcl, cells_out, registers_out, reconnect)
+    json.dump({"cells": cells_out, "registers": registers_out, "reconnect": reconnect, "nets": nets_out,
+               "changed": changed, "added": added}, open(arguments.output, "w"), indent=1)
+    open(arguments.report, "w").write("\n".join(report) + "\n")
+
+
+if __name__ == "__main__":
+    main()

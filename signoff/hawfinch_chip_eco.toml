@@ -1,0 +1,43 @@
+# Hawfinch chip, functional ECO 1 on release 1.0's routed chip
+
+include = ["signoff/hawfinch_chip.limits.toml", "signoff/hawfinch_chip.common.toml"]
+name = "hawfinch_chip-eco1"
+design = "designs/hawfinch_chip_eco.json"
+
+[files]
+synth = "build/eco/hawfinch_chip/synth.v"
+odb = "build/eco/hawfinch_chip/signoff.odb"
+gds = "build/eco/hawfinch_chip/final.gds"
+
+# Release 1.0's routed chip, as its own sign-off read it
+[frozen]
+start = "build/hawfinch_chip/signoff.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_14056_", "_15068_", "_15069_", "_15070_", "_15071_", "_15512_", "_15513_", "_15514_",
+          "u_core.u_registers.irq_enable[6]$_DFFE_PN0P_", "u_core.u_registers.status[6]$_DFF_PN0_",
+          "u_core.u_spi_bridge.reg_wdata[6]$_DFFE_PN0P_", "u_core.u_spi_bridge.u_spi_slave.request_wdata[6]$_DFFE_PN0P_"]
+reason = "the eight gates of release 1.0's irq and reg_rdata[6] cones that the patch sweeps, since nothing reads them once those inputs take their new logic, and the four registers that it adds to the tree, each on the clock-tree leaf of the register one bit below it: status[6], irq_enable[6], and bit 6 of the SPI write data in the bridge and the SPI slave, which release 1.0's synthesis had removed as unread"
+
+# The ECO's own targets, from scripts/eco_patch.py's count of what the patch needs before the run: 21 logic
+# cells and 4 registers added, 8 gates swept, and 82 nets (25 new, 47 routed nets that gain or lose pins, 8
+# removed with the swept gates, and VDD and VSS, which the new cells join). No start cell moves.
+[[goal]]
+figure = "cells_added"
+max = 25
+
+[[goal]]
+figure = "cells_removed"
+min = 8
+max = 8
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 82
