@@ -396,12 +396,17 @@ equiv: $(DECODER_DIR)/placed.odb
 	$(EQUIVALENCE) $(DECODER) $(DECODER_DIR)/placed.v $(DECODER_DIR)/stages $(BUILD)/equiv \
 	  $(cell_lib_slow) $(THREADS) "$(RTL_DIRS)" "$(PACKAGES)"
 
+# The check's output is kept, and a missed item or a crash fails the target
 check-floorplan: $(DECODER_DIR)/placed.odb $(CHIP_DIR)/placed.odb
 	CHECK_LEVEL=$(DECODER) CHECK_FLOW=decoder CHECK_DEF=$(DECODER_DIR)/placed.def LEF_FILES="$(CELL_LEFS)" \
-	  $(call open_layout,scripts/check_floorplan.tcl,$(DECODER_DIR)/logs/check_floorplan.log) | grep '^check:'
+	  $(call open_layout,scripts/check_floorplan.tcl,$(DECODER_DIR)/logs/check_floorplan.log) \
+	  > $(DECODER_DIR)/logs/check_floorplan.out 2>&1; status=$$?; grep '^check:' $(DECODER_DIR)/logs/check_floorplan.out; \
+	  grep -q '^check: $(DECODER): .* 0 missed' $(DECODER_DIR)/logs/check_floorplan.out && test $$status -eq 0
 	CHECK_LEVEL=$(CHIP) CHECK_FLOW=chip CHECK_DEF=$(CHIP_DIR)/placed.def LEF_FILES="$(CHIP_LEFS)" \
 	  CHECK_PARTITION_CHAINS=$(DECODER_DIR)/scan_chains.rpt CHECK_PARTITION_METRICS=$(DECODER_DIR)/placed.metrics \
-	  $(call open_layout,scripts/check_floorplan.tcl,$(CHIP_DIR)/logs/check_floorplan.log) | grep '^check:'
+	  $(call open_layout,scripts/check_floorplan.tcl,$(CHIP_DIR)/logs/check_floorplan.log) \
+	  > $(CHIP_DIR)/logs/check_floorplan.out 2>&1; status=$$?; grep '^check:' $(CHIP_DIR)/logs/check_floorplan.out; \
+	  grep -q '^check: $(CHIP): .* 0 missed' $(CHIP_DIR)/logs/check_floorplan.out && test $$status -eq 0
 
 # The floorplan check must fail on a chip with a turned macro and two pads swapped
 test-check-floorplan: $(CHIP_DIR)/placed.odb
@@ -847,9 +852,20 @@ eco-synth: $(ECO_CHIP_DIR)/synth.v
 ECO_LIBERTY := --liberty $(cell_lib_slow) --opaque $(io_lib_slow) $(sram_libs_slow) \
                --partition-lef $(DECODER_DIR)/routed_views/$(DECODER).lef
 
-$(ECO_CHIP_DIR)/patch.tcl: $(ECO_CHIP_DIR)/synth.v $(CHIP_DIR)/synth.v $(CHIP_DIR)/final.v scripts/eco_patch.py
+# The cells' fanout limit, which a reused net must keep, and the reach within which a new register may take a like
+# clock or scan enable net where its neighbour's is full
+ECO_LIMITS := --max-fanout 8 --spare-reach 250
+
+$(ECO_CHIP_DIR)/patch_script.sha: FORCE $(ECO_CHIP_DIR)/synth.v $(CHIP_DIR)/synth.v $(CHIP_DIR)/final.v $(CHIP_DIR)/final.def \
+                                 scripts/eco_patch.py \
+                                 $(DECODER_DIR)/routed_views/$(DECODER).lef
+	$(call stamp,$@,$(filter-out FORCE,$^),$(ECO_LIMITS))
+
+$(ECO_CHIP_DIR)/patch.tcl: $(ECO_CHIP_DIR)/patch_script.sha
+	mkdir -p $(@D)/logs
 	python3 scripts/eco_patch.py $(ECO_LIBERTY) --release $(CHIP_DIR)/synth.v --patched $(ECO_CHIP_DIR)/synth.v \
-	  --routed $(CHIP_DIR)/final.v --output $(@D)/patch.json --report $(@D)/patch.rpt --tcl $@.new > $(@D)/logs/patch_script.out 2>&1 || \
+	  --routed $(CHIP_DIR)/final.v --routed-def $(CHIP_DIR)/final.def $(ECO_LIMITS) --output $(@D)/patch.json \
+	  --report $(@D)/patch.rpt --tcl $@.new > $(@D)/logs/patch_script.out 2>&1 || \
 	  { tail -20 $(@D)/logs/patch_script.out; exit 1; }
 	grep -E '^eco: [0-9]+ (register|logic)' $(@D)/logs/patch_script.out
 	mv $@.new $@
@@ -930,16 +946,38 @@ test-eco-bench: $(ECO_TREE) eco/testbench.patch
 
 # ---------------------------------------------------------------- ECO: all stages, checks and sign-off
 
-.PHONY: eco eco-checks eco-signoff
+.PHONY: eco eco-checks eco-signoff check-eco-names test-eco-names eco-picture
 
 eco: eco-gds $(ECO_CORNER_SPEFS) $(ECO_CHIP_DIR)/scan_chains.rpt
 
+# The ECO netlist must keep the flat names of synthesis: a new register or net written with its hierarchy and
+# bus characters unescaped reads back as a bus wire that the release's netlist does not declare
+eco_names = release=$$(grep -c '^ *wire \[' $(1)); patched=$$(grep -c '^ *wire \[' $(2)); \
+  if [ "$$patched" -ne "$$release" ]; then \
+    echo "eco: FAIL $(2) declares $$patched bus wires, release 1.0's netlist $$release"; exit 1; \
+  fi; echo "eco: names: $(2) declares no bus wire beyond release 1.0's ($$release)"
+
+check-eco-names: $(ECO_CHIP_DIR)/final.v $(CHIP_DIR)/final.v
+	@$(call eco_names,$(CHIP_DIR)/final.v,$(ECO_CHIP_DIR)/final.v)
+
+# The name check must fail on a netlist with one register bit written as a bus bit
+test-eco-names: $(ECO_CHIP_DIR)/final.v $(CHIP_DIR)/final.v
+	mkdir -p $(ECO_DIR)/tests
+	sed 's/^\( *\)wire \\u_core\/u_registers\/status\[6\] ;/\1wire [6:0] \\u_core\/u_registers\/status ;/' \
+	  $(ECO_CHIP_DIR)/final.v > $(ECO_DIR)/tests/bus_name.v
+	! cmp -s $(ECO_CHIP_DIR)/final.v $(ECO_DIR)/tests/bus_name.v
+	! ( $(call eco_names,$(CHIP_DIR)/final.v,$(ECO_DIR)/tests/bus_name.v) ) > $(ECO_DIR)/tests/bus_name.out
+	grep -q '^eco: FAIL' $(ECO_DIR)/tests/bus_name.out
+	@echo "test: the name check failed on a register bit written as a bus bit, as it must"
+
 # The project's own checks on the ECO build, as on release 1.0's
-eco-checks: eco
+eco-checks: eco check-eco-names test-eco-names
 	$(MAKE) --no-print-directory clock-report CLOCK_CHIP_DIR=$(ECO_CHIP_DIR) CLOCK_DIR=$(ECO_DIR)/clocks
 	CHECK_LEVEL=$(CHIP) CHECK_FLOW=chip CHECK_DEF=$(ECO_CHIP_DIR)/final.def LEF_FILES="$(CHIP_LEFS)" \
 	  CHECK_PARTITION_CHAINS=$(DECODER_DIR)/scan_chains.rpt CHECK_PARTITION_METRICS=$(DECODER_DIR)/placed.metrics \
-	  $(call open_layout,scripts/check_floorplan.tcl,$(ECO_CHIP_DIR)/logs/check_floorplan.log) | grep '^check:'
+	  $(call open_layout,scripts/check_floorplan.tcl,$(ECO_CHIP_DIR)/logs/check_floorplan.log) \
+	  > $(ECO_CHIP_DIR)/logs/check_floorplan.out 2>&1; status=$$?; grep '^check:' $(ECO_CHIP_DIR)/logs/check_floorplan.out; \
+	  grep -q '^check: $(CHIP): .* 0 missed' $(ECO_CHIP_DIR)/logs/check_floorplan.out && test $$status -eq 0
 	$(MAKE) --no-print-directory flat-timing scan-shift CHIP_FINAL_NETLIST=$(ECO_CHIP_DIR)/final.v \
 	  DECODER_FINAL_NETLIST=$(DECODER_DIR)/final.v CHIP_FINAL_SPEF=$(ECO_CHIP_DIR)/final_%.spef \
 	  DECODER_FINAL_SPEF=$(DECODER_DIR)/final_%.spef CHIP_SCAN_CHAINS=$(ECO_CHIP_DIR)/scan_chains.rpt \
@@ -952,3 +990,17 @@ eco-checks: eco
 # The sign-off command on the ECO chip, after release 1.0's partition
 eco-signoff: eco
 	signoff run signoff/$(CHIP)_eco.toml -j 8 --out $(BUILD)/signoff/$(CHIP)_eco
+
+# The ECO's region of the routed chip with the new cells highlighted, for the README
+ECO_PICTURE_AREA ?= 900 1760 1240 2140
+
+eco-picture: $(ECO_CHIP_DIR)/final.odb
+	mkdir -p doc/images $(BUILD)/pictures
+	PICTURE_DEF=$(ECO_CHIP_DIR)/final.def PICTURE_PNG=$(BUILD)/pictures/eco_region.png \
+	  PICTURE_PIXELS=1800 PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	  LEF_FILES="$(CHIP_LEFS)" $(call open_layout,scripts/picture.tcl,$(ECO_CHIP_DIR)/logs/picture.log) | grep '^picture:'
+	python3 scripts/mark_cells.py --def $(ECO_CHIP_DIR)/final.def --lef $(CELL_LEFS) --area $(ECO_PICTURE_AREA) \
+	  --patterns 'eco1_*' $(foreach register,u_registers/status u_registers/irq_enable u_spi_bridge/reg_wdata \
+	  u_spi_bridge/u_spi_slave/request_wdata,'u_core/$(register)[[]6]*') --image $(BUILD)/pictures/eco_region.png --output $(BUILD)/pictures/eco_marked.png
+	convert $(BUILD)/pictures/eco_marked.png -resize 50% -colors 16 -strip \
+	  -set comment 'Made by make eco-picture from the ECO chip final DEF' doc/images/eco_region.png

@@ -153,3 +153,43 @@ now rules of the specification.
        eleven columns and pass 3 stops. The pass controller was changed
        after the RTL freeze, with this review as the reason.
      - Run stop_rule, and the self-check of the reference model
+
+Review of functional ECO 1
+==========================
+
+The RTL patch and the plan of functional ECO 1 were read against the
+specification and the routed chip by a reviewer who did not write them,
+after the first development runs of the ECO stages and before the ECO's
+sign-off run. The reviewer traced the patch's cells through the ECO's routed
+netlist (the set term, the clear decode, the irq term, the write path
+through the SPI bridge and the read path) and ran no simulation. One fault
+was shown, and one point of wording was raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 35 27
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The patch stage created the four new registers and their Q nets
+       with plain names (u_core/u_registers/irq_enable[6]...), where the
+       database keeps flattened names escaped. The final DEF then read
+       them as hierarchy and bus bits, and the final netlist declared
+       ``wire [6:0] \u_core/u_registers/irq_enable``, a bus whose bits 0
+       to 5 were unconnected twins of the real scalar nets.
+     - Medium
+     - The patch stage writes new hierarchical names with the hierarchy
+       and bus characters escaped, as the database keeps the others.
+     - ``make check-eco-names`` (in ``make eco-checks``): the ECO netlist
+       may declare no bus wire beyond release 1.0's. ``make
+       test-eco-names`` shows it failing on a register bit written as a
+       bus bit.
+   * - The plan said that the partition's SIGNOFF PASS of release 1.0
+       stands for the levels check, which reads as a pass that was not
+       run.
+     - Low
+     - The documents say that the partition is not signed off again for
+       the ECO, and why: its GDS, views and RTL are those of release 1.0.
+     - doc/eco.rst, section Sign-off

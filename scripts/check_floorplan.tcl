@@ -120,13 +120,20 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
-      lappend faults "net [$net getName] on [[$shape getTechLayer] getName]"
+# The open tool reads wires from the DEF but lists no wire shapes, so the signal nets' wiring is read as text
+set file [open $::env(CHECK_DEF)]
+set def_text [read $file]
+close $file
+set nets_start [string first "\nNETS " $def_text]
+set nets_end [string first "\nEND NETS" $def_text]
+if {$nets_start >= 0 && $nets_end > $nets_start} {
+  set wiring [string range $def_text $nets_start $nets_end]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_signal} {
+      set uses [regexp -all "(ROUTED|NEW) [$layer getName] " $wiring]
+      if {$uses > 0} {
+        lappend faults "$uses signal wires on [$layer getName]"
+      }
     }
   }
 }
@@ -888,21 +895,32 @@ if {$level eq "hawfinch_chip"} {
         set mux_out [$iterm getNet]
       }
     }
-    for {set depth 0} {$depth < 8 && $mux_out ne $exit_net && $mux_out ne "NULL"} {incr depth} {
-      set next NULL
-      foreach iterm [$mux_out getITerms] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[$iterm isInputSignal] && [regexp {_(buf|inv|dlygate4sd[123])_[0-9]+$} $master]} {
-          foreach term [[$iterm getInst] getITerms] {
-            if {[$term isOutputSignal]} {
-              set next [$term getNet]
+    # Follow every buffer, inverter and delay cell from the multiplexer, since repair may split the path
+    set front [expr {$mux_out eq "NULL" ? {} : [list $mux_out]}]
+    set reached 0
+    for {set depth 0} {$depth < 32 && [llength $front] > 0 && !$reached} {incr depth} {
+      set next {}
+      foreach net $front {
+        if {$net eq $exit_net} {
+          set reached 1
+        }
+        foreach iterm [$net getITerms] {
+          set master [[[$iterm getInst] getMaster] getName]
+          if {[$iterm isInputSignal] && [regexp {_(buf|inv|dlygate4sd[123])_[0-9]+$} $master]} {
+            foreach term [[$iterm getInst] getITerms] {
+              if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                lappend next [$term getNet]
+              }
             }
           }
         }
       }
-      set mux_out $next
+      set front $next
     }
-    if {$mux_out ne $exit_net} {
+    if {!$reached && [lsearch -exact $front $exit_net] >= 0} {
+      set reached 1
+    }
+    if {!$reached} {
       lappend faults "the chain end $end does not reach the $output pad"
     }
     lappend chains [$source getNet] [list reaches_iterm $sink] "$pad_port ($input)" "$output ($end)"

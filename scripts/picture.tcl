@@ -19,5 +19,12 @@ set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-save_image -resolution [expr {$width / $::env(PICTURE_PIXELS)}] {*}$options $::env(PICTURE_PNG)
+# A part of the die only
+set area {}
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area [list -area $::env(PICTURE_AREA)]
+  lassign $::env(PICTURE_AREA) x0 y0 x1 y1
+  set width [expr {double($x1 - $x0)}]
+}
+save_image -resolution [expr {$width / $::env(PICTURE_PIXELS)}] {*}$area {*}$options $::env(PICTURE_PNG)
 puts "picture: wrote $::env(PICTURE_PNG)"

@@ -44,7 +44,7 @@ proc chain_step {net end partition} {
         return [list end NULL $inverters]
       }
       if {$pin eq "SCD"} {
-        return [list flop [[$inst findITerm Q] getNet] $inverters]
+        return [list flop [[$inst findITerm Q] getNet] $inverters $inst]
       }
       if {[string match scan_lockup_* [plain_name $inst]] && $pin eq "D"} {
         return [list lockup [[$inst findITerm Q] getNet] $inverters]
@@ -65,25 +65,27 @@ proc chain_step {net end partition} {
   return [list none NULL 0]
 }
 
-# Follow one chain from its source net to its sink pin: {flip-flops lockups}
+# Follow one chain from its source net to its sink pin: {flip-flops lockups top-level-flip-flops}
 proc trace_chain {source sink partition partition_lengths} {
   set net [[chain_iterm $source] getNet]
   set end [chain_iterm $sink]
   set flops 0
   set lockups 0
   set inverted 0
+  set members {}
   for {set step 0} {$step < 100000} {incr step} {
-    lassign [chain_step $net $end $partition] kind next inverters
+    lassign [chain_step $net $end $partition] kind next inverters inst
     incr inverted $inverters
     switch -glob -- $kind {
       end {
         if {$inverted % 2} {
           error "chains: the chain from $source inverts"
         }
-        return [list $flops $lockups]
+        return [list $flops $lockups $members]
       }
       flop {
         incr flops
+        lappend members [$inst getName]
       }
       lockup {
         incr lockups
@@ -103,21 +105,36 @@ proc trace_chain {source sink partition partition_lengths} {
   error "chains: the chain from $source does not end"
 }
 
-# Write the chain report of the database, in the format of the scan stage's
-proc write_traced_chains {path} {
-  global scan_inputs scan_ends partition
-  set partition_lengths {}
+proc partition_lengths {} {
+  set lengths {}
   set report [open $::env(DECODER_SCAN_REPORT)]
   foreach line [split [read $report] \n] {
     if {[regexp {^chain (\d+) length (\d+)} $line -> chain length]} {
-      lappend partition_lengths $length
+      lappend lengths $length
     }
   }
   close $report
+  return $lengths
+}
+
+# Every chain's length and top-level flip-flops: {{length members} ...}
+proc traced_chains {} {
+  global scan_inputs scan_ends partition
+  set chains {}
+  foreach source $scan_inputs sink $scan_ends {
+    lassign [trace_chain $source $sink $partition [partition_lengths]] flops lockups members
+    lappend chains [list $flops $members]
+  }
+  return $chains
+}
+
+# Write the chain report of the database, in the format of the scan stage's
+proc write_traced_chains {path} {
+  global scan_inputs scan_ends partition
   set file [open $path w]
   set lengths {}
   foreach source $scan_inputs sink $scan_ends index [lsearch -all $scan_inputs *] {
-    lassign [trace_chain $source $sink $partition $partition_lengths] flops lockups
+    lassign [trace_chain $source $sink $partition [partition_lengths]] flops lockups
     puts $file "chain $index length $flops lockups $lockups source $source sink $sink"
     puts "chains: chain $index has $flops flip-flops and $lockups lockup latches"
     lappend lengths $flops

@@ -14,6 +14,15 @@ set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 lassign [split $signal_layers -] bottom_layer top_layer
 
+# The database keeps flattened names as the DEF writes them, with the hierarchy and bus characters escaped
+proc db_name {name} {
+  return [string map {/ \\/ [ \\[ ] \\]} $name]
+}
+
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
 proc find_net {name} {
   set net [[ord::get_db_block] findNet $name]
   if {$net eq "NULL"} {
@@ -74,15 +83,18 @@ proc eco_net {source} {
     return [find_net $name]
   }
   if {![dict exists $new_nets $name]} {
-    if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+    if {[[ord::get_db_block] findNet [db_name $name]] ne "NULL" || [[ord::get_db_block] findNet $name] ne "NULL"} {
       error "eco: the new net $name exists already"
     }
-    dict set new_nets $name [odb::dbNet_create [ord::get_db_block] $name]
+    dict set new_nets $name [odb::dbNet_create [ord::get_db_block] [db_name $name]]
   }
   return [dict get $new_nets $name]
 }
 
 set new_cells {}
+foreach name $eco_clock_nets {
+  [eco_net [list new $name]] setSigType CLOCK
+}
 foreach entry $eco_cells {
   lassign $entry name master pins
   set inst [odb::dbInst_create $block [find_master $master] $name]
@@ -92,23 +104,64 @@ foreach entry $eco_cells {
   lappend new_cells $inst
 }
 
-# Registers take the clock and scan enable of the register one bit below, and go into its chain just ahead of it
+# Chains as release 1.0 stitched them
+source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/eco/chains.tcl
+set chain_of {}
+set chain_lengths {}
+foreach chain [traced_chains] {
+  lassign $chain length members
+  foreach member $members {
+    dict set chain_of $member [llength $chain_lengths]
+  }
+  lappend chain_lengths $length
+}
+
+# Each register goes into a chain just ahead of a register on the same clock as the register one bit below it:
+# the nearest such register, within reach, of the shortest chain, so that the chains stay balanced
+proc chain_anchor {neighbour reach} {
+  global chain_of chain_lengths
+  set root [clock_root [$neighbour findITerm CLK]]
+  lassign [instance_center $neighbour] x y
+  set best ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $chain_of [$inst getName]]} {
+      continue
+    }
+    lassign [instance_center $inst] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance > $reach || [clock_root [$inst findITerm CLK]] ne $root} {
+      continue
+    }
+    set rank [list [lindex $chain_lengths [dict get $chain_of [$inst getName]]] $distance]
+    if {$best eq "" || [lindex $rank 0] < [lindex $best 0] ||
+        ([lindex $rank 0] == [lindex $best 0] && [lindex $rank 1] < [lindex $best 1])} {
+      set best [list {*}$rank $inst]
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no chained register on the clock of [$neighbour getName] within reach"
+  }
+  return [lindex $best 2]
+}
+
 set new_registers {}
 foreach entry $eco_registers {
   lassign $entry name master neighbour_name pins
   set neighbour [find_inst $neighbour_name]
-  set inst [odb::dbInst_create $block [find_master $master] $name]
+  set inst [odb::dbInst_create $block [find_master $master] [db_name $name]]
   dict for {pin source} $pins {
     [$inst findITerm $pin] connect [eco_net $source]
   }
-  foreach pin {CLK SCE} {
-    [$inst findITerm $pin] connect [[$neighbour findITerm $pin] getNet]
-  }
-  set chain_net [[$neighbour findITerm SCD] getNet]
-  [$neighbour findITerm SCD] disconnect
+  set anchor [chain_anchor $neighbour [expr {round($eco_chain_reach * $units)}]]
+  set chain [dict get $chain_of [$anchor getName]]
+  lset chain_lengths $chain [expr {[lindex $chain_lengths $chain] + 1}]
+  set chain_net [[$anchor findITerm SCD] getNet]
+  [$anchor findITerm SCD] disconnect
   [$inst findITerm SCD] connect $chain_net
-  [$neighbour findITerm SCD] connect [[$inst findITerm Q] getNet]
-  puts "eco: register $name on clock [[[$inst findITerm CLK] getNet] getName], in the chain ahead of $neighbour_name"
+  [$anchor findITerm SCD] connect [[$inst findITerm Q] getNet]
+  puts "eco: register $name on clock [[[$inst findITerm CLK] getNet] getName], in chain $chain ahead of\
+    [plain [$anchor getName]]"
   lappend new_cells $inst
   lappend new_registers $inst
 }
@@ -119,7 +172,7 @@ foreach entry $eco_reconnect {
   lassign $entry name pin old source
   set iterm [[find_inst $name] findITerm $pin]
   set was [$iterm getNet]
-  if {[$was getName] ne $old} {
+  if {[plain [$was getName]] ne $old} {
     error "eco: $name/$pin is on [$was getName], the patch expects $old"
   }
   $iterm disconnect
@@ -184,13 +237,13 @@ foreach net [$block getNets] {
 puts "eco: [llength $changed] nets with new pins, [llength $grown] of them keep their wires and gain a branch"
 
 # Start each new cell at the middle of the placed cells that it connects to, the new ones in later rounds
-proc placed_center {inst placed} {
+proc placed_center {inst placed {skip {POWER GROUND CLOCK}}} {
   set sum_x 0.0
   set sum_y 0.0
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    if {$net eq "NULL" || [$net getSigType] in $skip} {
       continue
     }
     foreach other [$net getITerms] {
@@ -216,12 +269,16 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] 1
   }
 }
-set waiting $new_cells
+set waiting [lmap inst $new_cells {expr {[$inst getPlacementStatus] eq "PLACED" ? [continue] : $inst}}]
 for {set round 0} {$round < 8 && [llength $waiting] > 0} {incr round} {
   set later {}
   set starts {}
   foreach inst $waiting {
     set center [placed_center $inst $placed]
+    if {$center eq ""} {
+      # A clock branch connects to clock nets alone
+      set center [placed_center $inst $placed {POWER GROUND}]
+    }
     if {$center eq ""} {
       lappend later $inst
     } else {
@@ -270,7 +327,7 @@ global_connect
 
 global_route -end_incremental
 
-# Wire shapes of the routed nets around the new cells, to find any that the router moves
+# Wire shapes of every routed net that the patch does not touch, to find any that the router moves
 proc wire_prints {names} {
   set prints {}
   set shape [odb::dbShape]
@@ -289,23 +346,11 @@ proc wire_prints {names} {
   return $prints
 }
 
-set new_boxes [lmap inst $new_cells {$inst getBBox}]
-set around [expr {round($eco_watch * $units)}]
-set x0 [expr {[tcl::mathfunc::min {*}[lmap box $new_boxes {$box xMin}]] - $around}]
-set y0 [expr {[tcl::mathfunc::min {*}[lmap box $new_boxes {$box yMin}]] - $around}]
-set x1 [expr {[tcl::mathfunc::max {*}[lmap box $new_boxes {$box xMax}]] + $around}]
-set y1 [expr {[tcl::mathfunc::max {*}[lmap box $new_boxes {$box yMax}]] + $around}]
+set changed_sorted [lsort $changed]
 set watched {}
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [lsearch -exact $changed [$net getName]] >= 0} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
-      lappend watched [$net getName]
-      break
-    }
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" && [lsearch -exact -sorted $changed_sorted [$net getName]] < 0} {
+    lappend watched [$net getName]
   }
 }
 set prints_before [wire_prints $watched]
@@ -320,65 +365,24 @@ proc moved_nets {nets before} {
   return $moved
 }
 
-# Route; where the router moves a net that the patch does not touch, take the route back, hold that net
-# as a special net under obstructions over its wires and pins, and route again
-set holding {}
+# Route the changed nets. Where the router moves another net to make way, take the route back and route again
+# with the moved nets among those that give way last, and list any net that it still moves.
+set keep_first {}
 for {set round 1} {$round <= $eco_route_rounds} {incr round} {
   begin_trial
-  set obstructions {}
-  foreach name $holding {
-    set net [$block findNet $name]
-    $net setSpecial
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      lappend obstructions [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer Metal1] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    set shape [odb::dbShape]
-    set walker [odb::dbWireShapeItr]
-    $walker begin [$net getWire]
-    while {[$walker next $shape]} {
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] via_x via_y
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        foreach box [$via getBoxes] {
-          lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] [expr {$via_x + [$box xMin]}] \
-            [expr {$via_y + [$box yMin]}] [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
-        }
-      } else {
-        lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
-          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $reports/route.drc.rpt -verbose 1
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-  }
-  foreach name $holding {
-    [$block findNet $name] clearSpecial
-  }
-  detailed_route -check_only -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $reports/route.drc.rpt
+    -output_drc $reports/route.drc.rpt -verbose 1 {*}[expr {[llength $keep_first] ? [list -first_nets $keep_first] : {}}]
   set moved [moved_nets $watched $prints_before]
   set markers [drc_markers $reports/route.drc.rpt]
-  puts "eco: route round $round, [llength $holding] nets held, [llength $moved] moved: $moved,\
-    $markers markers"
-  if {([llength $moved] == 0 && $markers == 0) || $round == $eco_route_rounds} {
+  puts "eco: route round $round, [llength $keep_first] nets first, [llength $moved] other nets moved, $markers markers"
+  if {[llength $moved] == 0 || $round == $eco_route_rounds} {
     end_trial -keep
     break
   }
   end_trial -undo
-  foreach name $moved {
-    if {[lsearch -exact $holding $name] < 0} {
-      lappend holding $name
-    }
-  }
+  lappend keep_first {*}$moved
 }
+puts "eco: the router moved [llength $moved] nets that the patch does not touch: [lmap name $moved {plain $name}]"
 puts "eco: [llength $changed] nets routed again, [drc_markers $reports/route.drc.rpt] markers left"
 set wiring_faults [check_wiring]
 if {$wiring_faults > 0} {
@@ -401,7 +405,6 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # Trace the chains with the new registers in them; they stay balanced within the count of new registers
-source $::env(FLOW_DIR)/eco/chains.tcl
 set lengths [write_traced_chains $::env(RESULTS_DIR)/scan_chains.rpt]
 set release_lengths {}
 set report [open $::env(RELEASE_SCAN_REPORT)]
@@ -428,6 +431,9 @@ foreach item $removed {
 }
 foreach name $changed {
   puts $record "rerouted $name"
+}
+foreach name $moved {
+  puts $record "moved [plain $name]"
 }
 close $record
 puts "eco: [llength $new_cells] cells added ([llength $new_registers] registers), [llength $removed] swept, [llength $changed] nets rerouted"

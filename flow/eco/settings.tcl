@@ -1,8 +1,12 @@
 # ECO settings
 
-# New cells go on a free site within this reach of their start, with this clearance to routed Metal1
-set eco_reach 100.0
+# New cells go on a free site within this reach of their start, with this clearance to routed Metal1 and Metal2
+set eco_reach 150.0
 set eco_clearance 0.3
-set eco_prefix eco1_
-set eco_watch 60.0
+
+
+# Routes of the changed nets, each giving the nets that the one before moved priority
 set eco_route_rounds 3
+
+# A new register joins a chain ahead of a register on its clock within this reach
+set eco_chain_reach 150.0
