@@ -784,7 +784,8 @@ test-bus-report:
 .PHONY: pad-list check-pad-list test-pad-list
 
 PAD_DIR ?= $(BUILD)/pads
-PAD_DEF ?= $(CHIP_DIR)/final.def
+# Release 1.1 is the ECO chip, with the pads of release 1.0
+PAD_DEF ?= $(ECO_CHIP_DIR)/final.def
 
 # Pad tables of doc/pad_list.rst from the chip's final DEF, read as it is without building it
 pad-list:

@@ -82,12 +82,24 @@ those registers, and writing 1 to bit 6 needs them again. Their inputs come
 from bit 5 of the SPI shift register and from the load enables of their
 neighbours in each register, all of which release 1.0 still has.
 
-The patch needs 21 logic cells and 4 registers, sweeps 8 gates of the old
-irq and reg_rdata[6] cones that then drive nothing, and touches 82 nets: 25
-new ones, 47 routed nets that gain or lose pins, the 8 nets of the swept
-gates, and VDD and VSS. These counts come from the script before any layout
-step, in build/eco/hawfinch_chip/patch.rpt, and the ECO's sign-off goals
-hold the run to them.
+Reused nets keep the cells' fanout limit of 8: a net that would drive more
+is not reused, and its function is built again from the patched netlist's
+gates (three reset nets were passed over so). Each new register takes the
+clock and scan enable of the register one bit below it, or of a like net
+within 250 um where that one is full. Every clock leaf near the three core_clk
+registers already drives 8 sinks, and so does the scan enable net near the
+SPI bridge, so the script adds a buffer of the same cell beside the full
+net's own buffer, on that buffer's input net or on the input of a like buffer
+at the same depth of the tree with a load to spare: three clock branches
+(eco1_branch0 to 2, sg13g2_buf_4) and one scan enable branch (eco1_branch3,
+sg13g2_inv_2).
+
+The patch therefore needs 21 logic cells, 4 branch buffers and 4 registers
+(29 cells), sweeps 8 gates of the old irq and reg_rdata[6] cones that then
+drive nothing, and touches 87 nets: 29 new ones, 48 routed nets that gain or
+lose pins, the 8 nets of the swept gates, and VDD and VSS. These counts come
+from the script before any layout step, in build/eco/hawfinch_chip/patch.rpt,
+and the ECO's sign-off goals hold the run to them.
 
 How the layout is changed
 =========================
@@ -97,31 +109,45 @@ build/eco/hawfinch_chip:
 
 1. The patch stage (flow/eco/patch.tcl) reads a copy of release 1.0's final
    chip database and takes the fill cells out. It creates the new cells, all
-   logic cells named eco1_g*, their nets eco1_n*, and the four registers under
-   their RTL names, which the equivalence and rtl checks pair by name.
-2. Each new register is a scan flip-flop (sg13g2_sdfrbpq_1). It takes the
-   clock-tree leaf net and the scan enable of the register one bit below it,
-   and goes into that register's chain just ahead of it, so that the chain's
-   clock order is kept and no lockup latch is needed. The stage then traces
-   every chain through the database and writes the chain report that the
-   scan-shift simulation reads; the chains must stay balanced within the four
-   new registers.
+   named eco1_g* and eco1_branch*, their nets eco1_n* and eco1_branch*_net,
+   and the four registers under their RTL names, which the equivalence and
+   rtl checks pair by name. Names with hierarchy or bus characters are
+   written escaped, as the database keeps the others.
+2. Each new register is a scan flip-flop (sg13g2_sdfrbpq_1) on the clock,
+   scan enable and reset that the patch gives it. The stage traces release
+   1.0's chains through the database and puts each register into the
+   shortest chain, just ahead of the nearest chained register on the same
+   clock root within 150 um, so that no lockup latch is needed. It then traces
+   the chains again and writes the chain report that the scan-shift
+   simulation reads: 2364, 2364, 2366 and 2366 flip-flops.
 3. The two changed registers' D pins move to their new logic, and the gates
    that then drive nothing are swept back towards the registers.
-4. Every new cell is put on the nearest free site within 100 um of the middle
+4. Every new cell is put on the nearest free site within 150 um of the middle
    of the cells that it connects to, where no routed Metal1 or Metal2 shape
-   of another net crosses it. Every start cell is LOCKED while the legalizer
-   runs and PLACED again afterwards, so no start cell moves.
+   of another net lies within 0.3 um of it, so that the router has no reason
+   to move another net's wires to reach its pins. Every start cell is LOCKED
+   while the legalizer runs and PLACED again afterwards, so no start cell
+   moves.
 5. The wires of nets that lose pins are freed. Nets that only gain pins keep
    their wires and get a branch. Global routing runs incrementally.
-6. The router routes only the changed nets. Where it moves a net that the
-   patch does not touch, the stage takes the route back, holds that net as a
-   special net under obstructions over its wires and pins, and routes again,
-   up to three rounds. The wiring is checked for opens and the router's rule
-   check must be clean.
+6. The router routes the changed nets. The stage compares every other routed
+   net's wire shapes with those before; where the router moved some to make
+   way, the stage takes the route back and routes again with those nets
+   given way last (``-first_nets``), up to three rounds. In the ECO's run the
+   first round moved two nets and the second none. The wiring is then checked
+   for opens and the router's rule check must be clean.
 7. The chip's own eco stage (markers and test-mode hold on the extracted
    wires) and final stage (fill, extraction, reports) follow unchanged, then
-   the GDS with the partition's GDS, fill and seal ring, and the corner SPEF.
+   the GDS with the partition's GDS, fill and seal ring, the corner SPEF and
+   the chip's views.
+
+.. image:: images/eco_region.png
+   :width: 480
+   :alt: The register block's region of the ECO chip, new cells outlined
+
+The picture (``make eco-picture``) shows 340 by 380 um of the ECO chip
+around the register block, with the 29 new cells outlined and the partition
+to the right.
 
 Sign-off
 ========
@@ -133,12 +159,14 @@ whose RTL and testbench are the patched copies), and adds:
 
 - a [frozen] table against release 1.0's routed chip, keeping ports, pins,
   pin order, outline, placement and clock tree. Its exceptions are the eight
-  swept gates and the four registers that join the clock tree.
-- goals on the frozen check's figures: cells_added at most 25,
+  swept gates, the four registers that join the clock tree and the three
+  clock branch buffers.
+- goals on the frozen check's figures: cells_added at most 29,
   cells_removed exactly 8, cells_moved and cells_resized 0, and
-  nets_rerouted at most 82.
+  nets_rerouted at most 87.
 
 The equiv check proves the ECO's final netlist against the patched
-synthesis, and the rtl check compares it with the patched RTL. The
-partition's SIGNOFF PASS of release 1.0 stands for the levels check, on the
-same GDS and RTL.
+synthesis, and the rtl check compares it with the patched RTL. The partition
+is not signed off again for the ECO: its GDS, views and RTL are those of
+release 1.0, whose sign-off run of the partition the ECO chip's levels and
+lvs checks read.
