@@ -947,7 +947,7 @@ test-eco-bench: $(ECO_TREE) eco/testbench.patch
 
 # ---------------------------------------------------------------- ECO: all stages, checks and sign-off
 
-.PHONY: eco eco-checks eco-signoff check-eco-names test-eco-names eco-picture
+.PHONY: eco eco-checks eco-signoff check-eco-names test-eco-names eco-picture eco-mutants
 
 eco: eco-gds $(ECO_CORNER_SPEFS) $(ECO_CHIP_DIR)/scan_chains.rpt
 
@@ -1005,3 +1005,7 @@ eco-picture: $(ECO_CHIP_DIR)/final.odb
 	  u_spi_bridge/u_spi_slave/request_wdata,'u_core/$(register)[[]6]*') --image $(BUILD)/pictures/eco_region.png --output $(BUILD)/pictures/eco_marked.png
 	convert $(BUILD)/pictures/eco_marked.png -resize 50% -colors 16 -strip \
 	  -set comment 'Made by make eco-picture from the ECO chip final DEF' doc/images/eco_region.png
+
+# Hand mutants of the new bit's logic, each through the patched testbench's eleven runs
+eco-mutants: $(ECO_SRC)/applied
+	eco/new_logic_mutants.sh

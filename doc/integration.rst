@@ -10,6 +10,14 @@ a 3,280 um die with 80 pads, and its decoder is a hardened partition
 (hawfinch_decoder) at the die centre that you can also place in a chip of
 your own.
 
+Release 1.1 is release 1.0 with functional ECO 1, which adds STATUS and
+IRQ_ENABLE bit 6 (block_failed) by a change of the routed chip alone
+(Hawfinch-ECC functional ECO 1). Its pads, ports, outline, placement and clock
+tree are release 1.0's, and the partition is unchanged, so the figures of
+release 1.0 below hold for release 1.1 where no other run is named. The
+hand-off of release 1.1 carries the ECO chip's GDS, netlist, SPEF and views
+beside release 1.0's partition.
+
 This guide gives what you need to put the chip on a board or the partition
 into another chip. The behaviour at the pins and registers is given in
 Hawfinch-ECC interface, and the design behind it in Hawfinch-ECC
@@ -808,9 +816,12 @@ Views and how they were made
 ``build/handoff`` and copies the views into it, and writes the manifest
 ``MANIFEST``, which gives the SHA-256 checksum, size and path of every file.
 It prints the commit that it was built from, marked when the checkout has
-changes, and writes it to ``SOURCE``. In release-4 it wrote the 23 files
-below and their manifest from commit 7ea54df, with no changes in the
-checkout.
+changes, and writes it to ``SOURCE``. For release 1.1 the chip's files come
+from the ECO chip (build/eco/hawfinch_chip) and the partition's from release
+1.0's partition, which the ECO leaves as it is. Release 1.0's hand-off (run
+release-4, 23 files from commit 7ea54df) had the chip of release 1.0, no
+shift-mode views, and SDC files that sourced the sign-off command's helper.
+In run release-5 it wrote the 31 files below and their manifest.
 
 .. list-table::
    :header-rows: 1
@@ -819,9 +830,9 @@ checkout.
      - Content
      - Written by
    * - gds/hawfinch_chip.gds
-     - The whole chip with the partition's GDS inside, metal and device
+     - The whole ECO chip with the partition's GDS inside, metal and device
        fill, and the kit's seal ring on the 3,280 um die
-     - ``make gds-chip``: the final stage's DEF streamed with the cell, pad,
+     - ``make eco-gds``: the ECO's final DEF streamed with the cell, pad,
        SRAM and partition layouts, filled around the partition, then the
        seal ring
    * - gds/hawfinch_decoder.gds
@@ -837,28 +848,28 @@ checkout.
      - The partition's routed views stage, one session per corner, each on
        that corner's SPEF
    * - lef/hawfinch_chip.lef
-     - The chip's abstract
-     - The chip's views stage, in its slow session
+     - The ECO chip's abstract
+     - The chip's views stage on the ECO chip, in its slow session
    * - lib/hawfinch_decoder_shift_<corner>.lib, corner slow, typ and fast
      - The partition's timing model at each corner in test mode (see Timing
        views)
      - ``make routed-views-shift-decoder``, one session per corner, each on
        that corner's SPEF
    * - lib/hawfinch_chip_<corner>.lib, corner slow, typ and fast
-     - The chip's timing model at its pads, in func mode
-     - The chip's views stage, one session per corner, each on that
-       corner's SPEF, from the chip's func constraints with the
+     - The ECO chip's timing model at its pads, in func mode
+     - The chip's views stage on the ECO chip, one session per corner, each
+       on that corner's SPEF, from the chip's func constraints with the
        set_driving_cell line removed
    * - netlist/hawfinch_chip.v
-     - The chip's routed netlist, with the partition as instance
+     - The ECO chip's routed netlist, with the partition as instance
        u_core/u_decoder of module hawfinch_decoder
-     - The final stage
+     - The ECO's final stage
    * - netlist/hawfinch_decoder.v
      - The partition's routed netlist
      - The final stage
    * - spef/hawfinch_chip_<corner>.spef, corner slow, typ and fast
-     - The chip level's wires, the partition left out
-     - The final stage's extraction, scaled to each corner by
+     - The ECO chip level's wires, the partition left out
+     - The ECO's final stage's extraction, scaled to each corner by
        ``scripts/corner_spef.py``
    * - spef/hawfinch_decoder_<corner>.spef, corner slow, typ and fast
      - The partition's wires
@@ -871,6 +882,9 @@ checkout.
        corner slow, typ and fast
      - The partition's constraints in each mode at each corner
      - ``make handoff-sdc``, from ``constraints/`` and the routed layout
+   * - doc/pad_list.rst
+     - The pad list, checked against the ECO chip's final DEF
+     - ``make check-pad-list``, then copied
    * - SOURCE
      - The commit of the build
      - ``make handoff``

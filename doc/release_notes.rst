@@ -2,6 +2,76 @@
 Hawfinch-ECC release notes
 ==========================
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with functional ECO 1, made on release 1.0's
+routed chip. It is built and signed off from a clean checkout in run
+release-5 (``runs/eco-1.rst``).
+
+The change
+----------
+
+STATUS bit 6, block_failed, is set when the host_last word of a block whose
+result is FAILED is transferred, in the same cycle as block_drained, and
+IRQ_ENABLE bit 6 enables it into irq. A host of release 1.0 must read RESULT
+after every block_drained to find a failed block; with bit 6 it can take an
+interrupt on failed blocks alone. Nothing else in the register map changes
+(Hawfinch-ECC interface, section Registers).
+
+How it was made
+---------------
+
+The change is kept as patches in ``eco/``, one to the register block's RTL
+and one to the testbench, so that ``rtl/`` and ``tb/`` keep release 1.0 and
+rebuild its databases. ``make eco`` synthesizes the patched RTL, finds the
+changed registers by comparing it with release 1.0's synthesis, and puts
+their logic into a copy of release 1.0's routed chip, reusing every net
+that the chip already has (Hawfinch-ECC functional ECO 1). The partition,
+its views and its GDS are release 1.0's.
+
+- 29 cells added: 21 logic cells, 4 scan registers (status[6],
+  irq_enable[6], and bit 6 of the SPI write data in the bridge and the
+  slave, which release 1.0's synthesis had removed as unread), and 4
+  buffers beside clock and scan enable nets that were at the fanout limit.
+- 8 gates of the old irq and reg_rdata[6] logic swept, no cell moved or
+  resized.
+- 87 nets touched, as counted from the patch before the run, and no other
+  net's wires moved.
+- The chains hold 2364, 2364, 2366 and 2366 flip-flops.
+
+What else is new
+----------------
+
+- The hand-off SDC files source nothing: the partition's port budgets carry
+  the clock arrival as a number for each corner (``make handoff-sdc``).
+- The partition's timing views cover the shift mode as well as func.
+- The chip's [[timing.macro_pin]] entry gives the true reason for setting
+  the output pads' capacitance limit aside: the pins' max_capacitance (0.66
+  to 2.63 pF), not the delay tables, which reach 10 to 30 pF.
+- The floorplan check also runs on routed layouts, and its make targets fail
+  on a crash or a missed item.
+
+Signed-off figures
+------------------
+
+Run release-5 (``runs/eco-1.rst``): SIGNOFF PASS for hawfinch_decoder (28
+checks), hawfinch_chip (31) and hawfinch_chip-eco1 (32). The ECO chip keeps
+release 1.0's timing: setup +0.722 ns at the host_data outputs and +1.292 ns
+between registers, hold +0.045 ns, flat setup +0.594 ns and hold +0.033 ns,
+67.74 mW, IR drop 0.473%. ``make handoff`` wrote 31 files from de00cfa.
+
+What stays open
+---------------
+
+The README's section What is closed and what is open lists the weaknesses
+of release 1.1: the surviving mutants of release 1.0, no drawn mutant in the
+new bit's logic beyond the hand-made ones, the undecided rtl points, scaled
+corner parasitics, the 142.9 um channels, the tie cells and distant SRAM
+clock pins, the ECO's branch buffers without a skew budget of their own, and
+the derate setting of the partition's views stage. No silicon has been built
+or measured.
+
 Release 1.0
 ===========
 
