@@ -7,7 +7,9 @@ Release 1.1
 
 Release 1.1 is release 1.0 with functional ECO 1, made on release 1.0's
 routed chip. It is built and signed off from a clean checkout in run
-release-5 (``runs/eco-1.rst``).
+release-5 (``runs/eco-1.rst``), and tagged v1.1 on de00cfa, the commit that
+the run's hand-off names. The commits after it add the run's record, the
+documents and ``make eco-mutants``.
 
 The change
 ----------
