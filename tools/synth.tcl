@@ -62,6 +62,12 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
+# Keep both constants of every metal-programmable bit, so that the read logic still takes the bit as a signal
+set metal_ties [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_tie*" *u_metal_bit*]
+if {[llength $metal_ties] > 0} {
+  set_dont_touch $metal_ties
+}
+
 # Keep the inner stages as hints for the equivalence check
 synthesize -effort high -stages $out/stages
 
