@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
 """Design descriptions
 
-Writes designs/hawfinch_chip.json, designs/hawfinch_decoder.json and designs/hawfinch_chip_eco.json from the RTL
-file lists below.
+Writes designs/hawfinch_chip.json and designs/hawfinch_decoder.json from the RTL file lists below.
 Run from the project root: python3 designs/gen_designs.py
 """
 
@@ -43,6 +42,7 @@ TOP_FILES = [
     "rtl/hawfinch_scan_sequencer.sv",
     "rtl/hawfinch_pass_controller.sv",
     "rtl/hawfinch_flag_port.sv",
+    "rtl/hawfinch_metal_bit.sv",
     "rtl/hawfinch_registers.sv",
     "rtl/hawfinch_core.sv",
     "rtl/hawfinch_chip.sv",
@@ -56,7 +56,6 @@ PLUSARGS = [f"+test={name}" for name in RUNS]
 CASES = sorted(str(path) for path in pathlib.Path("tests/cases").glob("*.hex"))
 MACROS = ["RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"]
 CHIP_MACROS = MACROS + ["hawfinch_decoder"]
-ECO_SOURCES = "build/eco/src/"
 SPEC = "doc/specification.rst"
 MODEL = "model/hawfinch_model.py"
 
@@ -123,17 +122,8 @@ def decoder():
     }
 
 
-def chip_eco():
-    """The chip after functional ECO 1: the patched copies that make eco-sources writes into the build folder"""
-    content = chip()
-    content["files"] = [ECO_SOURCES + path for path in DECODER_FILES + TOP_FILES]
-    content["bench"]["files"] = [ECO_SOURCES + path for path in BENCH_FILES]
-    content["bench"]["inc"] = [ECO_SOURCES + path for path in BENCH_INC]
-    return content
-
-
 # Write the descriptions
-for name, content in (("hawfinch_chip", chip()), ("hawfinch_decoder", decoder()), ("hawfinch_chip_eco", chip_eco())):
+for name, content in (("hawfinch_chip", chip()), ("hawfinch_decoder", decoder())):
     path = pathlib.Path("designs") / f"{name}.json"
     path.write_text(json.dumps(content, indent=2) + "\n")
     print(f"wrote {path}")

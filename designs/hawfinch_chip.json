@@ -31,6 +31,7 @@
     "rtl/hawfinch_scan_sequencer.sv",
     "rtl/hawfinch_pass_controller.sv",
     "rtl/hawfinch_flag_port.sv",
+    "rtl/hawfinch_metal_bit.sv",
     "rtl/hawfinch_registers.sv",
     "rtl/hawfinch_core.sv",
     "rtl/hawfinch_chip.sv"

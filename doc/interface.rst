@@ -388,8 +388,8 @@ between frames. spi_sclk idles low while spi_cs_n is high.
 Register map
 ------------
 
-Registers are 16 bits wide. Unmapped addresses (0x08 to 0x7F) read 0 and
-ignore writes. Unused bits read 0. Every register is cleared by rst_n
+Registers are 16 bits wide. Unmapped addresses (0x09 to 0x7F, and 0x08
+before release 2.0) read 0 and ignore writes. Unused bits read 0. Every register is cleared by rst_n
 alone.
 
 .. list-table::
@@ -441,6 +441,11 @@ alone.
      - RO
      - 0x0000
      - Blocks dropped for want of a free buffer, saturating at 0xFFFF
+   * - 0x08
+     - REVISION
+     - RO
+     - 0x0200
+     - Base and metal revision of the part. From release 2.0 on.
 
 .. list-table:: CONTROL fields
    :header-rows: 1
@@ -511,6 +516,23 @@ was transferred. They change only when the next block's host_last is
 transferred, at the time STATUS.block_drained is set, so you have the whole
 of the next drain to read them. A drained block that was never corrected
 has CORRECTED at 0.
+
+.. list-table:: REVISION fields
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 7:0
+     - Metal revision, 0x00 in release 2.0
+   * - 15:8
+     - Base revision, 0x02 in release 2.0
+
+REVISION tells you which mask set a part was made from. The base revision
+changes with a new set of all layers, and the metal revision with a change
+of metal and via layers alone on the same base. Release 2.0 reads 0x0200.
+Releases 1.0 and 1.1 have no REVISION register and read 0 at 0x08, so a
+host that reads 0 there has a release 1.x part. Writes to REVISION are
+ignored.
 
 irq is the OR of the STATUS bits whose IRQ_ENABLE bits are set. It follows
 STATUS and IRQ_ENABLE within 3 core_clk cycles.
