@@ -116,7 +116,7 @@ if selected controller; then
 fi
 
 if selected registers; then
-  if build core_registers_tb rtl/hawfinch_registers.sv; then
+  if build core_registers_tb rtl/hawfinch_registers.sv rtl/hawfinch_metal_bit.sv tests/models/sg13g2_sim_cells.v; then
     expect_pass core_registers_tb
     expect_fail core_registers_tb +fault_dropped
   fi
