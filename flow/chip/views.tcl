@@ -2,6 +2,9 @@
 
 # Time this corner alone on its own extraction, clocks propagated through the built tree
 set ::clock_tree_built 1
+
+# Write the arcs underated, since the board's timing derates them itself
+set ::timing_derate 0
 source $::env(FLOW_DIR)/common/open.tcl
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)

@@ -45,14 +45,17 @@ if {$::clock_tree_built} {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Derate cells and nets by 5% either way
-# Views carry no derate, because the level above derates the block's arcs itself.
-if {![string match views* $::env(STAGE)]} {
-  set_timing_derate -early 0.95 -cell_delay
-  set_timing_derate -late 1.05 -cell_delay
-  set_timing_derate -early 0.95 -net_delay
-  set_timing_derate -late 1.05 -net_delay
+# Derate cells and nets by 5% either way, unless the stage script set its own figure before opening
+if {![info exists ::timing_derate]} {
+  set ::timing_derate 0.05
 }
+if {$::timing_derate > 0} {
+  set_timing_derate -early [expr {1.0 - $::timing_derate}] -cell_delay
+  set_timing_derate -late [expr {1.0 + $::timing_derate}] -cell_delay
+  set_timing_derate -early [expr {1.0 - $::timing_derate}] -net_delay
+  set_timing_derate -late [expr {1.0 + $::timing_derate}] -net_delay
+}
+puts "open: timing derate $::timing_derate"
 
 set_dont_use [get_lib_cells -quiet {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner bondpad_* sg13g2_lgcp_1 sg13g2_sighold
   sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* sg13g2_dfrbp_2}]

@@ -2,6 +2,9 @@
 
 # Views of the routed block time its tree on its extracted wires; those of the placed block have ideal clocks
 set ::clock_tree_built [info exists ::env(VIEW_SPEF)]
+
+# Write the arcs underated, since the level above derates them itself
+set ::timing_derate 0
 source $::env(FLOW_DIR)/common/open.tcl
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
