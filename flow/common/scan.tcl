@@ -57,9 +57,11 @@ proc scan_swap {scan_enable_net} {
   return $swapped
 }
 
+# Spare flip-flops stay off the chains, with every input tied, until an ECO takes one
 proc is_scan_flop {inst} {
-  global scan_data_pin
-  return [expr {[$inst findITerm $scan_data_pin] ne "NULL" && ![is_lockup $inst]}]
+  global scan_data_pin spare_prefix
+  return [expr {[$inst findITerm $scan_data_pin] ne "NULL" && ![is_lockup $inst] &&
+                ![string match ${spare_prefix}* [$inst getName]]}]
 }
 
 proc is_lockup {inst} {

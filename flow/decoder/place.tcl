@@ -5,6 +5,8 @@ source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/decoder/settings.tcl
 set block [ord::get_db_block]
 
+source $::env(FLOW_DIR)/common/spares.tcl
+
 # Place once to learn where the flip-flops are
 global_placement -timing_driven -density $place_density
 

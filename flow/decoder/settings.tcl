@@ -48,3 +48,28 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_padding 2
+
+# Spare cells
+# Each group holds these cells and the tie cells that hold all their inputs low
+set spare_prefix spare_
+set spare_group {
+  sg13g2_sdfrbpq_1 1
+  sg13g2_mux2_1 1
+  sg13g2_xor2_1 2
+  sg13g2_buf_4 1
+  sg13g2_a22oi_1 1
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 1
+  sg13g2_inv_2 2
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_rows 2
+set spare_pitch 200.0
+set spare_offset {100.0 100.0}
+set spare_shift 100.0
+set spare_spacing 100.0
+set spare_groups 25
+set spare_reach 200.0
