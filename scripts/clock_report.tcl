@@ -149,6 +149,171 @@ if {$partition ne ""} {
   verdict partition_match [expr {abs($offset) > $partition_limit}] \
     [format "partition registers %+.3f ns from the core's mean, limit %.1f ns" $offset $partition_limit]
 }
+
+# Place of each SRAM clock pin and of the buffer that drives its leaf, from the chip's DEF and the LEFs
+# The timer reads no layout, so the components and the cells' outlines and pins are read here as text.
+set reach_limit $::env(CLOCK_SRAM_REACH)
+set def_path $::env(CLOCK_DEF)
+require_file $def_path
+set lef_paths $::env(CLOCK_LEFS)
+foreach path $lef_paths {
+  require_file $path
+}
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+# Outline of every LEF cell, and the first shape of each of its pins, in microns
+proc read_lef_cells {paths} {
+  set cells {}
+  foreach path $paths {
+    set file [open $path]
+    set cell ""
+    set pin ""
+    while {[gets $file line] >= 0} {
+      set words [regexp -all -inline {\S+} $line]
+      switch -- [lindex $words 0] {
+        MACRO {
+          set cell [lindex $words 1]
+        }
+        SIZE {
+          if {$cell ne ""} {
+            dict set cells $cell size [list [lindex $words 1] [lindex $words 3]]
+          }
+        }
+        PIN {
+          set pin [lindex $words 1]
+        }
+        RECT {
+          if {$cell ne "" && $pin ne "" && ![dict exists $cells $cell pins $pin]} {
+            lassign [lrange $words 1 4] x0 y0 x1 y1
+            dict set cells $cell pins $pin [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+          }
+        }
+        END {
+          if {[lindex $words 1] eq $pin} {
+            set pin ""
+          } elseif {[lindex $words 1] eq $cell} {
+            set cell ""
+          }
+        }
+      }
+    }
+    close $file
+  }
+  return $cells
+}
+
+# Placed components of a DEF: master, origin in microns and orientation
+proc read_def_components {path} {
+  set file [open $path]
+  set units 0
+  set components {}
+  set inside 0
+  set entry ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $line -> value]} {
+      set units $value
+    } elseif {[regexp {^\s*COMPONENTS\s} $line]} {
+      set inside 1
+    } elseif {[regexp {^\s*END\s+COMPONENTS} $line]} {
+      break
+    } elseif {$inside} {
+      append entry " " $line
+      if {[string first ";" $line] < 0} {
+        continue
+      }
+      if {![regexp {^\s*-\s+(\S+)\s+(\S+).*\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $entry -> name master x y orient]} {
+        if {[regexp {^\s*-\s+(\S+)} $entry -> name] && [string first UNPLACED $entry] >= 0} {
+          set entry ""
+          continue
+        }
+        close $file
+        fail "cannot read the component line '[string trim $entry]' of $path"
+      }
+      dict set components [plain $name] [list $master $x $y $orient]
+      set entry ""
+    }
+  }
+  close $file
+  if {$units <= 0 || [dict size $components] == 0} {
+    fail "no units or no components in $path"
+  }
+  dict for {name component} $components {
+    lassign $component master x y orient
+    dict set components $name [list $master [expr {double($x) / $units}] [expr {double($y) / $units}] $orient]
+  }
+  return $components
+}
+
+# A point of a cell, from its own frame into the chip's, by the DEF orientation
+proc place_point {cells component point} {
+  lassign $component master x y orient
+  if {![dict exists $cells $master size]} {
+    fail "no LEF outline of $master"
+  }
+  lassign [dict get $cells $master size] width height
+  lassign $point px py
+  switch -- $orient {
+    N  {return [list [expr {$x + $px}] [expr {$y + $py}]]}
+    S  {return [list [expr {$x + $width - $px}] [expr {$y + $height - $py}]]}
+    FN {return [list [expr {$x + $width - $px}] [expr {$y + $py}]]}
+    FS {return [list [expr {$x + $px}] [expr {$y + $height - $py}]]}
+    W  {return [list [expr {$x + $height - $py}] [expr {$y + $px}]]}
+    E  {return [list [expr {$x + $py}] [expr {$y + $width - $px}]]}
+    FW {return [list [expr {$x + $py}] [expr {$y + $px}]]}
+    FE {return [list [expr {$x + $height - $py}] [expr {$y + $width - $px}]]}
+  }
+  fail "unknown orientation $orient"
+}
+
+set cells [read_lef_cells $lef_paths]
+set components [read_def_components $def_path]
+puts "clock: $corner_name: [dict size $components] components of $def_path, [dict size $cells] LEF cells"
+
+# Distance from each SRAM clock pin to the centre of the cell that drives its leaf net
+set over {}
+set farthest 0.0
+set sram_pins 0
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+  set macro [plain [get_full_name $cell]]
+  foreach name $::env(CLOCK_SRAM_PINS) {
+    set pin [get_pins -of_objects $cell -filter "name == $name"]
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      fail "$macro/$name has [llength $drivers] leaf drivers"
+    }
+    set driver [plain [get_full_name [get_cells -of_objects $drivers]]]
+    foreach instance [list $macro $driver] {
+      if {![dict exists $components $instance]} {
+        fail "$instance is not placed in $def_path"
+      }
+    }
+    set macro_component [dict get $components $macro]
+    if {![dict exists $cells [lindex $macro_component 0] pins $name]} {
+      fail "no LEF shape of $name on [lindex $macro_component 0]"
+    }
+    lassign [place_point $cells $macro_component [dict get $cells [lindex $macro_component 0] pins $name]] pin_x pin_y
+    set driver_component [dict get $components $driver]
+    lassign [dict get $cells [lindex $driver_component 0] size] width height
+    lassign [place_point $cells $driver_component [list [expr {$width / 2.0}] [expr {$height / 2.0}]]] driver_x driver_y
+    set distance [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+    puts [format "clock: %s: %s/%s is %.1f um from its leaf driver %s (%s)" $corner_name $macro $name $distance \
+      $driver [lindex $driver_component 0]]
+    if {$distance > $reach_limit} {
+      lappend over "$macro/$name"
+    }
+    set farthest [expr {max($farthest, $distance)}]
+    incr sram_pins
+  }
+}
+if {$sram_pins == 0} {
+  fail "no SRAM clock pin found"
+}
+verdict sram_leaf [expr {[llength $over] > 0}] [format "%d SRAM clock pins, farthest %.1f um from its leaf driver, limit %.0f um%s" \
+  $sram_pins $farthest $reach_limit [expr {[llength $over] > 0 ? ", over it: [join $over {, }]" : ""}]]
+
 if {$misses > 0} {
   exit 1
 }

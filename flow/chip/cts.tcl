@@ -141,21 +141,28 @@ proc fanout {net} {
   llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 
-# Nearest leaf with room for the pins, from a list
-proc nearest_leaf {leaves x y room} {
+# Farthest of the pins from an instance, Manhattan
+proc pin_distance {inst pins} {
+  lassign [instance_center $inst] x y
+  set farthest 0
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  return $farthest
+}
+
+# Leaves by the distance of their driver from the pins, with the room that each must have
+proc by_distance {leaves pins room} {
   global clock_leaf_fanout
-  set best ""
+  set sorted {}
   foreach leaf $leaves {
-    if {[fanout $leaf] + $room > $clock_leaf_fanout} {
-      continue
-    }
-    lassign [instance_center [[net_driver $leaf] getInst]] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $leaf]
+    if {[fanout $leaf] + $room <= $clock_leaf_fanout} {
+      lappend sorted [list [pin_distance [[net_driver $leaf] getInst] $pins] $leaf]
     }
   }
-  return $best
+  return [lsort -integer -index 0 $sorted]
 }
 
 # Leaves are the tree's nets that reach registers; those near the root that only feed buffers are no leaves
@@ -172,23 +179,58 @@ foreach net [$block getNets] {
   }
 }
 
+# Where no such leaf with room has its driver within the reach, the SRAM gets a leaf buffer of its own beside its
+# pins, on the net that feeds the nearest of those leaves' drivers, so that the two leaves part only at the last
+# buffer. The reach keeps a margin for the moves of later legalization.
+set leaf_reach [expr {($sram_clock_reach - $sram_clock_margin) * $units}]
+set own_leaves 0
 set by_macro {}
 foreach iterm $sram_pins {
   dict lappend by_macro [$iterm getInst] $iterm
 }
 dict for {macro pins} $by_macro {
-  set xs [lmap iterm $pins {expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}}]
-  set ys [lmap iterm $pins {expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}}]
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set leaves [station_leaves $macro]
   set kind "its stations' leaf"
-  set best [nearest_leaf [station_leaves $macro] $x $y [llength $pins]]
-  if {$best eq ""} {
+  if {[llength $leaves] == 0} {
+    set leaves $trunk_leaves
     set kind "the nearest ungated leaf"
-    set best [nearest_leaf $trunk_leaves $x $y [llength $pins]]
   }
-  if {$best eq ""} {
-    error "cts: no ungated leaf has room for the clock pins of [$macro getName]"
+  set best [lindex [by_distance $leaves $pins [llength $pins]] 0]
+  if {$best eq "" || [lindex $best 0] > $leaf_reach} {
+    set parents {}
+    foreach entry [concat [by_distance $leaves $pins 0] [by_distance $trunk_leaves $pins 0]] {
+      set sibling [[net_driver [lindex $entry 1]] getInst]
+      set parent [[$sibling findITerm A] getNet]
+      if {[fanout $parent] < $clock_leaf_fanout} {
+        lappend parents [list $sibling $parent]
+      }
+    }
+    if {[llength $parents] == 0} {
+      error "cts: no ungated leaf can feed a leaf buffer for the clock pins of [$macro getName]"
+    }
+    lassign [lindex $parents 0] sibling parent
+    set leaf_buffer [odb::dbInst_create $block [$sibling getMaster] sram_clock_leaf_$own_leaves]
+    set leaf [odb::dbNet_create $block sram_clock_$own_leaves]
+    $leaf setSigType CLOCK
+    [$leaf_buffer findITerm A] connect $parent
+    [$leaf_buffer findITerm X] connect $leaf
+    set xs [lmap iterm $pins {expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}}]
+    set ys [lmap iterm $pins {expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    # Stand just beyond the station fence, in front of the pins
+    set offset [expr {($station_reach + $macro_halo) * $units}]
+    set macro_box [$macro getBBox]
+    switch [$macro getOrient] {
+      R0   {set y [expr {[$macro_box yMin] - $offset}]}
+      MX   {set y [expr {[$macro_box yMax] + $offset}]}
+      R90  {set x [expr {[$macro_box xMax] + $offset}]}
+      R270 {set x [expr {[$macro_box xMin] - $offset}]}
+    }
+    place_near $leaf_buffer $x $y
+    set kind "its own leaf buffer beside its pins, a sibling of [$sibling getName]"
+    set best [list [pin_distance $leaf_buffer $pins] $leaf]
+    incr own_leaves
   }
   lassign $best distance leaf
   foreach iterm $pins {
@@ -196,6 +238,7 @@ dict for {macro pins} $by_macro {
   }
   puts [format "cts: %s clocked from %s, %s, %.0f um from its clock pins" [$macro getName] [$leaf getName] $kind [microns $distance]]
 }
+puts "cts: $own_leaves SRAMs on leaf buffers of their own"
 
 # Give the test clocks and the partition's feed the trunk's end again; in functional mode the muxes pass their own clocks
 foreach iterm $test_clock_pins {

@@ -259,4 +259,23 @@ foreach box [list \
 }
 puts "floorplan: a band of $partition_band um round the partition held at $partition_band_density% density"
 
+# Keep the metal revision's tie cells and read nets as synthesis wrote them
+# Repair would otherwise merge tie cells of one value and leave a bit without its own pair.
+set kept 0
+foreach inst [$block getInsts] {
+  if {[string match *u_metal_bit/u_* [string map {\\ {}} [$inst getName]]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    incr kept
+  }
+}
+if {$kept != 2 * $metal_bits} {
+  error "floorplan: $kept metal revision tie cells, expected [expr {2 * $metal_bits}]"
+}
+puts "floorplan: $kept metal revision tie cells kept from repair"
+
 source $::env(FLOW_DIR)/common/save.tcl

@@ -234,6 +234,9 @@ dict for {macro cells} $by_macro {
 }
 puts "place: $fenced cells fenced at [dict size $by_macro] macros"
 
+source $::env(FLOW_DIR)/common/spares.tcl
+source $::env(FLOW_DIR)/chip/ties.tcl
+
 # Place once to learn where the flip-flops are
 global_placement -timing_driven -density $place_density
 
@@ -241,6 +244,8 @@ source $::env(FLOW_DIR)/chip/stitch.tcl
 
 # Place again with the chains
 global_placement -incremental -timing_driven -density $place_density
+
+source $::env(FLOW_DIR)/chip/metal_bits.tcl
 
 # Pack each macro's station registers into the rows just outside its halo, in the order of their pins
 # Rows beside a row macro take several registers each, rows beside a turned macro one each.

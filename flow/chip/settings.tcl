@@ -38,6 +38,7 @@ set partition_halo 5.0
 set channel_density 20.0
 set partition_band 25.0
 set partition_band_density 50.0
+set metal_bits 8
 set trunk_gap 60.0
 
 # Power grid
@@ -64,6 +65,10 @@ set reset_port rst_n
 set scan_enable_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
                        sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
 set scan_outputs {host_data[0] host_data[1] host_data[2] host_data[3]}
+set tester_hold_ports {rc_erasure rc_valid rc_block_start host_ready spi_cs_n spi_mosi}
+set tester_hold_cell sg13g2_dlygate4sd3_1
+set tester_hold_max_cells 10
+set tester_hold_extra 0.25
 set scan_strips 5
 set scan_sync_patterns {*sync*stage1* *reset*stage1*}
 set scan_balance 2
@@ -86,6 +91,12 @@ set test_clock_delays {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set station_reach 30.0
 set station_instances {u_core/u_buf*_station*}
 
+# Tie cells
+# One tie cell holds the tied SRAM pins of one macro side and value, up to the Liberty fanout limit, that lie
+# within the span along the edge. The span keeps a tie net's wire under the antenna limit of its weakest pin.
+set tie_fanout 8
+set tie_span 40.0
+
 # Clock trees and repair
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -98,6 +109,8 @@ set partition_feed_delay sg13g2_dlygate4sd1_1
 set partition_tolerance 0.05
 set partition_offset -0.08
 set sram_clock_pins {A_CLK B_CLK}
+set sram_clock_reach 150.0
+set sram_clock_margin 10.0
 set hold_margin 0.05
 set sram_hold_margin 0.1
 set clock_hold_uncertainty 0.05
@@ -112,3 +125,43 @@ set eco_padding 2
 set eco_hold_floor 0.02
 set eco_hold_cell sg13g2_dlygate4sd1_1
 set overflow_rounds 3
+
+# Spare cells
+# Each group holds these cells and the tie cells that hold all their inputs low
+set spare_prefix spare_
+set spare_group {
+  sg13g2_sdfrbpq_1 2
+  sg13g2_mux2_1 1
+  sg13g2_buf_4 1
+  sg13g2_a22oi_1 3
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_nand2_1 3
+  sg13g2_nor2_1 1
+  sg13g2_inv_2 3
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_rows 2
+set spare_pitch 325.0
+set spare_offset {162.5 162.5}
+set spare_shift 162.5
+set spare_spacing 162.5
+set spare_groups 43
+set spare_reach 350.0
+set spare_reach_blocked 650.0
+
+# ECO 1's cells by kind, and the spare cells that build a kind the group lacks
+set spare_eco_block u_core/u_registers
+set spare_eco_reach 200.0
+set spare_eco_cells {
+  sg13g2_a22oi_1 7 sg13g2_inv_1 4 sg13g2_nand2_1 3 sg13g2_a21oi_1 1 sg13g2_mux2_1 1 sg13g2_nand3_1 1
+  sg13g2_nand4_1 1 sg13g2_nor2_1 1 sg13g2_nor2b_1 1 sg13g2_o21ai_1 1 sg13g2_sdfrbpq_1 4 sg13g2_buf_4 3
+  sg13g2_inv_2 1
+}
+set spare_recipes {
+  sg13g2_inv_1   {sg13g2_inv_2}
+  sg13g2_nand3_1 {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_inv_2}
+  sg13g2_nand4_1 {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_2}
+  sg13g2_nor2b_1 {sg13g2_nor2_1 sg13g2_inv_2}
+}

@@ -36,6 +36,52 @@ global_connect
 detailed_placement
 puts "shift: scan_en behind [llength $scan_enable_delay] delay cells at its pad, ahead of [llength $loads] loads"
 
+# Delay each tester input at its pad until its worst test-mode hold slack is met
+# The repair below would otherwise fix each endpoint on its own branch, and where two of these inputs meet in one
+# gate it strings a second chain behind the first, which the functional setup of the read channel cannot afford.
+# One chain at the pad serves every branch. The margin is wider than the repair's, because sign-off reads these
+# paths up to 0.17 ns worse at the fast corner than the flow does, which times the board's driver and the pad's
+# input from the slow corner's views.
+set margin [expr {$hold_margin + $tester_hold_extra}]
+foreach port $tester_hold_ports {
+  set pad_pin [[$block findInst u_pad_$port] findITerm p2c]
+  set root [$pad_pin getNet]
+  set loads [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [instance_center [$pad_pin getInst]] pad_x pad_y
+  set core [$block getCoreArea]
+  set place_x [expr {max([$core xMin], min([$core xMax], $pad_x))}]
+  set place_y [expr {max([$core yMin], min([$core yMax], $pad_y))}]
+  set driving $root
+  set count 0
+  while {1} {
+    estimate_parasitics -placement
+    set path [lindex [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 1] 0]
+    if {$path eq "" || [get_property $path slack] >= $margin} {
+      break
+    }
+    if {$count == $tester_hold_max_cells} {
+      error "shift: $port still misses test-mode hold by [format %.3f [expr {$margin - [get_property $path slack]}]] ns behind $count delay cells"
+    }
+    set delay [odb::dbInst_create $block [$db findMaster $tester_hold_cell] tester_hold_${port}_$count]
+    set net [odb::dbNet_create $block tester_delayed_${port}_$count]
+    [$delay findITerm A] connect $driving
+    [$delay findITerm X] connect $net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $delay setLocation $place_x $place_y
+    $delay setPlacementStatus PLACED
+    $delay setDoNotTouch 1
+    set driving $net
+    incr count
+  }
+  set slack [expr {$path eq "" ? "none, unconstrained" : [format "%.3f ns" [get_property $path slack]]}]
+  puts "shift: $port behind $count delay cells at its pad, worst test-mode hold slack $slack"
+}
+global_connect
+detailed_placement
+
 # Repair hold in test mode, and keep what it adds through the functional repairs to come
 # The chain heads behind the rc_data pads and the reset pins behind rst_n are repaired here too. Func mode bounds
 # rst_n only to the reset synchronizers and the SPI domain, and the chain heads at the test period, so it has room
