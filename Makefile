@@ -22,9 +22,9 @@ RTL_FILES    = $(wildcard $(addsuffix /*.sv,$(RTL_DIRS)))
 
 .PHONY: ci bench unit-tests all synth-decoder place-decoder cts-decoder views-decoder synth-chip place-chip pictures equiv \
         grt-decoder route-decoder eco-decoder final-decoder gds-decoder routed-views-decoder cts-chip shift-chip \
-        grt-chip route-chip eco-chip final-chip gds-chip views-chip pictures-routed clock-report test-clock-report signoff handoff \
+        grt-chip route-chip eco-chip final-chip gds-chip views-chip pictures-routed clock-report test-clock-report test-clock-sram signoff handoff \
         check-floorplan decoder-sizes unit-sizes test-check-floorplan test-gate clean FORCE \
-        routed-views-shift-decoder check-shift-views test-shift-views handoff-sdc test-handoff-sdc
+        routed-views-shift-decoder check-shift-views test-shift-views handoff-sdc test-handoff-sdc hand-mutants
 .DELETE_ON_ERROR:
 
 all: place-decoder views-decoder place-chip check-floorplan
@@ -261,7 +261,7 @@ $(CHIP_DIR)/pdn.sha: FORCE $(CHIP_FLOW) flow/chip/pdn.tcl $(CHIP_DIR)/scan.odb
 $(CHIP_DIR)/pdn.odb: $(CHIP_DIR)/pdn.sha
 	$(call run_stage,$(@D),pdn,flow/chip/pdn.tcl,$(@D)/scan.odb)
 
-$(CHIP_DIR)/placed.sha: FORCE $(CHIP_FLOW) flow/chip/place.tcl flow/chip/stitch.tcl $(CHIP_DIR)/pdn.odb $(DECODER_DIR)/scan_chains.rpt
+$(CHIP_DIR)/placed.sha: FORCE $(CHIP_FLOW) flow/chip/place.tcl flow/chip/stitch.tcl flow/chip/ties.tcl flow/chip/metal_bits.tcl $(CHIP_DIR)/pdn.odb $(DECODER_DIR)/scan_chains.rpt
 	$(call stamp,$@,$(filter-out FORCE,$^))
 $(CHIP_DIR)/placed.odb: $(CHIP_DIR)/placed.sha
 	$(call run_stage,$(@D),placed,flow/chip/place.tcl,$(@D)/pdn.odb)
@@ -319,7 +319,7 @@ FILL_MARGIN ?= 60
 # and of the top level's TopMetal1 outside it (TM1Fil.c, 3 um)
 FILL_BLOCK_MARGIN ?= 4
 
-# Each recipe takes the chip's layout folder, so that release 1.0's chip and the ECO's share them
+# Each recipe takes the chip's layout folder, so that the base chip and an ECO's share them
 chip_stream = $(PYTHON_EXE) scripts/stream_gds.py --def $(1)/final.def --lef $(CHIP_LEFS) --map $(LAYER_MAP) \
   --cells $(CELL_GDS) $(IO_GDS) $(SRAM_GDS) --blocks $(DECODER_DIR)/final.gds --out $(1)/routed.gds \
   > $(1)/logs/gds.out 2>&1 || { cat $(1)/logs/gds.out; exit 1; }; \
@@ -465,16 +465,17 @@ pictures-routed: $(DECODER_DIR)/final.odb $(CHIP_DIR)/final.odb
 # Core clock insertion from the pad and skew over every sink, flat across both levels, at the slow and fast corners
 # The limits are those of the specification's Clocking section.
 CLOCK_LIMITS = CLOCK_INSERTION_LIMIT=3.5 CLOCK_SKEW_LIMIT=0.6 CLOCK_PARTITION_LIMIT=0.3 CLOCK_SRAM_PINS="A_CLK B_CLK" \
-  CLOCK_PAD_PIN=u_pad_core_clk/pad
+  CLOCK_SRAM_REACH=150 CLOCK_PAD_PIN=u_pad_core_clk/pad
 clock_libs_slow = $(cell_lib_slow) $(io_lib_slow) $(sram_libs_slow)
 clock_libs_fast = $(cell_lib_fast) $(io_lib_fast) $(sram_libs_fast)
 CLOCK_CHIP_DIR ?= $(CHIP_DIR)
 CLOCK_DIR      ?= $(BUILD)/clocks
-CLOCK_INPUTS = $(CLOCK_CHIP_DIR)/final.odb $(DECODER_DIR)/final.odb $(foreach corner,slow fast,$(CLOCK_CHIP_DIR)/final_$(corner).spef \
+CLOCK_INPUTS = $(CLOCK_CHIP_DIR)/final.odb $(CLOCK_CHIP_DIR)/final.def $(DECODER_DIR)/final.odb $(foreach corner,slow fast,$(CLOCK_CHIP_DIR)/final_$(corner).spef \
                $(DECODER_DIR)/final_$(corner).spef)
 clock_session = $(CLOCK_LIMITS) CLOCK_CORNER=$(1) CLOCK_LIBS="$(clock_libs_$(1))" CLOCK_TOP=$(CHIP) \
   CLOCK_NETLISTS="$(CLOCK_CHIP_DIR)/final.v $(DECODER_DIR)/final.v" CLOCK_SDC=$(CHIP_SDC) CLOCK_PARTITION=u_core/u_decoder \
-  CLOCK_SPEFS="top $(CLOCK_CHIP_DIR)/final_$(1).spef u_core\\/u_decoder $(DECODER_DIR)/final_$(1).spef" $(3) \
+  CLOCK_SPEFS="top $(CLOCK_CHIP_DIR)/final_$(1).spef u_core\\/u_decoder $(DECODER_DIR)/final_$(1).spef" \
+  CLOCK_DEF=$(CLOCK_CHIP_DIR)/final.def CLOCK_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" $(3) \
   $(call timer,scripts/clock_report.tcl,$(2))
 
 clock-report: $(CLOCK_INPUTS)
@@ -495,20 +496,30 @@ test-clock-report: $(CLOCK_INPUTS)
 	grep -q '^clock: MISS slow partition_match' $(BUILD)/tests/bad_clock.out
 	@echo "test: the clock report failed on the late partition feed as it must"
 
+# The clock report must fail on a chip whose SRAM clock pin hangs on a far leaf: u_buf0_bank0's A_CLK on the leaf
+# of u_buf1_bank2, at the other end of the die
+test-clock-sram: $(CLOCK_INPUTS)
+	mkdir -p $(BUILD)/tests
+	far=$$(sed -n '/u_core\/u_buf1_bank2\/u_macro /,/);/s/^ *\.B_CLK(\([^)]*\)).*/\1/p' $(CLOCK_CHIP_DIR)/final.v); \
+	  test -n "$$far" && sed '/u_core\/u_buf0_bank0\/u_macro /,/);/s/^\( *\.A_CLK(\)[^)]*/\1'"$$far"'/' \
+	  $(CLOCK_CHIP_DIR)/final.v > $(BUILD)/tests/far_sram_clock.v
+	! cmp -s $(CLOCK_CHIP_DIR)/final.v $(BUILD)/tests/far_sram_clock.v
+	! $(call clock_session,slow,$(BUILD)/tests/far_sram_clock.out,CLOCK_NETLIST_OVERRIDE=$(BUILD)/tests/far_sram_clock.v)
+	grep '^clock:' $(BUILD)/tests/far_sram_clock.out
+	grep -q '^clock: MISS slow sram_leaf: .*u_core/u_buf0_bank0/u_macro/A_CLK' $(BUILD)/tests/far_sram_clock.out
+	@echo "test: the clock report failed on the SRAM clock pin on a far leaf as it must"
+
 # Both levels to GDS, the sign-off command on each, then the project's own checks; the first failure stops it
-# The partition's run must end before the chip's, whose levels, lvs and power checks read its report. The ECO
-# chip follows from release 1.0's build, with its sign-off run and the same checks.
+# The partition's run must end before the chip's, whose levels, lvs and power checks read its report.
 CORNER_SPEFS := $(foreach corner,$(CORNERS),$(DECODER_DIR)/final_$(corner).spef $(CHIP_DIR)/final_$(corner).spef)
 
 signoff: gds-decoder routed-views-decoder gds-chip $(CORNER_SPEFS)
 	signoff run signoff/$(DECODER).toml -j 8 --out $(BUILD)/signoff/$(DECODER)
 	signoff run signoff/$(CHIP).toml -j 8 --out $(BUILD)/signoff/$(CHIP)
-	$(MAKE) --no-print-directory clock-report test-clock-report check-floorplan equiv
+	$(MAKE) --no-print-directory clock-report test-clock-report test-clock-sram check-floorplan equiv
 	$(MAKE) --no-print-directory flat-timing scan-shift CHIP_FINAL_NETLIST=$(CHIP_DIR)/final.v \
 	  DECODER_FINAL_NETLIST=$(DECODER_DIR)/final.v CHIP_FINAL_SPEF=$(CHIP_DIR)/final_%.spef \
 	  DECODER_FINAL_SPEF=$(DECODER_DIR)/final_%.spef
-	$(MAKE) --no-print-directory eco-signoff
-	$(MAKE) --no-print-directory eco-checks
 
 MODES := func shift
 
@@ -564,8 +575,8 @@ test-shift-views: $(DECODER_ROUTED_VIEWS)
 
 # Stand-alone constraints for the hand-off, written from the routed layouts and checked in a fresh timer session
 # against the project's constraints. The partition's differ by corner, the chip's are one file per mode.
-# Release 1.1 hands off the ECO chip beside release 1.0's partition
-HANDOFF_CHIP_DIR ?= $(ECO_CHIP_DIR)
+# An ECO's hand-off names its chip folder here
+HANDOFF_CHIP_DIR ?= $(CHIP_DIR)
 HANDOFF_SDC_DIR := $(BUILD)/handoff-sdc
 DECODER_HANDOFF_SDCS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF_SDC_DIR)/$(DECODER).$(mode).$(corner).sdc))
 CHIP_HANDOFF_SDCS := $(foreach mode,$(MODES),$(HANDOFF_SDC_DIR)/$(CHIP).$(mode).sdc)
@@ -663,6 +674,10 @@ ci:
 # The chip testbench's eleven runs, without the sign-off command
 bench:
 	tb/run_bench.sh
+
+# Hand mutants of STATUS bit 6 and REVISION, each through the runs that can see it
+hand-mutants:
+	tests/mutants/run_hand_mutants.sh
 
 # Unit tests of the I/O units, the core control and the partition
 unit-tests:
@@ -784,8 +799,7 @@ test-bus-report:
 .PHONY: pad-list check-pad-list test-pad-list
 
 PAD_DIR ?= $(BUILD)/pads
-# Release 1.1 is the ECO chip, with the pads of release 1.0
-PAD_DEF ?= $(ECO_CHIP_DIR)/final.def
+PAD_DEF ?= $(CHIP_DIR)/final.def
 
 # Pad tables of doc/pad_list.rst from the chip's final DEF, read as it is without building it
 pad-list:
@@ -809,15 +823,15 @@ test-pad-list:
 	grep -q '^pads: FAIL u_pad_irq: its pad pin is on net irq_pad, the port irq is on irq$$' $(PAD_DIR)/test/bad_pads.out
 	@echo "test: the pad list failed on two swapped pads and a renamed pad net, as it must"
 
-# ---------------------------------------------------------------- functional ECO 1
+# ---------------------------------------------------------------- functional ECOs on the routed chip
 
 .PHONY: eco-sources eco-bench eco-synth eco-patch eco-final eco-gds eco-views
 
 ECO_SRC     := $(ECO_DIR)/src
-ECO_PATCHES := eco/registers.patch $(wildcard eco/testbench.patch)
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_TREE    := $(RTL_FILES) $(wildcard tb/*) $(wildcard tests/models/*) $(wildcard tests/cases/*.hex)
 
-# A copy of the RTL and the testbench with the ECO's patches applied; rtl/ and tb/ stay as release 1.0 has them
+# A copy of the RTL and the testbench with the ECO's patches applied; rtl/ and tb/ stay as the base release has them
 $(ECO_SRC)/applied: $(ECO_TREE) $(ECO_PATCHES)
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb $(ECO_SRC)/
@@ -833,7 +847,7 @@ eco-sources: $(ECO_SRC)/applied
 eco-bench: $(ECO_SRC)/applied
 	$(ECO_SRC)/tb/run_bench.sh
 
-# Synthesis of the patched chip RTL, with the settings of release 1.0's; this netlist is the ECO's reference
+# Synthesis of the patched chip RTL, with the base release's settings; this netlist is the ECO's reference
 ECO_RTL      := $(ECO_SRC)/rtl
 
 $(ECO_CHIP_DIR)/synth.sha: FORCE $(ECO_SRC)/applied tools/synth.tcl $(CHIP_SDC)
@@ -849,7 +863,7 @@ $(ECO_CHIP_DIR)/synth.v: $(ECO_CHIP_DIR)/synth.sha
 
 eco-synth: $(ECO_CHIP_DIR)/synth.v
 
-# The patch: cones of the changed and new registers, on the nets of release 1.0's routed chip
+# The patch: cones of the changed and new registers, on the nets of the base release's routed chip
 ECO_LIBERTY := --liberty $(cell_lib_slow) --opaque $(io_lib_slow) $(sram_libs_slow) \
                --partition-lef $(DECODER_DIR)/routed_views/$(DECODER).lef
 
@@ -857,15 +871,18 @@ ECO_LIBERTY := --liberty $(cell_lib_slow) --opaque $(io_lib_slow) $(sram_libs_sl
 # clock or scan enable net where its neighbour's is full
 ECO_LIMITS := --max-fanout 8 --spare-reach 250
 
+# Name prefix of the ECO's new cells and nets, one for each ECO on a base
+ECO_PREFIX ?= eco1_
+
 $(ECO_CHIP_DIR)/patch_script.sha: FORCE $(ECO_CHIP_DIR)/synth.v $(CHIP_DIR)/synth.v $(CHIP_DIR)/final.v $(CHIP_DIR)/final.def \
                                  scripts/eco_patch.py \
                                  $(DECODER_DIR)/routed_views/$(DECODER).lef
-	$(call stamp,$@,$(filter-out FORCE,$^),$(ECO_LIMITS))
+	$(call stamp,$@,$(filter-out FORCE,$^),$(ECO_LIMITS) $(ECO_PREFIX))
 
 $(ECO_CHIP_DIR)/patch.tcl: $(ECO_CHIP_DIR)/patch_script.sha
 	mkdir -p $(@D)/logs
 	python3 scripts/eco_patch.py $(ECO_LIBERTY) --release $(CHIP_DIR)/synth.v --patched $(ECO_CHIP_DIR)/synth.v \
-	  --routed $(CHIP_DIR)/final.v --routed-def $(CHIP_DIR)/final.def $(ECO_LIMITS) --output $(@D)/patch.json \
+	  --routed $(CHIP_DIR)/final.v --routed-def $(CHIP_DIR)/final.def $(ECO_LIMITS) --prefix $(ECO_PREFIX) --output $(@D)/patch.json \
 	  --report $(@D)/patch.rpt --tcl $@.new > $(@D)/logs/patch_script.out 2>&1 || \
 	  { tail -20 $(@D)/logs/patch_script.out; exit 1; }
 	grep -E '^eco: [0-9]+ (register|logic)' $(@D)/logs/patch_script.out
@@ -930,24 +947,9 @@ eco-views: $(ECO_VIEWS)
 eco-final: $(ECO_CHIP_DIR)/final.odb
 eco-gds: $(ECO_CHIP_DIR)/final.gds $(ECO_CHIP_DIR)/signoff.odb
 
-# The patched testbench must fail on release 1.0's RTL, in its failure run at least
-.PHONY: test-eco-bench
-
-ECO_OLD_RTL := $(ECO_DIR)/tb-on-1.0
-
-test-eco-bench: $(ECO_TREE) eco/testbench.patch
-	rm -rf $(ECO_OLD_RTL) && mkdir -p $(ECO_OLD_RTL)/tests
-	cp -r rtl tb $(ECO_OLD_RTL)/
-	cp -r tests/models tests/cases $(ECO_OLD_RTL)/tests/
-	patch --quiet --no-backup-if-mismatch -d $(ECO_OLD_RTL) -p1 < eco/testbench.patch
-	! $(ECO_OLD_RTL)/tb/run_bench.sh > $(ECO_OLD_RTL)/bench.out 2>&1
-	cat $(ECO_OLD_RTL)/bench.out
-	grep -q '^failure  *FAIL' $(ECO_OLD_RTL)/bench.out
-	@echo "test: the patched testbench failed on release 1.0's RTL, as it must"
-
 # ---------------------------------------------------------------- ECO: all stages, checks and sign-off
 
-.PHONY: eco eco-checks eco-signoff check-eco-names test-eco-names eco-picture eco-mutants
+.PHONY: eco eco-checks eco-signoff check-eco-names test-eco-names eco-picture
 
 eco: eco-gds $(ECO_CORNER_SPEFS) $(ECO_CHIP_DIR)/scan_chains.rpt
 
@@ -955,8 +957,8 @@ eco: eco-gds $(ECO_CORNER_SPEFS) $(ECO_CHIP_DIR)/scan_chains.rpt
 # bus characters unescaped reads back as a bus wire that the release's netlist does not declare
 eco_names = release=$$(grep -c '^ *wire \[' $(1)); patched=$$(grep -c '^ *wire \[' $(2)); \
   if [ "$$patched" -ne "$$release" ]; then \
-    echo "eco: FAIL $(2) declares $$patched bus wires, release 1.0's netlist $$release"; exit 1; \
-  fi; echo "eco: names: $(2) declares no bus wire beyond release 1.0's ($$release)"
+    echo "eco: FAIL $(2) declares $$patched bus wires, the base release's netlist $$release"; exit 1; \
+  fi; echo "eco: names: $(2) declares no bus wire beyond the base release's ($$release)"
 
 check-eco-names: $(ECO_CHIP_DIR)/final.v $(CHIP_DIR)/final.v
 	@$(call eco_names,$(CHIP_DIR)/final.v,$(ECO_CHIP_DIR)/final.v)
@@ -971,7 +973,7 @@ test-eco-names: $(ECO_CHIP_DIR)/final.v $(CHIP_DIR)/final.v
 	grep -q '^eco: FAIL' $(ECO_DIR)/tests/bus_name.out
 	@echo "test: the name check failed on a register bit written as a bus bit, as it must"
 
-# The project's own checks on the ECO build, as on release 1.0's
+# The project's own checks on the ECO build, as on the base release's
 eco-checks: eco check-eco-names test-eco-names
 	$(MAKE) --no-print-directory clock-report CLOCK_CHIP_DIR=$(ECO_CHIP_DIR) CLOCK_DIR=$(ECO_DIR)/clocks
 	CHECK_LEVEL=$(CHIP) CHECK_FLOW=chip CHECK_DEF=$(ECO_CHIP_DIR)/final.def LEF_FILES="$(CHIP_LEFS)" \
@@ -988,12 +990,15 @@ eco-checks: eco check-eco-names test-eco-names
 	$(MAKE) --no-print-directory bus-report BUS_DEF=$(ECO_CHIP_DIR)/final.def BUS_SPEF=$(ECO_CHIP_DIR)/final_%.spef \
 	  BUS_DIR=$(ECO_DIR)/bus
 
-# The sign-off command on the ECO chip, after release 1.0's partition
+# The sign-off command on the ECO chip, after the base release's partition, by the ECO's own configuration
+ECO_SIGNOFF ?= signoff/$(CHIP)_eco.toml
+
 eco-signoff: eco
-	signoff run signoff/$(CHIP)_eco.toml -j 8 --out $(BUILD)/signoff/$(CHIP)_eco
+	signoff run $(ECO_SIGNOFF) -j 8 --out $(BUILD)/signoff/$(CHIP)_eco
 
 # The ECO's region of the routed chip with the new cells highlighted, for the README
 ECO_PICTURE_AREA ?= 900 1760 1240 2140
+ECO_PICTURE_CELLS ?= 'eco*'
 
 eco-picture: $(ECO_CHIP_DIR)/final.odb
 	mkdir -p doc/images $(BUILD)/pictures
@@ -1001,11 +1006,6 @@ eco-picture: $(ECO_CHIP_DIR)/final.odb
 	  PICTURE_PIXELS=1800 PICTURE_AREA="$(ECO_PICTURE_AREA)" \
 	  LEF_FILES="$(CHIP_LEFS)" $(call open_layout,scripts/picture.tcl,$(ECO_CHIP_DIR)/logs/picture.log) | grep '^picture:'
 	python3 scripts/mark_cells.py --def $(ECO_CHIP_DIR)/final.def --lef $(CELL_LEFS) --area $(ECO_PICTURE_AREA) \
-	  --patterns 'eco1_*' $(foreach register,u_registers/status u_registers/irq_enable u_spi_bridge/reg_wdata \
-	  u_spi_bridge/u_spi_slave/request_wdata,'u_core/$(register)[[]6]*') --image $(BUILD)/pictures/eco_region.png --output $(BUILD)/pictures/eco_marked.png
+	  --patterns $(ECO_PICTURE_CELLS) --image $(BUILD)/pictures/eco_region.png --output $(BUILD)/pictures/eco_marked.png
 	convert $(BUILD)/pictures/eco_marked.png -resize 50% -colors 16 -strip \
 	  -set comment 'Made by make eco-picture from the ECO chip final DEF' doc/images/eco_region.png
-
-# Hand mutants of the new bit's logic, each through the patched testbench's eleven runs
-eco-mutants: $(ECO_SRC)/applied
-	eco/new_logic_mutants.sh

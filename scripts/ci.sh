@@ -47,12 +47,6 @@ signoff_step chip-function signoff/hawfinch_chip.toml -j 8 --only lock,design,be
 signoff_step decoder-function signoff/hawfinch_decoder.toml -j 8 --only lock,design,bench,coverage,mutants \
   --out build/ci/signoff-decoder-function
 
-# The ECO's patched copy of the RTL and testbench, its function checks, and its testbench on release 1.0's RTL
-step eco-sources make eco-sources
-signoff_step eco-function signoff/hawfinch_chip_eco.toml -j 8 --only lock,design,bench \
-  --out build/ci/signoff-eco-function
-step eco-bench-bad-input make test-eco-bench
-
 # Flow of both levels through global placement, with its gate
 step flow make place-decoder views-decoder place-chip THREADS=8 CPUS=0-7
 
@@ -74,6 +68,7 @@ step gate-bad-input make test-gate THREADS=8 CPUS=0-7
 step four-state make four-state
 step loop-latency make loop-latency
 step unit-tests make unit-tests
+step hand-mutants make hand-mutants
 
 if ((${#failures[@]})); then
   echo "CI FAIL: ${failures[*]}"
