@@ -283,7 +283,18 @@ module hawfinch_tb;
   localparam int POSITION_CORRECTED = 128;
   localparam int POSITION_PASSES = 3;
 
-  // Pattern for the next block sent: 1 fills a bank, 2 places every root at position 1
+  // Each row of STALL_ROWS fails in pass 1 as above, so each column of ERROR_COLUMNS holds 16 wrong flagged
+  // symbols and makes 16 corrections in pass 2. Rows 2k and 2k + 1 share a word of the decoding buffer, and
+  // where the first of them is issued at once, the second waits for the distributor's interlock while the
+  // corrections behind it queue up. The queue then passes 8, fix_ready falls and the partition's correction
+  // output stalls with corrections waiting behind it (11 queued in a probe of the RTL). On the blocks case's
+  // block 0 the reference model gives VERIFIED after three passes, with 128 corrections
+  // (tests/mutants/stall_block.py).
+  localparam int STALL_ROWS [16] = '{135, 134, 115, 114, 111, 110, 81, 78, 64, 57, 45, 44, 25, 24, 21, 20};
+  localparam int STALL_CORRECTED = 128;
+  localparam int STALL_PASSES = 3;
+
+  // Pattern for the next block sent: 1 fills a bank, 2 places every root at position 1, 3 stalls the output
   int add_errors_next = 0;
   int added_errors_instance = -1;
   int added_errors_pattern = 0;
@@ -312,6 +323,9 @@ module hawfinch_tb;
     if (added_errors_pattern == 2) begin
       foreach (POSITION_ROWS[i]) error_row |= (row == POSITION_ROWS[i]);
       foreach (POSITION_COLUMNS[i]) error_column |= (column == POSITION_COLUMNS[i]);
+    end else if (added_errors_pattern == 3) begin
+      foreach (STALL_ROWS[i]) error_row |= (row == STALL_ROWS[i]);
+      foreach (ERROR_COLUMNS[i]) error_column |= (column == ERROR_COLUMNS[i]);
     end else begin
       foreach (ERROR_ROWS[i]) error_row |= (row == ERROR_ROWS[i]);
       foreach (ERROR_COLUMNS[i]) error_column |= (column == ERROR_COLUMNS[i]);
@@ -332,8 +346,20 @@ module hawfinch_tb;
       fail($sformatf("block %0d of the case is not clean and cannot take added errors", block));
     added_errors_instance = id;
     added_errors_pattern = pattern;
-    instance_status[id][31:16] = 16'((pattern == 2) ? POSITION_CORRECTED : ADDED_CORRECTED);
-    instance_status[id][4:2] = 3'((pattern == 2) ? POSITION_PASSES : ADDED_PASSES);
+    case (pattern)
+      2: begin
+        instance_status[id][31:16] = 16'(POSITION_CORRECTED);
+        instance_status[id][4:2] = 3'(POSITION_PASSES);
+      end
+      3: begin
+        instance_status[id][31:16] = 16'(STALL_CORRECTED);
+        instance_status[id][4:2] = 3'(STALL_PASSES);
+      end
+      default: begin
+        instance_status[id][31:16] = 16'(ADDED_CORRECTED);
+        instance_status[id][4:2] = 3'(ADDED_PASSES);
+      end
+    endcase
   endtask
 
   // Read channel. Inputs change LAUNCH after the rc_clk edge, as the board delays allow.
@@ -1117,6 +1143,13 @@ module hawfinch_tb;
     wait_drained(2, 40000, "blocks after the cut and the strays");
     expect_status(16'h0, EVENT_BITS, "after the blocks");
     expect_register(REG_DROPPED, 16'h0, "after the blocks");
+
+    // Stall the correction output with the clean block 0
+    add_errors_next = 3;
+    send_block(0, 1'b1, 0, id);
+    rc_idle(1);
+    wait_drained(3, 40000, "block with added errors that stall the correction output");
+    expect_status(16'h0, EVENT_BITS, "after the stalled corrections");
   endtask
 
   // SPI registers
