@@ -24,7 +24,7 @@ RTL_FILES    = $(wildcard $(addsuffix /*.sv,$(RTL_DIRS)))
         grt-decoder route-decoder eco-decoder final-decoder gds-decoder routed-views-decoder cts-chip shift-chip \
         grt-chip route-chip eco-chip final-chip gds-chip views-chip pictures-routed clock-report test-clock-report test-clock-sram signoff handoff \
         check-floorplan decoder-sizes unit-sizes test-check-floorplan test-gate clean FORCE \
-        routed-views-shift-decoder check-shift-views test-shift-views handoff-sdc test-handoff-sdc hand-mutants
+        routed-views-shift-decoder check-shift-views test-shift-views handoff-sdc test-handoff-sdc hand-mutants mutant-proofs
 .DELETE_ON_ERROR:
 
 all: place-decoder views-decoder place-chip check-floorplan
@@ -520,6 +520,7 @@ signoff: gds-decoder routed-views-decoder gds-chip $(CORNER_SPEFS)
 	$(MAKE) --no-print-directory flat-timing scan-shift CHIP_FINAL_NETLIST=$(CHIP_DIR)/final.v \
 	  DECODER_FINAL_NETLIST=$(DECODER_DIR)/final.v CHIP_FINAL_SPEF=$(CHIP_DIR)/final_%.spef \
 	  DECODER_FINAL_SPEF=$(DECODER_DIR)/final_%.spef
+	$(MAKE) --no-print-directory four-state loop-latency check-pad-list bus-report
 
 MODES := func shift
 
@@ -678,6 +679,10 @@ bench:
 # Hand mutants of STATUS bit 6 and REVISION, each through the runs that can see it
 hand-mutants:
 	tests/mutants/run_hand_mutants.sh
+
+# Surviving mutants proved against the RTL from reset, beside the controls that must differ
+mutant-proofs:
+	BUILD=$(BUILD) THREADS=$(THREADS) SRAM_DIR=$(SRAM_DIR) taskset -c $(CPUS) sh tests/mutants/run_proofs.sh
 
 # Unit tests of the I/O units, the core control and the partition
 unit-tests:

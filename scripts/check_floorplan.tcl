@@ -99,6 +99,11 @@ proc die_side {box} {
 
 source $::env(FLOW_DIR)/$::env(CHECK_FLOW)/settings.tcl
 
+# Spare cells stand outside the chains until an ECO takes them
+proc is_spare {inst} {
+  return [string match ${::spare_prefix}* [string map {\\ {}} [$inst getName]]]
+}
+
 # ---------------------------------------------------------------- routing layers
 
 # Signals on Metal1 to Metal5: the flow's setting, every signal port shape and any signal wire
@@ -418,7 +423,7 @@ if {$level eq "hawfinch_decoder"} {
   lassign [check_chains $chains {}] lengths faults lockups
   set scan_cells 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![is_spare $inst]} {
       incr scan_cells
     }
   }
@@ -936,7 +941,7 @@ if {$level eq "hawfinch_chip"} {
   }
   set scan_cells 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![is_spare $inst]} {
       incr scan_cells
     }
   }
@@ -949,6 +954,354 @@ if {$level eq "hawfinch_chip"} {
     lappend faults "chain lengths $lengths differ by $spread"
   }
   verdict scan_chains $faults "four chains of $lengths flip-flops with the partition's $partition_lengths, $lockups lockup latches"
+
+  # Metal revision pairs fixed side by side on one row
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set faults {}
+  set lows 0
+  foreach inst [$block getInsts] {
+    if {[string match *u_metal_bit/u_low [string map {\\ {}} [$inst getName]]]} {
+      incr lows
+    }
+  }
+  if {$lows != $metal_bits} {
+    lappend faults "$lows tie-low cells of metal bits, the settings have $metal_bits bits"
+  }
+  for {set bit 0} {$bit < $metal_bits} {incr bit} {
+    set prefix u_core/u_registers/g_metal_revision\[$bit\].u_metal_bit
+    set low [inst $prefix/u_low]
+    set high [inst $prefix/u_high]
+    if {$low eq "NULL" || $high eq "NULL"} {
+      lappend faults "bit $bit has no pair"
+      continue
+    }
+    foreach cell [list $low $high] {
+      if {[$cell getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend faults "[string map {\\ {}} [$cell getName]] is [$cell getPlacementStatus]"
+      }
+    }
+    set a [$low getBBox]
+    set b [$high getBBox]
+    set gap [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
+    if {[$a yMin] != [$b yMin] || [$a yMax] != [$b yMax]} {
+      lappend faults [format "bit %d: u_low at (%.2f, %.2f), u_high at (%.2f, %.2f) on another row" $bit \
+        [um [$a xMin]] [um [$a yMin]] [um [$b xMin]] [um [$b yMin]]]
+    } elseif {$gap < 0} {
+      lappend faults [format "bit %d: u_low and u_high overlap by %.2f um" $bit [um [expr {-$gap}]]]
+    } elseif {$gap > $site_width} {
+      lappend faults [format "bit %d: u_low and u_high %.2f um apart, at most one site (%.2f um) allowed" $bit \
+        [um $gap] [um $site_width]]
+    }
+  }
+  verdict metal_pairs $faults "$metal_bits metal revision pairs fixed, u_high beside u_low on one row"
+}
+
+# ---------------------------------------------------------------- spare cells
+
+# Spare cells by group, from their names (spare_g012_nand2_0)
+set spare_groups_found {}
+set faults {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![string match ${spare_prefix}* $name]} {
+    continue
+  }
+  if {![regexp "^${spare_prefix}g(\\d+)_" $name -> group]} {
+    lappend faults "$name names no group"
+    continue
+  }
+  dict lappend spare_groups_found $group $inst
+}
+
+# Each group as the settings give it: the mix, and a tie cell for every started set of inputs
+set expected {}
+set inputs 0
+foreach {master_name count} $spare_group {
+  dict incr expected $master_name $count
+  foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+      incr inputs $count
+    }
+  }
+}
+dict incr expected $spare_tie [expr {($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+if {[dict size $spare_groups_found] != $spare_groups} {
+  lappend faults "[dict size $spare_groups_found] groups, the plan has $spare_groups"
+}
+set totals {}
+dict for {group cells} $spare_groups_found {
+  set kinds {}
+  foreach inst $cells {
+    dict incr kinds [[$inst getMaster] getName]
+    dict incr totals [[$inst getMaster] getName]
+  }
+  foreach master_name [lsort -unique [concat [dict keys $expected] [dict keys $kinds]]] {
+    set want [expr {[dict exists $expected $master_name] ? [dict get $expected $master_name] : 0}]
+    set have [expr {[dict exists $kinds $master_name] ? [dict get $kinds $master_name] : 0}]
+    if {$have != $want} {
+      lappend faults "group $group has $have $master_name, the settings $want"
+    }
+  }
+}
+set spare_total [tcl::mathop::+ 0 {*}[dict values $totals]]
+verdict spare_counts $faults [format "%d groups of %d cells, %d spare cells: %s" [dict size $spare_groups_found] \
+  [tcl::mathop::+ {*}[dict values $expected]] $spare_total \
+  [join [lmap {master_name count} $totals {format "%d %s" $count $master_name}] {, }]]
+
+# Fixed in place, outputs open, every input on a tie net of its own group within the fanout limit
+set fixed_faults {}
+set pin_faults {}
+dict for {group cells} $spare_groups_found {
+  foreach inst $cells {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend fixed_faults "$name is [$inst getPlacementStatus]"
+    }
+    set is_tie [expr {[[$inst getMaster] getName] eq $spare_tie}]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      set net [$iterm getNet]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        if {$is_tie && $net eq "NULL"} {
+          lappend pin_faults "$name holds no input"
+        } elseif {$is_tie} {
+          set loads [lmap other [$net getITerms] {expr {$other eq $iterm ? [continue] : $other}}]
+          if {[llength $loads] > $spare_tie_fanout || [llength [$net getBTerms]] > 0} {
+            lappend pin_faults "$name drives [llength $loads] pins, the limit is $spare_tie_fanout"
+          }
+          foreach other $loads {
+            set owner [string map {\\ {}} [[$other getInst] getName]]
+            if {![string match ${spare_prefix}g${group}_* $owner]} {
+              lappend pin_faults "$name drives $owner/[[$other getMTerm] getName] outside its group"
+            }
+          }
+        } elseif {$net ne "NULL"} {
+          lappend pin_faults "$name/[$mterm getName] is on net [$net getName]"
+        }
+        continue
+      }
+      set driver NULL
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+      }
+      if {$driver eq "NULL" || [[$driver getMaster] getName] ne $spare_tie ||
+          ![string match ${spare_prefix}g${group}_* [string map {\\ {}} [$driver getName]]]} {
+        lappend pin_faults "$name/[$mterm getName] is not held by a tie cell of its group"
+      }
+    }
+  }
+}
+if {$spare_total == 0} {
+  lappend fixed_faults "no spare cell"
+  lappend pin_faults "no spare cell"
+}
+verdict spare_fixed $fixed_faults "all $spare_total spare cells fixed"
+verdict spare_pins $pin_faults "outputs open, every input tied within its group, at most $spare_tie_fanout pins a tie cell"
+
+# Largest distance from the standard-cell rows to the nearest group centre
+set centres {}
+dict for {group cells} $spare_groups_found {
+  set x0 {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    }
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  lappend centres [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
+}
+set blocked_boxes [lmap blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+
+# Manhattan distance to the nearest centre at every x of a sorted list, on the line y
+# One sweep each way keeps the best centre behind the point, so a line costs its points plus the centres.
+proc nearest_along {xs y} {
+  set by_x [lsort -real -index 0 [lmap {cx cy} $::centres {list $cx [expr {abs($cy - $y)}]}]]
+  set from_west {}
+  set best Inf
+  set next 0
+  foreach x $xs {
+    while {$next < [llength $by_x] && [lindex $by_x $next 0] <= $x} {
+      lassign [lindex $by_x $next] cx dy
+      set best [expr {min($best, $dy - $cx)}]
+      incr next
+    }
+    lappend from_west [expr {$x + $best}]
+  }
+  set distances {}
+  set best Inf
+  set next [expr {[llength $by_x] - 1}]
+  foreach x [lreverse $xs] west [lreverse $from_west] {
+    while {$next >= 0 && [lindex $by_x $next 0] >= $x} {
+      lassign [lindex $by_x $next] cx dy
+      set best [expr {min($best, $cx + $dy)}]
+      incr next -1
+    }
+    lappend distances [expr {min($west, $best - $x)}]
+  }
+  return [lreverse $distances]
+}
+
+# Sample every row at its ends, on both edges and at most 5 um apart, with a sample on each blockage edge
+# A site that overlaps a blockage counts as under it, so the blockage edges are taken out to whole sites and rows.
+# Each sample cell then lies wholly inside or outside the blockages, and each of its points lies within half its
+# Manhattan diagonal of a corner. The sampled maximum plus that half-diagonal bounds the true farthest point.
+set sample [expr {5 * $units}]
+set worst {open -1 blocked -1}
+set half {open 0 blocked 0}
+set samples {open 0 blocked 0}
+if {[llength $centres] > 0} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set site [$row getSpacing]
+    set xs [list $x1]
+    for {set x $x0} {$x < $x1} {incr x $sample} {
+      lappend xs $x
+    }
+    set crossing {}
+    foreach blocked $blocked_boxes {
+      lassign $blocked bx0 by0 bx1 by1
+      if {$bx1 <= $x0 || $bx0 >= $x1 || $by1 <= $y0 || $by0 >= $y1} {
+        continue
+      }
+      set bx0 [expr {max($x0, $x0 + (($bx0 - $x0) / $site) * $site)}]
+      set bx1 [expr {min($x1, $x0 + (($bx1 - $x0 + $site - 1) / $site) * $site)}]
+      lappend crossing [list $bx0 $bx1]
+      lappend xs $bx0 $bx1
+    }
+    set xs [lsort -integer -unique $xs]
+    set below [nearest_along $xs $y0]
+    set above [nearest_along $xs $y1]
+
+    # Judge each cell by its centre and its farthest corner
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+      set xa [lindex $xs $i]
+      set xb [lindex $xs $i+1]
+      set kind open
+      foreach blocked $crossing {
+        lassign $blocked bx0 bx1
+        if {$xa + $xb > 2 * $bx0 && $xa + $xb < 2 * $bx1} {
+          set kind blocked
+        }
+      }
+      dict incr samples $kind
+      dict set half $kind [expr {max([dict get $half $kind], ($xb - $xa + $y1 - $y0) / 2.0)}]
+      foreach distance [list [lindex $below $i] [lindex $below $i+1] [lindex $above $i] [lindex $above $i+1]] \
+              x [list $xa $xb $xa $xb] y [list $y0 $y0 $y1 $y1] {
+        if {$distance > [dict get $worst $kind]} {
+          dict set worst $kind $distance
+          dict set worst_at $kind [list $x $y]
+        }
+      }
+    }
+  }
+}
+
+# Rows under a blockage hold no group, so their plan figure, where the level has blockages, is its own
+foreach {name kind setting where} {
+  spare_reach open spare_reach "row sample cells"
+  spare_reach_blocked blocked spare_reach_blocked "row sample cells under a blockage"
+} {
+  if {![info exists $setting]} {
+    if {[dict get $samples $kind] > 0} {
+      miss $name "[dict get $samples $kind] $where, and no plan figure for them"
+    }
+    continue
+  }
+  set limit [set $setting]
+  if {[llength $centres] == 0} {
+    miss $name "no spare group"
+  } elseif {[dict get $samples $kind] == 0} {
+    miss $name "no $where sampled"
+  } else {
+    lassign [dict get $worst_at $kind] x y
+    set farthest [dict get $worst $kind]
+    set bound [expr {$farthest + [dict get $half $kind]}]
+    set detail [format "%d %s, sampled farthest %.1f um from a group at (%.1f, %.1f), at most %.1f um with the %.1f um sampling bound; the plan allows %.0f um" \
+      [dict get $samples $kind] $where [um $farthest] [um $x] [um $y] [um $bound] [um [dict get $half $kind]] $limit]
+    if {$bound > $limit * $units} {
+      miss $name $detail
+    } else {
+      pass $name $detail
+    }
+  }
+}
+
+# Groups whose centre stands near the register block's registers, and ECO 1's cells built of them
+# Synthesis names the block's logic cells without its hierarchy, so its registers stand for it.
+if {[info exists spare_eco_block]} {
+  set block_box {}
+  foreach inst [$block getInsts] {
+    if {![string match $spare_eco_block/* [string map {\\ {}} [$inst getName]]] || [[$inst getMaster] findMTerm CLK] eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$block_box eq ""} {
+      set block_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $block_box x0 y0 x1 y1
+    set block_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+  set faults {}
+  set needs {}
+  foreach {master_name count} $spare_eco_cells {
+    if {[dict exists $expected $master_name]} {
+      dict incr needs $master_name $count
+    } elseif {[dict exists $spare_recipes $master_name]} {
+      foreach part [dict get $spare_recipes $master_name] {
+        dict incr needs $part $count
+      }
+    } else {
+      lappend faults "no spare cell or recipe builds $master_name"
+    }
+  }
+  if {$block_box eq ""} {
+    miss spare_eco "no register of $spare_eco_block"
+  } else {
+    lassign $block_box x0 y0 x1 y1
+    set near {}
+    set near_groups {}
+    foreach group [dict keys $spare_groups_found] {x y} $centres {
+      set distance [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+      if {$distance <= $spare_eco_reach * $units} {
+        lappend near_groups [format "%s (%.0f um)" $group [um $distance]]
+        foreach inst [dict get $spare_groups_found $group] {
+          dict incr near [[$inst getMaster] getName]
+        }
+      }
+    }
+    dict for {master_name count} $needs {
+      set have [expr {[dict exists $near $master_name] ? [dict get $near $master_name] : 0}]
+      if {$have < $count} {
+        lappend faults "$have $master_name within $spare_eco_reach um, ECO 1 needs $count"
+      }
+    }
+    puts [format "check: note spare_eco: registers of %s from (%.0f, %.0f) to (%.0f, %.0f); groups within %.0f um: %s" \
+      $spare_eco_block [um $x0] [um $y0] [um $x1] [um $y1] $spare_eco_reach [join $near_groups {, }]]
+    verdict spare_eco $faults [format "%d groups within %.0f um of %s build ECO 1's %d cells from %s" \
+      [llength $near_groups] $spare_eco_reach $spare_eco_block \
+      [tcl::mathop::+ {*}[lmap {master_name count} $spare_eco_cells {set count}]] \
+      [join [lmap {master_name count} $needs {format "%d of %d %s" $count \
+        [expr {[dict exists $near $master_name] ? [dict get $near $master_name] : 0}] $master_name}] {, }]]
+  }
 }
 
 puts "check: $level: $checks checks, $misses missed"

@@ -45,6 +45,19 @@ foreach inst [$block getInsts] {
 report_worst_slack -min -digits 3
 
 set misses [find_timing_paths -path_delay min -slack_max $eco_hold_floor -group_path_count 20 -endpoint_path_count 1]
+
+# Hold the tester inputs' paths to a wider floor
+# Sign-off reads each input pad's pin with a lighter load than this session does, so a path from a tester input
+# comes out there up to 0.05 ns worse against the core_clk pad's, as host_ready to its sample register did.
+set seen [lmap path_end $misses {get_full_name [$path_end pin]}]
+foreach path_end [find_timing_paths -from [get_ports $tester_hold_ports] -path_delay min -slack_max $eco_tester_floor \
+                    -group_path_count 20 -endpoint_path_count 1] {
+  if {[get_full_name [$path_end pin]] ni $seen} {
+    lappend misses $path_end
+    lappend seen [get_full_name [$path_end pin]]
+  }
+}
+
 set index 0
 foreach path_end $misses {
   set pin [get_full_name [$path_end pin]]

@@ -65,7 +65,7 @@ set reset_port rst_n
 set scan_enable_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
                        sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
 set scan_outputs {host_data[0] host_data[1] host_data[2] host_data[3]}
-set tester_hold_ports {rc_erasure rc_valid rc_block_start host_ready spi_cs_n spi_mosi}
+set tester_hold_ports {rc_erasure rc_valid rc_block_start host_ready spi_cs_n spi_mosi rst_n}
 set tester_hold_cell sg13g2_dlygate4sd3_1
 set tester_hold_max_cells 10
 set tester_hold_extra 0.25
@@ -123,6 +123,7 @@ set eco_padding 2
 
 # Routed test-mode hold: endpoints under this slack get one delay cell
 set eco_hold_floor 0.02
+set eco_tester_floor 0.1
 set eco_hold_cell sg13g2_dlygate4sd1_1
 set overflow_rounds 3
 

@@ -87,7 +87,7 @@ foreach key [dict keys $tied] {
     }
     if {[llength $group] == 0} {
       set first $position
-      set net [odb::dbNet_create $block ${prefix}_$made]
+      set net [odb::dbNet_create $block ${prefix}_net_$made]
       set tie [odb::dbInst_create $block $master ${prefix}_$made]
       [$tie findITerm $pin_name] connect $net
       $tie setDoNotTouch 1

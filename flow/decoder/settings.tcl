@@ -72,4 +72,6 @@ set spare_offset {100.0 100.0}
 set spare_shift 100.0
 set spare_spacing 100.0
 set spare_groups 25
-set spare_reach 200.0
+
+# The centre of each grid square lies a pitch from its four groups, so the limit stands above the pitch
+set spare_reach 210.0
