@@ -193,3 +193,73 @@ was shown, and one point of wording was raised.
      - The documents say that the partition is not signed off again for
        the ECO, and why: its GDS, views and RTL are those of release 1.0.
      - doc/eco.rst, section Sign-off
+
+Review of release 2.0's base
+============================
+
+The RTL change (STATUS bit 6 and REVISION), the revision bits, the spare
+cells, the shared tie cells, the SRAM clock leaves and the test-mode delay
+chains at the tester pads were read against the specification and the
+interface document by a reviewer who wrote none of them. The review came
+after the development runs of each change alone (spares-1, ties-1 and
+ties-2) and before the first layout run with all of them (int-1). The
+reviewer timed the host_ready path on a development layout, scanned the
+partition's placed spares on a 1 um grid and ran the register unit test. It
+found no fault in the RTL, the tie-cell plan or the clock fix, and six in
+the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 35 27
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The metal revision's tie-low and tie-high cells were not placed
+       side by side. The open cell has no net, so placement left each pair
+       1,351 to 1,502 um apart, and a metal-only change of one bit would
+       have needed about 1.4 mm of new wire.
+     - High
+     - flow/chip/metal_bits.tcl fixes each pair side by side where
+       placement put the connected cell, after the second global
+       placement.
+     - The floorplan check's metal_pairs item, which make
+       test-check-floorplan shows failing on a moved tie-high cell.
+   * - A delay chain on host_ready sized for test-mode hold alone could
+       break its functional setup, since a delay cell is 0.24 ns at the
+       fast corner and 0.63 ns at the slow one, and the loop stopped
+       silently at its cap.
+     - Medium
+     - The stage fails when the cap is reached with hold unmet, the
+       tester pins' test-mode window is written into the specification's
+       section Modes, and the chains' functional setup is left to the
+       sign-off timing of both modes.
+     - The sign-off command's slack check, func and shift at both corners
+       (host_ready behind 3 cells in int-1).
+   * - The spare derivation took about 0.1 ns per 100 um of detour and
+       2 ps of wire RC per 100 um. With the worst gate of the group
+       (sg13g2_a22oi_1 and sg13g2_o21ai_1) and a 350 um leg it is about
+       0.16 to 0.19 ns per 100 um and 26 ps per leg.
+     - Low
+     - The specification's section Spare cells takes the worst gate and
+       the wire's own RC.
+     - The derivation's table.
+   * - The spare reach was sampled every 10 um, and the true maximum in
+       the partition was 200.0 um, at the limit, against a reported
+       192.1 um.
+     - Low
+     - The check adds the sampling bound to the sampled maximum, and the
+       partition's limit is set with its derivation.
+     - The floorplan check's spare_reach item.
+   * - The spare_fixed item had never been seen to fail.
+     - Low
+     - The bad floorplan un-fixes one spare cell.
+     - make test-check-floorplan
+   * - The specification compared placed cell counts with the chip's limit
+       of 18,000 cells, which the sign-off command applies to the
+       synthesized netlist.
+     - Low
+     - The specification says which count the limit applies to and gives
+       the placed and final counts as information.
+     - The sign-off command's size check.

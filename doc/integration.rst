@@ -604,6 +604,49 @@ The worst input setup path in func mode is the release of the decoder reset
 into the partition's reset pins. In shift mode it is scan_en.
 
 
+Revisions and metal-only changes
+================================
+
+From release 2.0 on, the REVISION register at 0x08 tells you which mask set
+a part comes from (Hawfinch-ECC interface, section Register map). Release
+2.0 reads 0x0200: base revision 0x02 and metal revision 0x00. A part that
+reads 0 at 0x08 is a release 1.x part, so host software can tell all three
+releases apart and, on 1.x, fall back to reading RESULT after every
+block_drained instead of enabling block_failed.
+
+A later metal-only revision keeps every cell of release 2.0 in its place
+and changes metal and via layers alone. It raises the metal revision by
+rewiring the eight revision bits, each of which has a tie-high and a
+tie-low cell fixed side by side beside the register block, and it builds
+new logic from the spare cells that both levels carry.
+
+.. list-table:: Spare cells
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells in a group
+     - Pitch
+   * - Chip (hawfinch_chip)
+     - 43
+     - 2 scan flip-flops with reset, 3 a22oi, 3 nand2, 3 inverters, and
+       one each of nor2, a21oi, o21ai, mux2 and buf_4, with 6 tie cells
+     - 325 um
+   * - Partition (hawfinch_decoder)
+     - 25
+     - 1 scan flip-flop with reset, 2 each of inverter, nand2 and xor2, one
+       of each other kind, with 4 tie cells
+     - 200 um
+
+The spare cells are named spare_g<group>_<kind>_<index>, are fixed, have
+every input tied low through a tie cell of their group and every output
+open, and are not on any scan chain. Their flip-flops have the clock and
+reset tied low. If you take the partition into a chip of your own, its
+spare cells come with it and cost about 0.06 uW of leakage at the typical
+corner (Hawfinch-ECC specification, section Spare cells, gives the plan
+and the figures).
+
+
 The partition in another chip
 =============================
 

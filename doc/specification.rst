@@ -83,8 +83,10 @@ Memories
 ========
 
 Every memory is a two-port macro behind its own wrapper. Port A only reads
-and port B only writes, with the bit mask. A_DLY and B_DLY are tied to 1 and
-the BIST inputs are tied inactive.
+and port B only writes, with the bit mask. A_DLY and B_DLY are tied to 1.
+The BIST inputs are tied inactive, and the unused inputs of each port (port
+A's data, mask and write enable, port B's read enable) are tied to 0. Up to
+eight tied pins of one macro share a tie cell (see Size).
 
 .. list-table::
    :header-rows: 1
@@ -425,6 +427,19 @@ The interrupt is the OR of the enabled STATUS bits, from a core_clk register.
 From release 1.1 on, STATUS bit 6 (block_failed) is set with block_drained
 when the drained block's result is FAILED, and IRQ_ENABLE bit 6 enables it.
 Release 1.0 has no bit 6, and its STATUS and IRQ_ENABLE read 0 there.
+
+From release 2.0 on, the read-only REVISION register at 0x08 gives the base
+revision in bits 15:8 (0x02) and the metal revision in bits 7:0 (0x00).
+The base revision is a constant of the RTL. Each metal revision bit comes
+from its own hawfinch_metal_bit cell
+(u_core/u_registers/g_metal_revision[N].u_metal_bit), which places a
+tie-high cell (u_high) and a tie-low cell (u_low) side by side and wires
+the bit's read net to one of them, u_low for 0. The other cell's output is
+left open. A metal-only change sets bit N by cutting the read net from the
+connected cell's output and joining it to the other's, in metal and via
+layers alone, and the next metal revision number is written that way.
+Synthesis keeps both cells and treats their outputs as signals, so the read
+logic does not fold the constant.
 Frames, registers and fields are given in Hawfinch-ECC interface, section
 Registers.
 
@@ -822,7 +837,17 @@ Four balanced scan chains enter on rc_data[3:0] and leave on host_data[3:0]
 runs from the west half of the core through the partition (scan_in[3:0] to
 scan_out[3:0]) to the east half. The tester drives and strobes the chains
 with 0 to 10 ns of input and output delay against the core_clk pin. The
-chains are stitched after synthesis. Until then the RTL ties the
+other tester pins in test mode (scan_en, rst_n, rc_erasure, rc_valid,
+rc_block_start, host_ready, spi_cs_n and spi_mosi as inputs, host_valid,
+host_last, spi_miso and irq as outputs) have the same 0 to 10 ns window.
+Because an input may change at the core_clk pin's edge while the core's
+tree reaches its flip-flops 1 to 2 ns later at the fast corner, the layout
+delays rc_erasure, rc_valid, rc_block_start, host_ready, spi_cs_n and
+spi_mosi each at its pad by a chain of delay cells that meets test-mode hold
+with a margin of 0.3 ns, scan_en by a fixed chain of six, and rst_n at the
+reset pins that it reaches. The chains stay in the functional paths, where
+the read-channel and host inputs keep their own budgets. The scan chains are
+stitched after synthesis. Until then the RTL ties the
 partition's scan_in and scan_out to 0 and drives host_data[3:0] to 0 while
 test_mode is 1.
 
@@ -889,10 +914,11 @@ registers or macro pins it feeds.
      - 1,176
      - Read, merge, fix and port-B registers of every bank
    * - Chip, tie cells and input logic at the SRAM pins
-     - 2,300
+     - 445
      - 0
-     - About 2,170 tie cells hold the SRAMs' test and unused inputs. The
-       kit's fanout limit of 8 gives nearly every pin its own.
+     - 288 tie cells hold the SRAMs' 2,160 tied inputs (run ties-2).
+       Release 1.0 gave nearly every pin a tie cell of its own and counted
+       2,300 cells here (run release-3).
    * - Chip, flag port, drain, scan sequencer, deinterleaver, correction
        distributor
      - 9,320
@@ -906,6 +932,59 @@ registers or macro pins it feeds.
 
 The first estimate left out the search's correction banks and result
 queue, and the tie cells at the SRAM pins.
+
+Every tied SRAM input takes its constant from a tie cell that it shares
+with up to seven other pins of the same value on the same side of its
+macro. Synthesis writes one tie cell for each constant of the chip, and the
+repair at placement would give each of its loads a cell of its own, so the
+placement stage regroups the SRAM pins before the first global placement.
+The pins of one side and value are taken in their order along the edge,
+and each run of at most 8 pins within 40 um of edge gets one tie cell.
+Eight is the fanout limit of the standard cells' Liberty. Placement pulls
+each tie cell to its pins, and repair may neither split nor merge these
+cells. Logic that shares a constant with the SRAM pins, such as the reset
+synchronizers, keeps its own tie cell.
+
+A gate must never join a supply rail directly, only through a tie cell, and
+the tie net's wire then counts against the gates on it for the antenna
+rule. The kit allows a cumulative ratio of 200 on wire that does not yet
+reach a diffusion, and at least 3,200 once it reaches one of 0.16 um² or
+more. The tie cell's output diffusion is 0.30 um² (sg13g2_tielo) or
+0.39 um² (sg13g2_tiehi). Counted against the weakest tied pin alone
+(A_BIST_ADDR[7] or B_BIST_ADDR[7], 0.20085 um² of gate with a ratio of 81
+already inside the macro), the limit of 200 leaves 24 um² of metal, which
+is 119 um of minimum-width (0.20 um) wire. A group of 40 um whose tie cell
+stands on the first free row beyond the station fence, about 32 um from
+the pin edge, needs about 72 um, so such a net stays under that bound
+before the router reaches the diffusion.
+
+.. list-table:: Tie cells at the SRAM pins after placement
+   :header-rows: 1
+
+   * - Run
+     - Tie cells at SRAM pins
+     - Tie cells in the chip
+     - Chip standard cells
+     - Tie cell to its farthest pin, median, 90% and largest (um)
+   * - ties-1, a tie cell for each pin
+     - 2,160
+     - 2,184
+     - 17,412
+     - 31.5, 66.6, 165.8
+   * - ties-2, shared
+     - 288
+     - 310
+     - 15,393
+     - 41.3, 57.2, 160.2
+
+Legalization keeps every cell out of the channel blockages. The tie cells
+of the pins that face a channel at a corner of the macro ring (banks 0 and
+2 of the north row, bank 2 of the south row) therefore stand at the
+channel's ends, up to 160 um from their farthest pin, and 38 of the 288
+cells have a pin beyond 50 um. These nets rely on the tie cell's diffusion
+and on the router's antenna repair. Later stages legalize again and moved
+some of them further, to at most 195 um after the clock tree (ties-2).
+After detailed routing no tie net had an antenna violation in either run.
 
 Every partition input is registered at the partition's edge and every
 output comes from a register, and the core registers them again on its
@@ -1213,6 +1292,265 @@ Every bus is registered at its station and again at its far end, and each
 segment between registers gets one cycle. The bus plan gives each bus's
 corridor, layers, station positions and repeaters with their routed slack.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a later change of the
+metal and via layers alone (a metal-only ECO) can add logic. Such a change
+keeps every cell where it is, fill included, and only rewires. A spare cell
+is therefore placed and fixed before global placement, with every input
+tied low and every output left open.
+
+ECO 1 sets the size of a group (Hawfinch-ECC functional ECO 1, section What
+the netlist needs). Its patch added 21 logic cells, 4 scan flip-flops and 4
+buffers at the chip level. Synthesizing release 1.0's chip RTL and the
+patched RTL with release 1.0's settings and comparing them as the ECO does
+(run spares-1) gives the same 21 logic cells, 4 registers and 8 swept
+gates, with the fanout limit lifted because a synthesized netlist has no
+clock tree. By kind the logic cells are 7 sg13g2_a22oi_1 (the read
+multiplexer and the interrupt OR), 4 sg13g2_inv_1, 3 sg13g2_nand2_1 and one each of
+sg13g2_a21oi_1, sg13g2_mux2_1, sg13g2_nand3_1, sg13g2_nand4_1,
+sg13g2_nor2_1, sg13g2_nor2b_1 and sg13g2_o21ai_1. The buffers came from the
+clock tree: three sg13g2_buf_4 clock branches and one sg13g2_inv_2 scan
+enable branch. A kind that the groups do not hold is built from kinds that
+they do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind in ECO 1
+     - Built from
+   * - sg13g2_inv_1
+     - sg13g2_inv_2
+   * - sg13g2_nand3_1
+     - Two sg13g2_nand2_1 and an sg13g2_inv_2
+   * - sg13g2_nand4_1
+     - Two sg13g2_nand2_1, an sg13g2_nor2_1 and an sg13g2_inv_2
+   * - sg13g2_nor2b_1
+     - An sg13g2_nor2_1 and an sg13g2_inv_2
+
+ECO 1 then takes 35 spare cells: 7 a22oi, 8 inverters, 7 nand2, 3 nor2, one
+each of a21oi, o21ai and mux2, 4 flip-flops and 3 buf_4.
+
+A spare is reached by a detour from the logic to its group and back. The
+logic's own gate drives the way out, and the spare drives the way back.
+With the kit's RC values (Metal2 0.169 fF and 2.5 ohm per um, Metal3
+0.183 fF and 1.5 ohm per um), 100 um of wire carries 17 to 18 fF. At the
+slow corner the weakest gate of either group is sg13g2_o21ai_1, whose
+output rises 10.7 ps later for every fF it drives from A1 or A2
+(sg13g2_a22oi_1 9.3 ps, sg13g2_nand2_1 5.1 ps and sg13g2_buf_4 1.1 ps, all
+at 0.64 ns input slew). Behind it 100 um of wire costs 0.19 ns, and behind
+sg13g2_nand2_1 0.09 ns. The wire's own RC grows with the square of its
+length. A leg of 350 um has 875 ohm and 59 fF on Metal2 and adds about
+26 ps (half their product), and a leg of 210 um adds about 9 ps. These
+figures hold for a route no longer than the Manhattan distance.
+
+The table takes the way out behind sg13g2_nand2_1 and the way back behind
+sg13g2_o21ai_1, at the farthest distance that each level allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detour at the slow corner
+     - Chip, 350 um
+     - Partition, 210 um
+   * - Wire on each leg
+     - 61 fF
+     - 37 fF
+   * - Way out, behind sg13g2_nand2_1
+     - 0.31 ns
+     - 0.19 ns
+   * - Way back, behind sg13g2_o21ai_1
+     - 0.66 ns
+     - 0.39 ns
+   * - Wire RC of both legs
+     - 0.05 ns
+     - 0.02 ns
+   * - Detour
+     - 1.02 ns
+     - 0.60 ns
+   * - Register-to-register slack
+     - 1.29 ns (run release-5)
+     - 1.53 ns (run release-4)
+   * - Left for the spare gates
+     - 0.27 ns
+     - 0.93 ns
+
+No point of the chip's rows outside blockages may lie more than 350 um from
+a group. At that distance the detour leaves about one gate delay
+(sg13g2_o21ai_1 with a light load takes 0.27 ns at the slow corner), and
+behind a logic gate as weak as the spare it takes 1.36 ns and does not fit.
+The farthest rows of the chip can therefore take one spare gate behind a
+driver no weaker than sg13g2_nand2_1, and a larger change must use nearer
+groups. ECO 1's register block has three groups within 200 um, where the
+detour costs 0.57 ns.
+
+The partition's logic is about seven times as dense as the chip's, so its
+groups stand on a 200 um grid. The centre of each grid square then lies
+200 um from its four groups, because the distance is Manhattan, so the
+partition's limit is 210 um. That leaves room for the check's sampling
+bound and for a group that stands a few sites off its grid point. A detour
+of 210 um leaves 0.93 ns of the partition's slack, and 0.72 ns with both
+legs behind sg13g2_o21ai_1.
+
+Groups stand on a square grid, each centred on its grid point. A point that
+falls on a macro, the partition, a fence, a placement blockage or a placed
+cell moves to the nearest free box of whole rows and sites within half a
+pitch. A moved group must also stand at least half a pitch from every other
+group, so that a point on a macro does not crowd its group against the edge
+beside a neighbour's. A point with no free box within half a pitch is
+skipped. The partial blockages count too, because the legalizer's check
+refuses a fixed cell under any blockage, so no group stands in the channels
+between macros or in the band round the partition.
+
+The register block's registers (u_core/u_registers) stand against the
+partition's west edge, so about half of the area within 200 um of them is
+the partition. On a 325 um grid at least three groups fall within 200 um of
+them, and a chip group holds a third of ECO 1's 35 cells, rounded up. ECO 1
+had no XOR gate, so the chip group has none. The partition has no ECO of
+record. Its group holds two each of the inverter, the nand2 and the xor2,
+since the syndrome unit, the solver and the search are XOR trees, and one
+each of the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Chip group
+     - Partition group
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - 1
+   * - sg13g2_a22oi_1
+     - 3
+     - 1
+   * - sg13g2_inv_2
+     - 3
+     - 2
+   * - sg13g2_nand2_1
+     - 3
+     - 2
+   * - sg13g2_nor2_1, sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_mux2_1,
+       sg13g2_buf_4
+     - 1 each
+     - 1 each
+   * - sg13g2_xor2_1
+     - 0
+     - 2
+   * - sg13g2_tielo, one for every 8 inputs (the kit's fanout limit)
+     - 6
+     - 4
+   * - Cells in a group
+     - 22
+     - 17
+   * - Size, on two rows
+     - 43.2 x 7.6 um
+     - 29.3 x 7.6 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid (run spares-1)
+     - Chip
+     - Partition
+   * - Pitch, first point from the core's lower left corner
+     - 325 um, (162.5, 162.5) um
+     - 200 um, (100, 100) um
+   * - Grid points, groups on their point, moved, skipped
+     - 64, 22, 21, 21
+     - 25, 25, 0, 0
+   * - Spare cells
+     - 946
+     - 425
+   * - Farthest row point outside blockages from a group centre, bound
+       (sampled)
+     - 340.9 um (336.5 um), limit 350 um
+     - 202.6 um (198.2 um), limit 210 um
+   * - Farthest row point under a blockage, bound (sampled)
+     - 642.3 um (637.9 um), limit 650 um
+     - No blockage
+   * - Groups within 200 um of the register block's registers
+     - 3
+     - None needed
+
+Every spare input is tied low by a tie cell of its own group, at most 8 pins
+to a tie cell, and every output is left open. A spare flip-flop has D, SCD,
+SCE, CLK and RESET_B tied low. RESET_B is held low rather than high, so the
+flip-flop sits in reset with Q at 0 from power-up, whatever its clock pin
+does, and no simulation or equivalence check meets an unknown state there.
+Spare flip-flops are never stitched. The scan steps skip every instance
+whose name starts with spare\_, and the floorplan check leaves them out of
+its chain count. A group's cells are named spare_g<group>_<kind>_<n> (for
+example spare_g012_nand2_0) and its tie nets spare_g<group>_tie_<n>, with
+the groups numbered from the south-west.
+
+To use a spare, you cut its pins from the tie net and wire them to the logic
+in metal and via layers alone. A flip-flop takes CLK from a clock leaf with
+a load to spare under the fanout limit of 8, or from the group's
+sg13g2_buf_4 as a new branch, RESET_B from the reset net of its neighbours,
+and D and Q from its logic. To keep it testable, SCE goes on the scan enable
+net and SCD and Q into a chain just ahead of a chained register on the same
+clock root, as ECO 1 did. Rename every spare that a change takes (instance
+names are not on the masks), so that the scan steps and the checks count it
+as a register again. A tie cell left without loads stays where it is.
+
+The floorplan check judges the spares on placed and routed layouts. Every
+group must hold the mix and the ties above, the number of groups must be the
+plan's, every spare must be fixed with its outputs open and its inputs held
+by its group's ties, and no point of the rows may lie farther from a group
+centre than the grid table allows. The check samples every row at its ends,
+on both its edges and at most 5 um apart. Any point of the rows then lies
+within 4.4 um of a sample (half the Manhattan diagonal of a 5 um by 3.78 um
+sample cell), and the check judges the sampled maximum plus 4.4 um. A site
+that overlaps a blockage counts as under it. At the chip the groups whose
+centre lies within 200 um of the bounding box of the register block's
+registers must build ECO 1's cells, kinds they lack as the first table
+shows. The registers stand for the block because synthesis names its logic
+cells without the hierarchy. The chip's check also holds the tie-low and
+tie-high cells of every metal revision bit fixed and side by side on one
+row, at most one site apart, and a missing pair is a miss.
+
+The check's test removes the spare cells within 250 um of the register
+block, leaves one spare of group 000 placed but not fixed, and moves the
+tie-high cell of metal revision bit 3 500 um south. It must see the group
+count, the reach, the ECO 1 verdict, the fixed spares and the metal
+revision pairs fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed stage (run spares-1)
+     - Chip, without and with spares
+     - Partition, without and with spares
+   * - Cells
+     - 15,363 and 16,380 (spares 5.8%)
+     - 32,628 and 33,060 (spares 1.3%)
+   * - Utilization
+     - 57.6% and 57.8%, macros included
+     - 62.0% and 62.6%
+   * - Standard-cell leakage, typical corner
+     - 4.43 and 4.59 uW (spares 0.16 uW)
+     - 7.12 and 7.21 uW (spares 0.06 uW)
+   * - Standard-cell leakage, slow corner
+     - 19.68 and 20.36 uW (spares 0.65 uW)
+     - 31.62 and 31.94 uW (spares 0.22 uW)
+
+The chip's limit of 18,000 cells applies to its synthesized netlist, which
+the sign-off size check counts, and the partition counts apart. That netlist
+holds 12,051 cells (run spares-1) and no spares, because the spares are
+added in layout. The placed and routed counts are larger and are given for
+information only. The placed chip holds 16,380 cells with its spares (run
+spares-1), and the routed chip of the release 2.0 build holds 19,735,
+because the clock trees and timing repair add cells after placement. The
+chip's spare share is well above the partition's because the rule of ECO 1
+beside the partition sets the density of the whole grid.
+
+The rows under the channel blockages lie up to about 638 um from a group.
+The host output registers stand in the east column's channels, and a
+metal-only change there would cost more than the 0.72 ns slack of the
+host_data outputs (run release-5). The spares do not cover such a
+change.
+
 
 Clocking
 ========
@@ -1232,8 +1570,52 @@ from the trunk end to the farthest sink (the north-east banks, about 2.6 mm)
 2.0 ns. The partition's insertion from its clock pin is matched to the
 core's tree within 0.3 ns, half of the skew limit.
 
-Each macro's clock pin and its station registers share the last buffer of
-one branch, so the SRAM read path sees no skew from the tree.
+Each macro's clock pins join the leaf that clocks its station registers
+when that leaf has room under the fanout limit of 8 and its buffer lies
+within 150 um of both pins. Otherwise the macro gets a leaf buffer of its
+own, in front of its clock pins just beyond the station fence, driven from
+the net that feeds the nearest ungated leaf buffer of its stations. The
+SRAM clock and its station registers then part only at the last buffer. A
+leaf behind a clock gate is never used, because the SRAM clock must never
+be gated. The clock stage applies the limit 10 um short, to leave room for
+later legalization.
+
+The limit is the largest leaf diameter that the tree builder is given, so
+an SRAM clock pin lies no farther from its leaf buffer than the registers
+of one leaf may lie from each other. Most station leaves lie within it.
+The base flow took the nearest station leaf with room at any distance, and
+there 19 of the 20 clock pins lay 39 to 146 um from their leaf buffer and
+one 164 um (run ties-1). Release 1.0 hung two macros on leaves 176 and
+274 um away.
+
+``make clock-report`` checks every SRAM clock pin of the routed chip
+against the limit. It reads the positions from the routed DEF and the LEFs,
+because the timer reads no layout and the floorplan check runs before the
+tree exists. ``make test-clock-sram`` moves u_buf0_bank0's A_CLK onto
+u_buf1_bank2's leaf in a copy of the routed netlist, and the check must
+fail on it.
+
+.. list-table:: SRAM clock pins on the routed chip, slow and fast corner
+   :header-rows: 1
+
+   * - Run
+     - Macros on a leaf buffer of their own
+     - Farthest clock pin from its leaf buffer (um)
+     - Insertion from the pad (ns)
+     - Skew (ns)
+     - SRAM clock pins against the core's mean (ns)
+   * - ties-1
+     - 0
+     - 163.6, over the limit
+     - 2.779, 1.139
+     - 0.248, 0.111
+     - +0.032, +0.006
+   * - ties-2
+     - 5
+     - 137.5
+     - 2.714, 1.114
+     - 0.245, 0.101
+     - +0.003, -0.007
 
 
 Power grid

@@ -56,7 +56,7 @@ chain, which the check's balance rule of 2 fails; they now go into the shortest 
 Run release-5
 -------------
 
-Run release-5 rebuilt release 1.0 and the ECO from a clean clone in ``/work/release-1.1``, beside the project's
+Run release-5 rebuilt release 1.0 and the ECO from a clean clone beside the project's
 working folder so that the lock check finds the locked limits, with the build folder linked to an empty
 folder, an empty HOME and only PATH, PDK_ROOT, PDK, FLOW_HOME and PYTHON_EXE set::
 

@@ -1,9 +1,8 @@
 Release 1.0 sign-off run
 ========================
 
-Run release-4 rebuilt both levels from a clean checkout of 7ea54df and signed them off in one pass. It ran in
-``/work/release-1.0``, a fresh clone of the project beside its working folder, with the build folder linked to
-an empty folder, an empty HOME and only PATH, PDK_ROOT, PDK, FLOW_HOME and PYTHON_EXE set::
+Run release-4 rebuilt both levels from a clean checkout of 7ea54df and signed them off in one pass. It ran in a
+fresh clone of the project beside its working folder, with the clone's build/ linked to an empty folder, an empty HOME and only PATH, PDK_ROOT, PDK, FLOW_HOME and PYTHON_EXE set::
 
    make signoff THREADS=8 CPUS=7-14 && make handoff check-pad-list THREADS=8 CPUS=7-14
 

@@ -70,3 +70,11 @@ release-4,hawfinch_decoder,signoff,rtl/,1.527,0.000,0.093,0,0,34131,623891,64.7,
 release-4,hawfinch_chip,signoff,rtl/,0.722,0.000,0.045,0,0,20415,444241,58.6,release-1.0.rst
 release-4-record,both levels,signoff record,rtl/,0.722,0.000,0.045,not run,not run,20415,444241,58.6,release-1.0.rst
 bench2,both levels,signoff function,rtl/,not run,not run,not run,not run,not run,not recorded,not recorded,not recorded,release-1.0.rst
+exp-1,hawfinch_chip,final,rtl/,0.312,0.000,0.073,0,0,20189,440865,58.6,release-2.0.rst
+spares-1,hawfinch_decoder,placed,rtl/,1.812,0.000,0.384,0,not run,33060,603469,62.6,release-2.0.rst
+spares-1,hawfinch_chip,placed,rtl/,1.291,0.000,-1.050,0,not run,16380,389505,57.8,release-2.0.rst
+spares-1,hawfinch_decoder,final,rtl/,1.748,0.000,0.107,0,0,34678,630789,65.4,release-2.0.rst
+ties-1,hawfinch_chip,final,rtl/,-2.529,-2.529,0.078,0,0,20350,442597,58.6,release-2.0.rst
+ties-2,hawfinch_chip,final,rtl/,0.881,0.000,0.079,0,0,18454,427730,58.4,release-2.0.rst
+int-1,hawfinch_decoder,final,rtl/,1.748,0.000,0.107,0,0,34678,630789,65.4,release-2.0.rst
+int-1,hawfinch_chip,final,rtl/,0.182,0.000,0.068,0,0,19735,444361,58.6,release-2.0.rst
