@@ -14,32 +14,17 @@ hawfinch_chip,setup_slack_ns,0.721506
 hawfinch_chip,synth_cells,11842
 hawfinch_chip,timed_endpoints,28073
 hawfinch_chip,wire_length_um,2.47645e+06
-hawfinch_chip-eco1,bench_pass_cycles,2205
-hawfinch_chip-eco1,bench_turnaround_cycles,20150
-hawfinch_chip-eco1,cell_area_um2,444664
-hawfinch_chip-eco1,core_area_um2,6.60696e+06
-hawfinch_chip-eco1,die_area_um2,1.07584e+07
-hawfinch_chip-eco1,excepted_endpoints,342
-hawfinch_chip-eco1,exceptions,21
-hawfinch_chip-eco1,hold_slack_ns,0.04494
-hawfinch_chip-eco1,max_delays_ns,60
-hawfinch_chip-eco1,period_ns,10
-hawfinch_chip-eco1,power_mw,67.7393
-hawfinch_chip-eco1,setup_slack_ns,0.721505
-hawfinch_chip-eco1,synth_cells,11852
-hawfinch_chip-eco1,timed_endpoints,28101
-hawfinch_chip-eco1,wire_length_um,2.47959e+06
 hawfinch_decoder,bench_pass_cycles,2205
 hawfinch_decoder,bench_turnaround_cycles,20150
-hawfinch_decoder,cell_area_um2,623891
+hawfinch_decoder,cell_area_um2,630789
 hawfinch_decoder,core_area_um2,964245
 hawfinch_decoder,die_area_um2,994407
 hawfinch_decoder,excepted_endpoints,0
 hawfinch_decoder,exceptions,1
-hawfinch_decoder,hold_slack_ns,0.093197
+hawfinch_decoder,hold_slack_ns,0.0971
 hawfinch_decoder,period_ns,10
-hawfinch_decoder,power_mw,11.1193
-hawfinch_decoder,setup_slack_ns,1.52748
+hawfinch_decoder,power_mw,11.1086
+hawfinch_decoder,setup_slack_ns,1.58794
 hawfinch_decoder,synth_cells,29248
 hawfinch_decoder,timed_endpoints,33412
-hawfinch_decoder,wire_length_um,1.79101e+06
+hawfinch_decoder,wire_length_um,1.78439e+06
