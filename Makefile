@@ -24,7 +24,7 @@ RTL_FILES    = $(wildcard $(addsuffix /*.sv,$(RTL_DIRS)))
         grt-decoder route-decoder eco-decoder final-decoder gds-decoder routed-views-decoder cts-chip shift-chip \
         grt-chip route-chip eco-chip final-chip gds-chip views-chip pictures-routed clock-report test-clock-report test-clock-sram signoff handoff \
         check-floorplan decoder-sizes unit-sizes test-check-floorplan test-gate clean FORCE \
-        routed-views-shift-decoder check-shift-views test-shift-views handoff-sdc test-handoff-sdc hand-mutants mutant-proofs
+        routed-views-shift-decoder check-shift-views test-shift-views handoff-sdc test-handoff-sdc hand-mutants mutant-proofs spares-picture
 .DELETE_ON_ERROR:
 
 all: place-decoder views-decoder place-chip check-floorplan
@@ -459,6 +459,20 @@ pictures-routed: $(DECODER_DIR)/final.odb $(CHIP_DIR)/final.odb
 	  -set comment 'Made by make pictures-routed from the routed DEF' doc/images/decoder_routed.png
 	convert $(BUILD)/pictures/chip_routed.png -resize 40% -colors 16 -strip \
 	  -set comment 'Made by make pictures-routed from the routed DEF' doc/images/chip_routed.png
+
+# The routed chip with its spare groups and metal revision pairs outlined, for the documents
+SPARES_PICTURE_AREA ?= 0 0 3280 3280
+
+spares-picture: $(CHIP_DIR)/final.odb
+	mkdir -p doc/images $(BUILD)/pictures
+	PICTURE_DEF=$(CHIP_DIR)/final.def PICTURE_PNG=$(BUILD)/pictures/chip_spares.png PICTURE_PIXELS=2400 \
+	  PICTURE_AREA="$(SPARES_PICTURE_AREA)" PICTURE_ROUTED=1 LEF_FILES="$(CHIP_LEFS)" \
+	  $(call open_layout,scripts/picture.tcl,$(CHIP_DIR)/logs/picture_spares.log) | grep '^picture:'
+	python3 scripts/mark_cells.py --def $(CHIP_DIR)/final.def --lef $(CELL_LEFS) --area $(SPARES_PICTURE_AREA) \
+	  --patterns 'spare_*' '*u_metal_bit*' --image $(BUILD)/pictures/chip_spares.png \
+	  --output $(BUILD)/pictures/chip_spares_marked.png
+	convert $(BUILD)/pictures/chip_spares_marked.png -resize 30% -colors 16 -strip \
+	  -set comment 'Made by make spares-picture from the routed chip DEF' doc/images/chip_spares.png
 
 # ---------------------------------------------------------------- clocks, sign-off and hand-off
 

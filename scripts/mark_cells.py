@@ -31,7 +31,7 @@ def main():
     # Outline each matching cell, with its orientation's size
     draws = []
     section = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
-    for match in re.finditer(r"-\s+(\S+)\s+(\S+).*?PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", section):
+    for match in re.finditer(r"-\s+(\S+)\s+(\S+).*?(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", section):
         name = match.group(1).replace("\\", "")
         if not any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.patterns):
             continue

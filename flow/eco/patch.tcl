@@ -104,7 +104,7 @@ foreach entry $eco_cells {
   lappend new_cells $inst
 }
 
-# Chains as release 1.0 stitched them
+# Chains as the base release stitched them
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/eco/chains.tcl
 set chain_of {}
@@ -419,7 +419,7 @@ set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$len
 if {$added != [llength $new_registers] || $spread > [llength $new_registers]} {
   error "eco: chains of $lengths after $release_lengths: $added flip-flops added, spread $spread"
 }
-puts "eco: chains of $lengths flip-flops, $added more than release 1.0's $release_lengths"
+puts "eco: chains of $lengths flip-flops, $added more than the base release's $release_lengths"
 
 # Record what changed, for the run record and the frozen check's exceptions
 set record [open $reports/patch.changes w]
