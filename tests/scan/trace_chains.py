@@ -7,6 +7,9 @@ import sys
 
 import netlist
 
+# Spare cells of both levels carry this prefix and are never stitched
+SPARE_PREFIX = "spare_"
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -74,12 +77,19 @@ def main():
         elif cell == options.partition:
             everywhere += [f"{name}/{inner}" for inner, (kind, _) in modules[cell].instances.items()
                            if netlist.SCAN_FLOP.match(kind)]
-    missing = sorted(set(everywhere) - traced)
+    # Spare flip-flops stay off every chain, and the rest must be on one
+    spares = sorted(name for name in everywhere if name.split("/")[-1].startswith(SPARE_PREFIX))
+    chained_spares = sorted(set(spares) & traced)
+    missing = sorted(set(everywhere) - traced - set(spares))
+    if chained_spares:
+        print(f"FAIL: {len(chained_spares)} spare flip-flops are on a chain, such as {' '.join(chained_spares[:5])}")
+        failures += 1
     if missing and not failures:
         print(f"FAIL: {len(missing)} scan flip-flops are on no chain, such as {' '.join(missing[:5])}")
         failures += 1
     elif not failures:
-        print(f"scan: all {len(everywhere)} scan flip-flops are on a chain")
+        print(f"scan: all {len(everywhere) - len(spares)} scan flip-flops are on a chain, and the {len(spares)} "
+              f"spare flip-flops on none")
 
     sys.exit(1 if failures else 0)
 
