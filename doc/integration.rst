@@ -10,13 +10,15 @@ a 3,280 um die with 80 pads, and its decoder is a hardened partition
 (hawfinch_decoder) at the die centre that you can also place in a chip of
 your own.
 
-Release 1.1 is release 1.0 with functional ECO 1, which adds STATUS and
-IRQ_ENABLE bit 6 (block_failed) by a change of the routed chip alone
-(Hawfinch-ECC functional ECO 1). Its pads, ports, outline, placement and clock
-tree are release 1.0's, and the partition is unchanged, so the figures of
-release 1.0 below hold for release 1.1 where no other run is named. The
-hand-off of release 1.1 carries the ECO chip's GDS, netlist, SPEF and views
-beside release 1.0's partition.
+Release 2.0 is a new base of all layers. It carries STATUS and IRQ_ENABLE
+bit 6 (block_failed) in its RTL, adds the REVISION register, spare cells at
+both levels, shared tie cells at the SRAM pins and an SRAM clock leaf within
+150 um of every SRAM clock pin. Its pads, ports, outline and floorplan are
+those of release 1.x. The figures below are release 1.0's where no other run
+is named; release 2.0's own are in ``runs/release-2.0.rst`` (run release-6),
+and release 2.0 is not signed off: the chip's drc check finds two Metal2
+spacing markers at the BIST SRAM's pin edge. The hand-off of release 2.0
+carries the chip and the partition of one build.
 
 This guide gives what you need to put the chip on a board or the partition
 into another chip. The behaviour at the pins and registers is given in
@@ -1086,7 +1088,8 @@ The project's own checks
      - ``make clock-report``
      - release-4, insertion 2.713 and 1.110 ns, skew 0.216 and 0.101 ns
        (slow and fast), within the limits
-     - ``make test-clock-report``, a late partition feed, release-4
+     - ``make test-clock-report``, a late partition feed, release-4; ``make
+       test-clock-sram``, an SRAM clock pin on a far leaf, release-6
    * - Floorplan and stations
      - ``make check-floorplan``
      - Placed stages of release-4, partition 6 of 6, chip 14 of 14
@@ -1134,6 +1137,11 @@ either level is waived.
 
 These weaknesses stay open.
 
+- Release 2.0's chip fails drc on two M2.b markers at u_bis's pin edge
+  (``signoff/pending``, run release-6).
+- A metal-only change has not been tried on release 2.0. The spare groups
+  and revision pairs are checked by the floorplan check, not by a change.
+
 - Surviving mutants, each of which needs a better test (the mutant checks
   pass, because the counts stay above their limits):
 
@@ -1162,10 +1170,10 @@ These weaknesses stay open.
 - The macro channels are 142.9 um, wider than the 80 to 100 um first
   planned, because narrower channels would set the macro ring inside the
   core edge and leave an unused strip behind the macros.
-- In chip-cts-9, u_buf1_bank2 and u_buf1_bank3 took the nearest ungated leaf,
-  176 and 274 um from their clock pins, so their clock pins and stations do
-  not share the last buffer. The later runs do not record whether this
-  still holds.
+- From release 2.0 every SRAM clock pin is within 150 um of its leaf driver
+  (137.1 um at most in release-6), and three SRAMs have leaf buffers of
+  their own, so their clock pins and stations share the branch but not the
+  last buffer.
 - The partition's configuration does not check density, so its own sign-off
   does not see the fill windows. A denser wiring in a later layout would show
   only at the chip.

@@ -2,6 +2,119 @@
 Hawfinch-ECC release notes
 ==========================
 
+Release 2.0
+===========
+
+Release 2.0 is a new base of all layers, built so that a later change of
+metal and via layers alone can add logic and mark the part. It was built from
+a clean checkout in run release-6 (``runs/release-2.0.rst``), and it is not
+signed off: the partition gives SIGNOFF PASS, and the chip fails its drc
+check on two Metal2 spacing markers at u_bis's pin edge, which stand in
+signoff/pending. Release 1.1 stays buildable from commit de00cfa.
+
+What changed
+------------
+
+- STATUS and IRQ_ENABLE bit 6 (block_failed) are in the RTL, as release 1.1
+  specifies them, and eco/ holds no patch.
+- The read-only REVISION register at 0x08 reads 0x0200: base revision 0x02,
+  metal revision 0x00. Each metal revision bit has a tie-high and a tie-low
+  cell fixed side by side, one of them wired, so that a metal-only change can
+  set it. Unmapped addresses are 0x09 to 0x7F.
+- Spare-cell groups at both levels, placed and fixed on a grid before global
+  placement, every input tied low through a tie cell of the group, outputs
+  open, spare flip-flops outside the scan chains (Hawfinch-ECC
+  specification, section Spare cells).
+- The SRAMs' tied inputs share tie cells, at most 8 pins within 40 um of
+  edge each.
+- Every SRAM clock pin sits on a clock leaf whose buffer is within 150 um;
+  the clock report checks it.
+- The timing views of both levels are written underated by an explicit
+  setting. The partition's views are byte for byte what they were, because
+  the model writer never carried the derate.
+- Each tester input other than the scan chains gets its test-mode hold from
+  one delay chain at its pad.
+- The testbench reads REVISION and the new unmapped range, keeps every check
+  of bit 6, and a new block that stalls the correction output catches
+  partition mutant 99. The hand mutants of bit 6 and REVISION run in CI.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (release-5)
+     - Release 2.0 (release-6)
+   * - Placed cells, partition and chip
+     - 32,628 and 17,119 (release-4)
+     - 33,060 and 16,375
+   * - Final cells, partition and chip
+     - 34,131 and 20,436
+     - 34,678 and 19,555
+   * - Spare cells, partition
+     - none
+     - 425 in 25 groups: 50 inv_2, 50 nand2, 50 xor2, 25 each of nor2,
+       a21oi, a22oi, o21ai, mux2, buf_4 and sdfrbpq_1, 100 tielo
+   * - Spare cells, chip
+     - none
+     - 946 in 43 groups: 129 each of inv_2, nand2 and a22oi, 86
+       sdfrbpq_1, 43 each of nor2, a21oi, o21ai, mux2 and buf_4, 258 tielo
+   * - Tie cells in the chip
+     - 2,184 (about 2,170 at the SRAM pins)
+     - 576 (288 at the SRAM pins, 258 in spare groups, 16 revision bits)
+   * - Utilization, partition and chip (sign-off)
+     - 64.7% and 58.6%
+     - 65.4% and 58.6%
+   * - Worst setup, partition and chip
+     - +1.527 ns and +0.722 ns
+     - +1.588 ns and +0.667 ns
+   * - Worst hold, partition and chip
+     - +0.093 ns and +0.045 ns
+     - +0.097 ns and +0.038 ns
+   * - Flat timing, setup and hold
+     - +0.594 ns and +0.033 ns
+     - +0.406 ns and +0.045 ns
+   * - Core clock insertion and skew, slow
+     - 2.713 ns and 0.216 ns
+     - 2.737 ns and 0.294 ns
+   * - Workload power, chip and partition
+     - 67.74 mW and 11.12 mW
+     - 67.62 mW and 11.11 mW
+   * - Leakage, partition and chip, typical corner
+     - not recorded
+     - 7.81 uW and 11.81 uW (sign-off power check), of which the spare cells
+       0.06 and 0.16 uW (spares-1)
+   * - Static IR drop, chip and partition
+     - 0.473% and 0.042%
+     - 0.472% and 0.039%
+   * - Mutants caught, partition and chip (all, control)
+     - 29 of 30 and 18 of 20; 29 of 30 and 19 of 20
+     - 29 of 30 and 19 of 20; 29 of 30 and 19 of 20
+   * - Line and branch coverage, partition and chip
+     - 99.5% and 98.2%; 99.6% and 98.8%
+     - 99.5% and 98.7%; 99.6% and 99.0%
+
+What was run and what was not
+-----------------------------
+
+Run release-6 ran ``make signoff`` and ``make handoff`` from a clean checkout:
+both levels to GDS, the sign-off command at both levels, and the project's own
+scripts. ``make mutant-proofs`` was run proof by proof during the work and
+not as a whole (about two and a half hours). No silicon has been built or
+measured, and the metal-only change that the spares and revision bits allow
+has not been tried.
+
+What stays open
+---------------
+
+The README's section What is closed and what is open lists them: the chip's
+two drc markers, the surviving mutants chip 15 and 96 and partition 7 and 103, the undecided rtl
+points, scaled corner parasitics, the 142.9 um channels, the chip's spare
+share and the spare-free channels, the delay chains at the tester pads and
+their margin, and three SRAMs on leaf buffers of their own.
+
 Release 1.1
 ===========
 

@@ -852,6 +852,28 @@ partition's scan_in and scan_out to 0 and drives host_data[3:0] to 0 while
 test_mode is 1.
 
 
+RTL freeze
+==========
+
+The RTL was first frozen at commit 01779f0, and later changes needed a
+reason from a report, a review or a failing test. For release 2.0 it was
+opened for two changes and frozen again at commit fbd2bbe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - STATUS and IRQ_ENABLE bit 6 (block_failed) in the register block
+     - Release 1.1 added the bit to release 1.0's routed chip as a
+       functional ECO (Hawfinch-ECC functional ECO 1), with the RTL change
+       kept as a patch. The new base carries it in the RTL.
+   * - The read-only REVISION register at 0x08 and the hawfinch_metal_bit
+       cell
+     - Release 1.x could not tell a metal revision apart, and a metal-only
+       change needs bits that it can set without new cells (section SPI
+       registers and interrupt).
+
 Levels
 ======
 
@@ -871,8 +893,10 @@ The first estimate was about 32,000 cells as placed, 23,000 in the
 partition and 9,000 in the rest of the core. At CHIEN_POSITIONS = 4 the
 design places 49,747 standard cells, 32,628 in the partition and 17,119 at
 the chip level (placed stages of run release-3), so the planned
-size is about 50,000 cells. The design is neither padded nor cut to reach
-a figure. Two positions, the value nearest the first estimate, save about
+size is about 50,000 cells. Release 2.0 places 33,060 in the partition and
+16,375 at the chip level (run release-6), with 425 and 946 spare cells and
+about 1,600 fewer tie cells at the SRAM pins. The design is neither padded
+nor cut to reach a figure. Two positions, the value nearest the first estimate, save about
 2,100 cells but miss the turnaround limit in the workload (search positions
 record in runs/), so 4 stays.
 
@@ -1537,10 +1561,10 @@ revision pairs fail.
 
 The chip's limit of 18,000 cells applies to its synthesized netlist, which
 the sign-off size check counts, and the partition counts apart. That netlist
-holds 12,051 cells (run spares-1) and no spares, because the spares are
-added in layout. The placed and routed counts are larger and are given for
-information only. The placed chip holds 16,380 cells with its spares (run
-spares-1), and the routed chip of the release 2.0 build holds 19,735,
+holds 12,002 cells in release 2.0 (run release-6) and no spares, because
+the spares are added in layout. The placed and routed counts are larger and
+are given for information only. The placed chip holds 16,375 cells with its
+spares and the routed chip 19,555 (run release-6),
 because the clock trees and timing repair add cells after placement. The
 chip's spare share is well above the partition's because the rule of ECO 1
 beside the partition sets the density of the whole grid.

@@ -78,3 +78,6 @@ ties-1,hawfinch_chip,final,rtl/,-2.529,-2.529,0.078,0,0,20350,442597,58.6,releas
 ties-2,hawfinch_chip,final,rtl/,0.881,0.000,0.079,0,0,18454,427730,58.4,release-2.0.rst
 int-1,hawfinch_decoder,final,rtl/,1.748,0.000,0.107,0,0,34678,630789,65.4,release-2.0.rst
 int-1,hawfinch_chip,final,rtl/,0.182,0.000,0.068,0,0,19735,444361,58.6,release-2.0.rst
+exp-2,hawfinch_chip,final,rtl/,0.508,0.000,0.064,0,0,19555,442637,58.6,release-2.0.rst
+release-6,hawfinch_decoder,signoff,rtl/,1.588,0.000,0.097,0,0,34678,630789,65.4,release-2.0.rst
+release-6,hawfinch_chip,signoff,rtl/,0.667,0.000,0.038,0,2,19555,442637,58.6,release-2.0.rst
