@@ -240,5 +240,8 @@ The hand-off's SOURCE file reads ``c65142a+changes``, for the two copied files. 
 run again from a clean checkout after the two corrections, and the chip's drc miss stands.
 
 A development run that gives u_bis's tied pins a tie cell each (run drcfix-1, in a copy of the working
-folder) was started after release-6. Its placement differs, and its sign-off read a new test-mode hold
-miss of -0.052 ns at the host port's transfer toggle; its drc result decides whether the markers go.
+folder, with ``tie_single_macros`` set to u_bis in flow/chip/ties.tcl and its settings; not committed) was
+run after release-6, with ``signoff run --only drc,slack,lvs``. Its drc and lvs checks passed (0 markers),
+so the markers come from the shared tie nets at u_bis. Its placement differs, though, and its slack check
+read a new test-mode hold miss of -0.052 ns from the host port's transfer toggle to its synchronizer at the
+fast corner, so that change needs a further layout run and a clean-checkout sign-off before it can land.
