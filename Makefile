@@ -24,7 +24,8 @@ RTL_FILES    = $(wildcard $(addsuffix /*.sv,$(RTL_DIRS)))
         grt-decoder route-decoder eco-decoder final-decoder gds-decoder routed-views-decoder cts-chip shift-chip \
         grt-chip route-chip eco-chip final-chip gds-chip views-chip pictures-routed clock-report test-clock-report test-clock-sram signoff handoff \
         check-floorplan decoder-sizes unit-sizes test-check-floorplan test-gate clean FORCE \
-        routed-views-shift-decoder check-shift-views test-shift-views handoff-sdc test-handoff-sdc hand-mutants mutant-proofs spares-picture
+        routed-views-shift-decoder check-shift-views test-shift-views handoff-sdc test-handoff-sdc hand-mutants mutant-proofs spares-picture \
+        test-scan-trace-spare test-extract
 .DELETE_ON_ERROR:
 
 all: place-decoder views-decoder place-chip check-floorplan
@@ -534,7 +535,9 @@ signoff: gds-decoder routed-views-decoder gds-chip $(CORNER_SPEFS)
 	$(MAKE) --no-print-directory flat-timing scan-shift CHIP_FINAL_NETLIST=$(CHIP_DIR)/final.v \
 	  DECODER_FINAL_NETLIST=$(DECODER_DIR)/final.v CHIP_FINAL_SPEF=$(CHIP_DIR)/final_%.spef \
 	  DECODER_FINAL_SPEF=$(DECODER_DIR)/final_%.spef
-	$(MAKE) --no-print-directory four-state loop-latency check-pad-list bus-report
+	$(MAKE) --no-print-directory four-state loop-latency check-pad-list bus-report test-extract
+	$(MAKE) --no-print-directory test-scan-trace-spare CHIP_FINAL_NETLIST=$(CHIP_DIR)/final.v \
+	  DECODER_FINAL_NETLIST=$(DECODER_DIR)/final.v
 
 MODES := func shift
 
@@ -732,6 +735,15 @@ scan-shift: $(CHIP_FINAL_NETLIST) $(DECODER_FINAL_NETLIST) $(CHIP_SCAN_CHAINS)
 	  SCAN_CHAINS=$(CHIP_SCAN_CHAINS) SCAN_DIR=$(SCAN_FLAT_DIR)/scan SCAN_FOUR_STATE="$(SCAN_FOUR_STATE)" \
 	  SCAN_CELL_LIB=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  tests/scan/run_scan_shift.sh
+
+# The scan trace on a bad input: a chained flip-flop renamed as a spare
+test-scan-trace-spare: $(CHIP_FINAL_NETLIST) $(DECODER_FINAL_NETLIST) $(CHIP_SCAN_CHAINS)
+	python3 tests/scan/test_spare_on_chain.py --chip $(CHIP_FINAL_NETLIST) \
+	  --partition-netlist $(DECODER_FINAL_NETLIST) --report $(CHIP_SCAN_CHAINS) --work $(BUILD)/tests/spare_on_chain
+
+# The routed-wire extraction's reader of cut resistances, on the kit's technology LEF and on a bad copy
+test-extract:
+	tclsh tests/extract/test_cut_resistance.tcl $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(BUILD)/tests/extract
 
 # Flat timing of both levels, one session for each mode and corner
 # Without extracted parasitics, each level's wires are estimated from its placement and the clocks stay ideal.

@@ -63,6 +63,7 @@ signoff_step chip-early signoff/hawfinch_chip.toml -j 4 --early build/hawfinch_c
 step floorplan make check-floorplan
 step floorplan-bad-input make test-check-floorplan
 step gate-bad-input make test-gate THREADS=8 CPUS=0-7
+step extract-bad-input make test-extract
 
 # Own simulations
 step four-state make four-state

@@ -28,8 +28,8 @@ puts "eco: [drc_markers $reports/eco.drc.rpt] markers left"
 # whose pins changed. The functional setup slack of those paths is checked by the final stage and sign-off.
 # The session holds the fast corner alone, so it reads the extraction with that corner's lower capacitance, as
 # sign-off times it. On the nominal wires the flow read 3 ps of a hold miss that sign-off read as 15 ps.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/eco.spef
+source $::env(FLOW_DIR)/common/extract.tcl
+extract_routed_wires $::env(RESULTS_DIR)/eco.spef
 puts [exec python3 scripts/corner_spef.py --corner fast --input $::env(RESULTS_DIR)/eco.spef \
   --output $::env(RESULTS_DIR)/eco_fast.spef]
 read_spef $::env(RESULTS_DIR)/eco_fast.spef

@@ -23,8 +23,8 @@ set drc_count [drc_markers $reports/final.drc.rpt]
 check_antennas -report_file $reports/final.antenna.rpt
 
 # Extract the routed wires for timing and the hand-off
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/final.spef
+source $::env(FLOW_DIR)/common/extract.tcl
+extract_routed_wires $::env(RESULTS_DIR)/final.spef
 read_spef $::env(RESULTS_DIR)/final.spef
 
 set report_wires extracted
