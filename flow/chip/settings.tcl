@@ -96,6 +96,11 @@ set station_instances {u_core/u_buf*_station*}
 # within the span along the edge. The span keeps a tie net's wire under the antenna limit of its weakest pin.
 set tie_fanout 8
 set tie_span 40.0
+# The 256x16 macro keeps one tie cell a pin. Shared tie nets ran along its pin edge with short Metal2 jogs
+# between its pins, and sign-off's deck found two Metal2 space or notch markers (M2.b) there against the kit's
+# layout of the pins, which the router's abstract of the macro does not show. One cell a pin leaves no wire
+# along the edge.
+set tie_single_masters {RM_IHPSG13_2P_256x16_c2_bm_bist}
 
 # Clock trees and repair
 set clock_root_buffer sg13g2_buf_16

@@ -79,10 +79,11 @@ foreach key [dict keys $tied] {
   set master [$db findMaster $master_name]
   set value [expr {[string match *tiehi $master_name] ? "high" : "low"}]
   set prefix tie_[string map {\\ {} / _} [file dirname [$macro getName]]]_$value
+  set limit [expr {[[$macro getMaster] getName] in $tie_single_masters ? 1 : $tie_fanout}]
   set group {}
   foreach entry [lsort -integer -index 0 [dict get $tied $key]] {
     lassign $entry position iterm
-    if {[llength $group] == $tie_fanout || ([llength $group] > 0 && $position - $first > $tie_span * $units)} {
+    if {[llength $group] == $limit || ([llength $group] > 0 && $position - $first > $tie_span * $units)} {
       set group {}
     }
     if {[llength $group] == 0} {
@@ -100,4 +101,5 @@ foreach key [dict keys $tied] {
 }
 puts [format "ties: %d shared tie cells for %d macro sides, at most %d pins and %.1f um along the edge each" \
   $made [llength [lsort -unique [lmap key [dict keys $tied] {lrange $key 0 1}]]] $tie_fanout [microns $widest]]
+puts "ties: one tie cell a pin on [join $tie_single_masters {, }]"
 puts "ties: [tie_count] tie cells after"
