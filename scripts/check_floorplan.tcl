@@ -146,16 +146,24 @@ verdict routing_layers $faults "signal ports and wires stay on Metal1 to Metal5"
 
 # ---------------------------------------------------------------- utilization
 
+# Fill cells (LEF class CORE SPACER) hold no logic, so they count apart: on a final DEF they would read as a
+# full core
 set cell_area 0.0
 set macro_area 0.0
+set fill_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    set fill_area [expr {$fill_area + $area}]
   } elseif {[$master isCore]} {
     set cell_area [expr {$cell_area + $area}]
   }
+}
+if {$fill_area > 0} {
+  puts [format "check: note fill: %.0f um2 of fill cells, left out of the utilization" $fill_area]
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
@@ -479,7 +487,7 @@ if {$level eq "hawfinch_chip"} {
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[string match RM_IHPSG13_* [$master getName]]} {
       set sram_area [expr {$sram_area + $area}]
-    } elseif {[$master isCore]} {
+    } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
       set top_cells [expr {$top_cells + $area}]
     }
   }
