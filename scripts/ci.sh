@@ -47,6 +47,24 @@ signoff_step chip-function signoff/hawfinch_chip.toml -j 8 --only lock,design,be
 signoff_step decoder-function signoff/hawfinch_decoder.toml -j 8 --only lock,design,bench,coverage,mutants \
   --out build/ci/signoff-decoder-function
 
+# Own simulations, beside the layout steps below, which are pinned to cores 0 to 7
+# The simulations take the cores above those where the machine has them. They write their own list of
+# failures, since they run in a subshell, and a step that cannot run fails as in the main list.
+simulations() {
+  failures=()
+  if (($(nproc) > 8)); then
+    taskset -p -c "8-$(($(nproc) - 1))" "${BASHPID}" > /dev/null
+  fi
+  step four-state make four-state
+  step loop-latency make loop-latency
+  step unit-tests make unit-tests
+  step hand-mutants make hand-mutants
+  printf '%s\n' "${failures[@]}" > build/ci/simulations.failures
+}
+echo simulations > build/ci/simulations.failures
+simulations > build/ci/simulations.out 2>&1 &
+simulations_pid=$!
+
 # Flow of both levels through global placement, with its gate
 step flow make place-decoder views-decoder place-chip THREADS=8 CPUS=0-7
 
@@ -65,11 +83,12 @@ step floorplan-bad-input make test-check-floorplan
 step gate-bad-input make test-gate THREADS=8 CPUS=0-7
 step extract-bad-input make test-extract
 
-# Own simulations
-step four-state make four-state
-step loop-latency make loop-latency
-step unit-tests make unit-tests
-step hand-mutants make hand-mutants
+# Wait for the simulations and add their verdicts
+wait "${simulations_pid}"
+cat build/ci/simulations.out
+while read -r name; do
+  [ -n "${name}" ] && failures+=("${name}")
+done < build/ci/simulations.failures
 
 if ((${#failures[@]})); then
   echo "CI FAIL: ${failures[*]}"
