@@ -15,10 +15,9 @@ bit 6 (block_failed) in its RTL, adds the REVISION register, spare cells at
 both levels, shared tie cells at the SRAM pins and an SRAM clock leaf within
 150 um of every SRAM clock pin. Its pads, ports, outline and floorplan are
 those of release 1.x. The figures below are release 1.0's where no other run
-is named; release 2.0's own are in ``runs/release-2.0.rst`` (run release-6),
-and release 2.0 is not signed off: the chip's drc check finds two Metal2
-spacing markers at the BIST SRAM's pin edge. The hand-off of release 2.0
-carries the chip and the partition of one build.
+is named; release 2.0's own are in ``runs/release-2.0.rst`` (run release-7,
+which gave SIGNOFF PASS at both levels from a clean checkout). The hand-off
+of release 2.0 carries the chip and the partition of one build.
 
 This guide gives what you need to put the chip on a board or the partition
 into another chip. The behaviour at the pins and registers is given in
@@ -861,12 +860,13 @@ Views and how they were made
 ``build/handoff`` and copies the views into it, and writes the manifest
 ``MANIFEST``, which gives the SHA-256 checksum, size and path of every file.
 It prints the commit that it was built from, marked when the checkout has
-changes, and writes it to ``SOURCE``. For release 1.1 the chip's files come
-from the ECO chip (build/eco/hawfinch_chip) and the partition's from release
-1.0's partition, which the ECO leaves as it is. Release 1.0's hand-off (run
-release-4, 23 files from commit 7ea54df) had the chip of release 1.0, no
+changes, and writes it to ``SOURCE``. For release 2.0 both levels' files
+come from one build, build/hawfinch_chip and build/hawfinch_decoder, and in
+run release-7 it wrote the 31 files below and their manifest. Release 1.1's
+hand-off (run release-5) took the chip's files from the ECO chip
+(build/eco/hawfinch_chip) and the partition's from release 1.0's partition.
+Release 1.0's hand-off (run release-4, 23 files from commit 7ea54df) had no
 shift-mode views, and SDC files that sourced the sign-off command's helper.
-In run release-5 it wrote the 31 files below and their manifest.
 
 .. list-table::
    :header-rows: 1
@@ -875,9 +875,9 @@ In run release-5 it wrote the 31 files below and their manifest.
      - Content
      - Written by
    * - gds/hawfinch_chip.gds
-     - The whole ECO chip with the partition's GDS inside, metal and device
+     - The whole chip with the partition's GDS inside, metal and device
        fill, and the kit's seal ring on the 3,280 um die
-     - ``make eco-gds``: the ECO's final DEF streamed with the cell, pad,
+     - ``make gds-chip``: the final DEF streamed with the cell, pad,
        SRAM and partition layouts, filled around the partition, then the
        seal ring
    * - gds/hawfinch_decoder.gds
@@ -893,28 +893,28 @@ In run release-5 it wrote the 31 files below and their manifest.
      - The partition's routed views stage, one session per corner, each on
        that corner's SPEF
    * - lef/hawfinch_chip.lef
-     - The ECO chip's abstract
-     - The chip's views stage on the ECO chip, in its slow session
+     - The chip's abstract
+     - The chip's views stage, in its slow session
    * - lib/hawfinch_decoder_shift_<corner>.lib, corner slow, typ and fast
      - The partition's timing model at each corner in test mode (see Timing
        views)
      - ``make routed-views-shift-decoder``, one session per corner, each on
        that corner's SPEF
    * - lib/hawfinch_chip_<corner>.lib, corner slow, typ and fast
-     - The ECO chip's timing model at its pads, in func mode
-     - The chip's views stage on the ECO chip, one session per corner, each
-       on that corner's SPEF, from the chip's func constraints with the
+     - The chip's timing model at its pads, in func mode
+     - The chip's views stage, one session per corner, each on that
+       corner's SPEF, from the chip's func constraints with the
        set_driving_cell line removed
    * - netlist/hawfinch_chip.v
-     - The ECO chip's routed netlist, with the partition as instance
+     - The chip's routed netlist, with the partition as instance
        u_core/u_decoder of module hawfinch_decoder
-     - The ECO's final stage
+     - The final stage
    * - netlist/hawfinch_decoder.v
      - The partition's routed netlist
      - The final stage
    * - spef/hawfinch_chip_<corner>.spef, corner slow, typ and fast
-     - The ECO chip level's wires, the partition left out
-     - The ECO's final stage's extraction, scaled to each corner by
+     - The chip level's wires, the partition left out
+     - The final stage's extraction, scaled to each corner by
        ``scripts/corner_spef.py``
    * - spef/hawfinch_decoder_<corner>.spef, corner slow, typ and fast
      - The partition's wires
@@ -928,7 +928,7 @@ In run release-5 it wrote the 31 files below and their manifest.
      - The partition's constraints in each mode at each corner
      - ``make handoff-sdc``, from ``constraints/`` and the routed layout
    * - doc/pad_list.rst
-     - The pad list, checked against the ECO chip's final DEF
+     - The pad list, checked against the chip's final DEF
      - ``make check-pad-list``, then copied
    * - SOURCE
      - The commit of the build
@@ -942,7 +942,11 @@ layout, because the kit has a single set of extraction rules and the layout
 tool cannot adjust its extraction to a corner. The typical file is that
 extraction, and the slow and fast files carry 12% more and 12% less
 capacitance at the same resistance, the factors that the sign-off's own
-corner parasitics use. To time the whole chip, read both netlists and read
+corner parasitics use. From release 2.0 the extraction gives each via the
+resistance of the kit's technology LEF (20 ohms a cut on Via1 to Via4, 4 on
+TopVia1 and 2.2 on TopVia2); release 1.x's SPEF files carried a tenth of it,
+the figure that the platform's RC settings put in the layout database for
+the placement estimates. To time the whole chip, read both netlists and read
 the partition's SPEF with the path ``u_core/u_decoder``.
 
 The SDC files in the hand-off stand alone and source no other file. The
@@ -1105,8 +1109,24 @@ The project's own checks
      - ``make equiv``
      - release-4, EQUIVALENT
      - not recorded
+   * - Via resistance of the routed extraction, read from the technology LEF
+     - ``make test-extract`` (in ``make ci`` and ``make signoff``)
+     - release-7, seven cut layers read (Cont 22, Via1 to Via4 20, TopVia1
+       4, TopVia2 2.2 ohms a cut)
+     - A copy of the LEF without the cut layers' resistance, release-7
+   * - Spare flip-flops off the scan chains
+     - ``make scan-shift``
+     - release-7, 9,460 scan flip-flops on the four chains, the 111 spare
+       flip-flops on none
+     - ``make test-scan-trace-spare``, a chained flip-flop renamed as a
+       spare, release-7
 
-Note that the bus report counts negative slack but does not fail on it. The
+Release 2.0's run release-7 ran the command of each row again in ``make
+signoff`` (``runs/release-2.0.rst``), on its routed build, and its figures
+are in the README. Of the bad inputs it ran the clock report's two, the
+via-resistance reader's and the scan trace's; CI runs the floorplan check's
+and the via-resistance reader's, and the bus report's and the scan shift's
+swapped links were not run again. Note that the bus report counts negative slack but does not fail on it. The
 equivalence check holds scan_en at 0 and compares the placed netlist, not the
 routed one.
 
@@ -1137,8 +1157,6 @@ either level is waived.
 
 These weaknesses stay open.
 
-- Release 2.0's chip fails drc on two M2.b markers at u_bis's pin edge
-  (``signoff/pending``, run release-6).
 - A metal-only change has not been tried on release 2.0. The spare groups
   and revision pairs are checked by the floorplan check, not by a change.
 
@@ -1148,8 +1166,9 @@ These weaknesses stay open.
   - chip 15, ``u_scan_sequencer.beat`` never reset, and chip 96,
     ``u_pass_controller.finish_decoding`` inverted in the logic of
     ``stored_corrected``
-  - partition 7, 99 and 103 (burst status never reset, the search's
-    output_free and the flag update's all_written)
+  - partition 7 and 103 (burst status never reset, and the flag update's
+    all_written); partition 99 (the search's output_free) is caught since
+    8450150 by the testbench's stall block
 
   For each of them no input at the pins was found that tells them from the
   design (``runs/release-1.0.rst``, section Mutants). Chip 24 and partition
@@ -1159,19 +1178,21 @@ These weaknesses stay open.
 - The partition's rtl check leaves 42 registers of Chien positions 1 to 3
   undecided in its proof. They rest on its random runs, and ``make equiv``
   proves the placed netlist equal to the RTL.
-- The chip's ECO stage selects endpoints by the flow's own extraction, which
-  read -0.003 ns on the path where sign-off read -0.015 ns. An endpoint
-  0.02 ns above zero in the flow could still miss in sign-off. In release-4
-  the ECO, reading the fast corner's SPEF, found +0.053 ns as the worst
-  test-mode hold, where sign-off gave +0.045 ns and the flat timing
-  +0.033 ns.
+- The chip's ECO stage selects endpoints by the flow's own extraction. Up to
+  release-6 that extraction carried a tenth of the kit's via resistance, and
+  read test-mode hold up to 0.074 ns better than sign-off (drcfix-1: +0.022
+  ns where sign-off read -0.052 ns). With the kit's via resistance, the ECO
+  stage of release-7 read +0.063 ns as the worst test-mode hold at the fast
+  corner, where sign-off read +0.060 ns. The floor of 0.02 ns still leaves
+  only a few picoseconds beyond that difference, and the placement
+  estimates keep the platform's via figures.
 - The sign-off bench's eleven runs take about 32 s on an idle machine against
   the 40 s that the sign-off command allows, and took 49 s on a loaded one.
 - The macro channels are 142.9 um, wider than the 80 to 100 um first
   planned, because narrower channels would set the macro ring inside the
   core edge and leave an unused strip behind the macros.
 - From release 2.0 every SRAM clock pin is within 150 um of its leaf driver
-  (137.1 um at most in release-6), and three SRAMs have leaf buffers of
+  (136.0 um at most in release-7), and three SRAMs have leaf buffers of
   their own, so their clock pins and stations share the branch but not the
   last buffer.
 - The partition's configuration does not check density, so its own sign-off

@@ -6,11 +6,12 @@ Release 2.0
 ===========
 
 Release 2.0 is a new base of all layers, built so that a later change of
-metal and via layers alone can add logic and mark the part. It was built from
-a clean checkout in run release-6 (``runs/release-2.0.rst``), and it is not
-signed off: the partition gives SIGNOFF PASS, and the chip fails its drc
-check on two Metal2 spacing markers at u_bis's pin edge, which stand in
-signoff/pending. Release 1.1 stays buildable from commit de00cfa.
+metal and via layers alone can add logic and mark the part. It was built and
+signed off from a clean checkout of 3d1bf2d in run release-7
+(``runs/release-2.0.rst``): SIGNOFF PASS for the partition and for the chip,
+with nothing pending. The run before it, release-6, had left the chip's drc
+check open on two Metal2 spacing markers at u_bis's pin edge. Release 1.1
+stays buildable from commit de00cfa.
 
 What changed
 ------------
@@ -26,7 +27,13 @@ What changed
   open, spare flip-flops outside the scan chains (Hawfinch-ECC
   specification, section Spare cells).
 - The SRAMs' tied inputs share tie cells, at most 8 pins within 40 um of
-  edge each.
+  edge each, except u_bis's (the 256x16 macro), which keep a tie cell each:
+  shared tie nets along its pin edge broke the Metal2 spacing rule M2.b in
+  release-6.
+- The final and ECO stages extract the routed wires with the technology
+  LEF's via resistance. The platform's RC settings had put a tenth of it in
+  the layout database, and the ECO stage had read a test-mode hold miss of
+  0.052 ns as 0.022 ns of slack.
 - Every SRAM clock pin sits on a clock leaf whose buffer is within 150 um;
   the clock report checks it.
 - The timing views of both levels are written underated by an explicit
@@ -46,13 +53,13 @@ Before and after
 
    * - Figure
      - Release 1.1 (release-5)
-     - Release 2.0 (release-6)
+     - Release 2.0 (release-7)
    * - Placed cells, partition and chip
      - 32,628 and 17,119 (release-4)
-     - 33,060 and 16,375
+     - 33,060 and 16,443
    * - Final cells, partition and chip
      - 34,131 and 20,436
-     - 34,678 and 19,555
+     - 34,678 and 19,150
    * - Spare cells, partition
      - none
      - 425 in 25 groups: 50 inv_2, 50 nand2, 50 xor2, 25 each of nor2,
@@ -63,32 +70,33 @@ Before and after
        sdfrbpq_1, 43 each of nor2, a21oi, o21ai, mux2 and buf_4, 258 tielo
    * - Tie cells in the chip
      - 2,184 (about 2,170 at the SRAM pins)
-     - 576 (288 at the SRAM pins, 258 in spare groups, 16 revision bits)
+     - 686 (396 at the SRAM pins, 126 of them at u_bis; 258 in spare
+       groups; 16 revision bits)
    * - Utilization, partition and chip (sign-off)
      - 64.7% and 58.6%
      - 65.4% and 58.6%
    * - Worst setup, partition and chip
      - +1.527 ns and +0.722 ns
-     - +1.588 ns and +0.667 ns
+     - +1.588 ns and +0.758 ns
    * - Worst hold, partition and chip
      - +0.093 ns and +0.045 ns
-     - +0.097 ns and +0.038 ns
+     - +0.097 ns and +0.060 ns
    * - Flat timing, setup and hold
      - +0.594 ns and +0.033 ns
-     - +0.406 ns and +0.045 ns
+     - +0.667 ns and +0.036 ns
    * - Core clock insertion and skew, slow
      - 2.713 ns and 0.216 ns
-     - 2.737 ns and 0.294 ns
+     - 2.603 ns and 0.257 ns
    * - Workload power, chip and partition
      - 67.74 mW and 11.12 mW
-     - 67.62 mW and 11.11 mW
+     - 67.47 mW and 11.11 mW
    * - Leakage, partition and chip, typical corner
      - not recorded
-     - 7.81 uW and 11.81 uW (sign-off power check), of which the spare cells
+     - 7.81 uW and 11.78 uW (sign-off power check), of which the spare cells
        0.06 and 0.16 uW (spares-1)
    * - Static IR drop, chip and partition
      - 0.473% and 0.042%
-     - 0.472% and 0.039%
+     - 0.459% and 0.039%
    * - Mutants caught, partition and chip (all, control)
      - 29 of 30 and 18 of 20; 29 of 30 and 19 of 20
      - 29 of 30 and 19 of 20; 29 of 30 and 19 of 20
@@ -99,9 +107,9 @@ Before and after
 What was run and what was not
 -----------------------------
 
-Run release-6 ran ``make signoff`` and ``make handoff`` from a clean checkout:
+Run release-7 ran ``make signoff`` and ``make handoff`` from a clean checkout:
 both levels to GDS, the sign-off command at both levels, and the project's own
-scripts. ``make mutant-proofs`` was run proof by proof during the work and
+scripts with their bad inputs. ``make mutant-proofs`` was run proof by proof during the work and
 not as a whole (about two and a half hours). No silicon has been built or
 measured, and the metal-only change that the spares and revision bits allow
 has not been tried.
@@ -109,11 +117,13 @@ has not been tried.
 What stays open
 ---------------
 
-The README's section What is closed and what is open lists them: the chip's
-two drc markers, the surviving mutants chip 15 and 96 and partition 7 and 103, the undecided rtl
+The README's section What is closed and what is open lists them: the
+surviving mutants chip 15 and 96 and partition 7 and 103, the undecided rtl
 points, scaled corner parasitics, the 142.9 um channels, the chip's spare
 share and the spare-free channels, the delay chains at the tester pads and
-their margin, and three SRAMs on leaf buffers of their own.
+their margin, three SRAMs on leaf buffers of their own, the platform's via
+figures in the estimates before routing, and u_bis's tie cells chosen by
+macro type with no check of the kit's pin layouts in the flow.
 
 Release 1.1
 ===========

@@ -86,7 +86,8 @@ Every memory is a two-port macro behind its own wrapper. Port A only reads
 and port B only writes, with the bit mask. A_DLY and B_DLY are tied to 1.
 The BIST inputs are tied inactive, and the unused inputs of each port (port
 A's data, mask and write enable, port B's read enable) are tied to 0. Up to
-eight tied pins of one macro share a tie cell (see Size).
+eight tied pins of one macro share a tie cell, except at the 256x16 macro
+(u_bis), whose tied pins keep a tie cell each (see Size).
 
 .. list-table::
    :header-rows: 1
@@ -894,8 +895,8 @@ partition and 9,000 in the rest of the core. At CHIEN_POSITIONS = 4 the
 design places 49,747 standard cells, 32,628 in the partition and 17,119 at
 the chip level (placed stages of run release-3), so the planned
 size is about 50,000 cells. Release 2.0 places 33,060 in the partition and
-16,375 at the chip level (run release-6), with 425 and 946 spare cells and
-about 1,600 fewer tie cells at the SRAM pins. The design is neither padded
+16,443 at the chip level (run release-7), with 425 and 946 spare cells and
+about 1,500 fewer tie cells in the chip (686, against 2,184 with a tie cell a pin in run ties-1). The design is neither padded
 nor cut to reach a figure. Two positions, the value nearest the first estimate, save about
 2,100 cells but miss the turnaround limit in the workload (search positions
 record in runs/), so 4 stays.
@@ -940,9 +941,10 @@ registers or macro pins it feeds.
    * - Chip, tie cells and input logic at the SRAM pins
      - 445
      - 0
-     - 288 tie cells hold the SRAMs' 2,160 tied inputs (run ties-2).
-       Release 1.0 gave nearly every pin a tie cell of its own and counted
-       2,300 cells here (run release-3).
+     - 288 tie cells hold the SRAMs' 2,160 tied inputs (run ties-2),
+       396 from release 2.0's run release-7, where u_bis's 126 tied pins
+       keep a cell each. Release 1.0 gave nearly every pin a tie cell of
+       its own and counted 2,300 cells here (run release-3).
    * - Chip, flag port, drain, scan sequencer, deinterleaver, correction
        distributor
      - 9,320
@@ -968,6 +970,15 @@ Eight is the fanout limit of the standard cells' Liberty. Placement pulls
 each tie cell to its pins, and repair may neither split nor merge these
 cells. Logic that shares a constant with the SRAM pins, such as the reset
 synchronizers, keeps its own tie cell.
+
+The 256x16 macro, u_bis, is the exception: each of its 126 tied pins keeps a
+tie cell of its own. In run release-6 the shared tie nets ran along its pin
+edge with short Metal2 jogs between the pins, and the sign-off command's
+design rule deck found two Metal2 space or notch markers (M2.b) there,
+against the kit's layout of the pins, which the router's abstract of the
+macro does not show. With one cell a pin no tie wire runs along that edge,
+and runs dev-7 and release-7 had no marker. The chip then holds 396 tie
+cells at the SRAM pins instead of 288.
 
 A gate must never join a supply rail directly, only through a tie cell, and
 the tie net's wire then counts against the gates on it for the antenna
@@ -1561,10 +1572,11 @@ revision pairs fail.
 
 The chip's limit of 18,000 cells applies to its synthesized netlist, which
 the sign-off size check counts, and the partition counts apart. That netlist
-holds 12,002 cells in release 2.0 (run release-6) and no spares, because
+holds 12,002 cells in release 2.0 (runs release-6 and release-7) and no spares, because
 the spares are added in layout. The placed and routed counts are larger and
-are given for information only. The placed chip holds 16,375 cells with its
-spares and the routed chip 19,555 (run release-6),
+are given for information only. The placed chip holds 16,443 cells with its
+spares and the routed chip 19,150 (run release-7; 16,375 and 19,555 in run
+release-6, before u_bis's tie cells and the extraction change),
 because the clock trees and timing repair add cells after placement. The
 chip's spare share is well above the partition's because the rule of ECO 1
 beside the partition sets the density of the whole grid.

@@ -245,3 +245,156 @@ run after release-6, with ``signoff run --only drc,slack,lvs``. Its drc and lvs 
 so the markers come from the shared tie nets at u_bis. Its placement differs, though, and its slack check
 read a new test-mode hold miss of -0.052 ns from the host port's transfer toggle to its synchronizer at the
 fast corner, so that change needs a further layout run and a clean-checkout sign-off before it can land.
+
+Run dev-7: via resistance and the u_bis ties
+--------------------------------------------
+
+Run drcfix-1's hold miss came from the flow's extraction, not from its placement. The flow's session read
+the path from transfer_toggle to its synchronizer at +0.022 ns on the flow's fast SPEF, and at -0.052 ns,
+as sign-off did, on sign-off's SPEF of the same layout. The two extractions use the same rules file; they
+differ in the vias. The platform's RC settings, which every stage reads when it opens, set 2 ohms a cut on
+Via1 to Via4 (0.4 and 0.22 on the top vias) in the database, and the extraction reads the cut layers from
+there, while the kit's technology LEF gives 20 ohms (4 and 2.2). On the capture branch of the core_clk tree
+one net came out at 180 ohms in the flow and 324 in sign-off, and the branch was 0.12 ns slower in
+sign-off at the fast corner. In test mode the host-clock branch, fed through the host clock multiplexer,
+reaches its registers about 0.37 ns before the core branch, so the paths from the host domain into the core
+domain's synchronizers carry the least hold slack, and the ECO stage, which pads those paths on its own
+extraction, saw them 0.074 ns too kindly.
+
+flow/common/extract.tcl now reads the cut layers' resistance from the technology LEF and puts it back on
+the database before each extraction: in the partition's and the chip's final stage, and in the chip's ECO
+stage. A scratch session that did the same on drcfix-1's database gave the 324 ohms of sign-off's SPEF on
+that net. ``make test-extract`` shows the reader failing on a LEF whose cut layers lack a resistance.
+The placement estimates keep the platform's via figures.
+
+Run dev-7 (commits 7569cfb and fb53775 in a development folder, then the pad list's database line) rebuilt
+both levels from synthesis with that change and with one tie cell a pin on the 256x16 macro, u_bis, which
+is the change of drcfix-1 keyed to the macro's type. The partition's final DEF is byte-equal to
+release-6's; its SPEF and routed views changed. The chip's final DEF holds 686 tie cells, 396 of them at the
+SRAMs and 126 of those at u_bis (18 there in release-6). The chip's ECO stage read +0.063 ns as the worst test-mode hold at the fast
+corner and added no cell; sign-off read +0.060 ns on the same layout. The sign-off runs of dev-7:
+
+.. code-block:: text
+
+   SIGNOFF PASS hawfinch_decoder: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+   hawfinch_chip, --only size,placement,routing,power,ir,slack,constrained,exceptions,bench,clocks,
+     parasitics,electrical,corners,sdc,crossings,macros,grid,structure,equiv,levels,goals --record:
+     21 passed; setup +0.758 ns, hold +0.060 ns, power 67.47 mW
+   hawfinch_chip, --only drc,lvs,antenna, with the M2.b row still in signoff/pending:
+     PASS  antenna      1 of 1 items passed, 81 s
+     ERROR lvs          25 of 26 items passed, 1454 s
+             error inside/hawfinch_decoder: nothing shows that this macro is clean: give its SPICE as
+             netlist, or give its gds and sign that off first
+     FAIL  drc          3 of 4 items passed, 5423 s
+             fail pending/rule/M2.b: nothing fails under the pending row hawfinch_chip:drc:rule/M2.b:
+             remove the row
+
+The drc deck found no marker: its one failed item asked for the pending row to go, and commit 3d1bf2d
+removed it. The chip's lvs stopped at the partition's item alone, because the partition's own run on the
+new GDS (the fill step writes a new file) had not yet finished when it started; every other lvs item
+passed. The record run was repeated once the partition's run had passed, since the chip's power counts
+the partition's run (56.36 mW without it, 67.47 mW with it), and it wrote the chip's rows of
+runs/signoff.csv; the partition's rows are unchanged. The project's own scripts also passed on dev-7's
+build, except the pad list, which named release-6's DEF until ``make pad-list`` wrote the new database
+line.
+
+Run release-7
+-------------
+
+Run release-7 rebuilt both levels from a clean clone of 3d1bf2d beside the project's working folder, with
+the clone's build/ linked to an empty folder, an empty HOME and only PATH, PDK_ROOT, PDK, FLOW_HOME and
+PYTHON_EXE set, and ran ``make signoff`` and then ``make handoff``. The record rows were in that commit;
+nothing was copied into the clone. ``make signoff`` started at 23:45 and ended at 01:45 with exit 0, the
+partition's sign-off taking about 40 minutes and the chip's 57, its drc check alone 3,387 s. Both levels'
+final DEF files and netlists are byte-equal to dev-7's.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1488 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS hawfinch_decoder: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+   PASS  lvs          25 of 25 items passed, 1364 s
+   PASS  mutants      2 of 2 items passed, 1394 s
+   PASS  drc          3 of 3 items passed, 3387 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hawfinch_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+The project's own scripts, in the same ``make signoff``:
+
+.. code-block:: text
+
+   clock: pass slow insertion: 2.603 ns from the pad over 9175 sinks, limit 3.5 ns
+   clock: pass slow skew: 0.257 ns, limit 0.6 ns
+   clock: pass slow sram_leaf: 20 SRAM clock pins, farthest 136.0 um from its leaf driver, limit 150 um
+   clock: pass fast insertion: 1.141 ns from the pad over 9175 sinks, limit 3.5 ns
+   clock: pass fast skew: 0.126 ns, limit 0.6 ns
+   test: the clock report failed on the late partition feed as it must
+   test: the clock report failed on the SRAM clock pin on a far leaf as it must
+   check: hawfinch_decoder: 10 checks, 0 missed
+   check: hawfinch_chip: 21 checks, 0 missed
+   Verdict: EQUIVALENT (exit 0)
+   flat: PASS func slow: setup 0.667 ns, hold 0.268 ns
+   flat: PASS shift slow: setup 21.403 ns, hold 0.230 ns
+   flat: PASS func fast: setup 2.962 ns, hold 0.055 ns
+   flat: PASS shift fast: setup 23.443 ns, hold 0.036 ns
+   scan: all 9460 scan flip-flops are on a chain, and the 111 spare flip-flops on none
+   scan shift: PASS (chains of 2365 2365 2365 2365 flip-flops)
+   four-state: 5414 checks, every control output known
+   loop-latency check passed
+   pads: doc/pad_list.rst matches build/hawfinch_chip/final.def in all 6 tables
+   bus: 83 segments of 21 buses, 8 of them at the partition edge, worst setup 2.697 ns, worst hold 0.123 ns
+   test: the cut resistance reader failed on a LEF without cut resistances as it must
+   test: the scan trace failed on u_core/u_deinterleaver/u_rc_capture/symbol_data[1]$_DFF_PN0_, renamed as a
+     spare on chain 0, as it must
+
+``make handoff`` wrote 31 files; SOURCE reads ``hawfinch-ecc 3d1bf2d``, with no changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-6
+     - release-7
+   * - Chip setup and hold (sign-off)
+     - +0.667 ns and +0.038 ns
+     - +0.758 ns and +0.060 ns
+   * - Partition setup and hold (sign-off)
+     - +1.588 ns and +0.097 ns
+     - the same (same layout)
+   * - Flat timing, setup and hold
+     - +0.406 ns and +0.045 ns
+     - +0.667 ns and +0.036 ns
+   * - Core clock insertion and skew, slow; fast
+     - 2.737 and 0.294 ns; 1.095 and 0.114 ns
+     - 2.603 and 0.257 ns; 1.141 and 0.126 ns
+   * - Farthest SRAM clock pin from its leaf driver
+     - 137.1 um
+     - 136.0 um
+   * - Workload power, chip (partition)
+     - 67.62 mW (11.11 mW)
+     - 67.47 mW (11.11 mW)
+   * - Static IR drop, chip and partition
+     - 0.472% and 0.039%
+     - 0.459% and 0.039%
+   * - Cells, chip: placed stage, sign-off
+     - 16,375 and 19,555
+     - 16,443 and 19,150
+   * - Tie cells in the chip (at the SRAM pins)
+     - 576 (288)
+     - 686 (396)
+   * - Bus report, worst setup and hold
+     - +3.575 ns and +0.138 ns
+     - +2.697 ns and +0.123 ns
+   * - Chip drc markers
+     - 2 (M2.b)
+     - 0
+
+Mutants (29 of 30 and 19 of 20 at both levels), coverage, the bench and gatesim gave release-6's figures,
+since the RTL did not change.
+
+Run ci-7 ran ``.ci/run`` on a clean clone of 3d1bf2d with an empty HOME while release-7 ran: CI PASS in
+32 minutes, the hand mutants of bit 6 and REVISION all caught (104 s).
+
+After release-7 the floorplan check was changed to leave fill cells out of its utilization (754fc68) and
+CI runs its simulations beside the layout steps; neither touches the layout, and release-7 did not run
+them.

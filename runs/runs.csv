@@ -81,3 +81,6 @@ int-1,hawfinch_chip,final,rtl/,0.182,0.000,0.068,0,0,19735,444361,58.6,release-2
 exp-2,hawfinch_chip,final,rtl/,0.508,0.000,0.064,0,0,19555,442637,58.6,release-2.0.rst
 release-6,hawfinch_decoder,signoff,rtl/,1.588,0.000,0.097,0,0,34678,630789,65.4,release-2.0.rst
 release-6,hawfinch_chip,signoff,rtl/,0.667,0.000,0.038,0,2,19555,442637,58.6,release-2.0.rst
+dev-7,hawfinch_chip,signoff,rtl/,0.758,0.000,0.060,0,0,19150,440066,58.6,release-2.0.rst
+release-7,hawfinch_decoder,signoff,rtl/,1.588,0.000,0.097,0,0,34678,630789,65.4,release-2.0.rst
+release-7,hawfinch_chip,signoff,rtl/,0.758,0.000,0.060,0,0,19150,440066,58.6,release-2.0.rst
