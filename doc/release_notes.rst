@@ -109,8 +109,9 @@ What was run and what was not
 
 Run release-7 ran ``make signoff`` and ``make handoff`` from a clean checkout:
 both levels to GDS, the sign-off command at both levels, and the project's own
-scripts with their bad inputs. ``make mutant-proofs`` was run proof by proof during the work and
-not as a whole (about two and a half hours). No silicon has been built or
+scripts with their bad inputs. ``make mutant-proofs`` was run proof by proof during the work, and
+once whole after release-7 (run proofs-7, 119 minutes, exit 1 with 5 of its 13
+proofs as expected; ``runs/release-2.0.rst``). No silicon has been built or
 measured, and the metal-only change that the spares and revision bits allow
 has not been tried.
 

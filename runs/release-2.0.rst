@@ -398,3 +398,33 @@ Run ci-7 ran ``.ci/run`` on a clean clone of 3d1bf2d with an empty HOME while re
 After release-7 the floorplan check was changed to leave fill cells out of its utilization (754fc68) and
 CI runs its simulations beside the layout steps; neither touches the layout, and release-7 did not run
 them.
+
+Run proofs-7: the mutant proofs as a whole
+------------------------------------------
+
+After release-7, ``make mutant-proofs THREADS=7 CPUS=8-14`` ran all 13 proofs in one call, in the
+development folder at 49189dd's RTL (the same as 3d1bf2d's), with a budget of 1,800 s a proof. It took
+119 minutes and exited 1:
+
+.. code-block:: text
+
+   unchanged_partition      partition   expected equal    equal      123 s  PASS
+   unchanged_chip           chip        expected equal    equal       20 s  PASS
+   chip_15                  chip        expected equal    differ      36 s  FAIL
+   chip_15_idle_inputs      chip        expected equal    undecided  378 s  FAIL
+   decoder_rd_beat          partition   expected equal    undecided 1747 s  FAIL
+   chip_96                  chip        expected equal    undecided  445 s  FAIL
+   partition_7              partition   expected equal    differ     332 s  FAIL
+   partition_7_in_chip      chip_whole  expected equal    undecided 1481 s  FAIL
+   partition_99             partition   expected differ   differ     171 s  PASS
+   partition_103            partition   expected equal    undecided 1679 s  FAIL
+   control_partition_7_set  partition   expected differ   differ     249 s  PASS
+   control_chip_15_stuck    chip        expected differ   undecided  422 s  FAIL
+   control_chip_96_fill     chip        expected differ   differ      34 s  PASS
+   mutants: FAIL, 8 of 13 as not expected
+
+The verdicts agree with the proofs run one at a time above: chip 15 and partition 7 differ only from
+states that the core never makes, and chip 96, partition 103 and the stuck chip 15 control end with no
+answer. decoder_rd_beat, which checks that the partition reads rd_beat only with rd_valid and on which
+the harness of chip_15_idle_inputs rests, also ended with no answer, so that harness stands on an
+unproved assumption. The run shared the machine with release-7's sign-off for its first 65 minutes.
