@@ -428,3 +428,8 @@ states that the core never makes, and chip 96, partition 103 and the stuck chip 
 answer. decoder_rd_beat, which checks that the partition reads rd_beat only with rd_valid and on which
 the harness of chip_15_idle_inputs rests, also ended with no answer, so that harness stands on an
 unproved assumption. The run shared the machine with release-7's sign-off for its first 65 minutes.
+
+Run ci-8 ran ``.ci/run`` on a clean clone of b2ef03a, the last commit before this record, with an empty
+HOME on an otherwise idle machine: CI PASS in 21 min 41 s. The function checks took 374 s and 340 s one
+after the other, then the layout steps (flow 229 s, equivalence 150 s, early checks, floorplan and bad
+inputs) ran beside the simulations (unit tests 370 s, hand mutants 110 s, loop latency 26 s).
