@@ -528,16 +528,32 @@ test-clock-sram: $(CLOCK_INPUTS)
 # The partition's run must end before the chip's, whose levels, lvs and power checks read its report.
 CORNER_SPEFS := $(foreach corner,$(CORNERS),$(DECODER_DIR)/final_$(corner).spef $(CHIP_DIR)/final_$(corner).spef)
 
+# Every item runs even when an earlier one fails, so that one failure hides no other; the summary at the end
+# gives a line for each, and make fails if any item did. A sign-off run counts by its exit status and shows its
+# verdict line, so an OPEN verdict is listed as such.
+SIGNOFF_LOGS := $(BUILD)/signoff/logs
+signoff_item = { { $(2); echo $$? > $(SIGNOFF_LOGS)/$(1).status; } 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; \
+  status=$$(cat $(SIGNOFF_LOGS)/$(1).status 2>/dev/null || echo 1); \
+  verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOGS)/$(1).log | tail -n 1); \
+  if [ "$$status" = 0 ]; then word=PASS; else word=FAIL; fi; \
+  echo "$$word  $(1)$${verdict:+: $$verdict}" >> $(SIGNOFF_LOGS)/summary.txt; }
+
+SIGNOFF_SCRIPTS ?= clock-report test-clock-report test-clock-sram check-floorplan equiv four-state loop-latency \
+                   check-pad-list bus-report test-extract
+SIGNOFF_FINAL_SCRIPTS ?= flat-timing scan-shift test-scan-trace-spare
+
 signoff: gds-decoder routed-views-decoder gds-chip $(CORNER_SPEFS)
-	signoff run signoff/$(DECODER).toml -j 8 --out $(BUILD)/signoff/$(DECODER)
-	signoff run signoff/$(CHIP).toml -j 8 --out $(BUILD)/signoff/$(CHIP)
-	$(MAKE) --no-print-directory clock-report test-clock-report test-clock-sram check-floorplan equiv
-	$(MAKE) --no-print-directory flat-timing scan-shift CHIP_FINAL_NETLIST=$(CHIP_DIR)/final.v \
-	  DECODER_FINAL_NETLIST=$(DECODER_DIR)/final.v CHIP_FINAL_SPEF=$(CHIP_DIR)/final_%.spef \
-	  DECODER_FINAL_SPEF=$(DECODER_DIR)/final_%.spef
-	$(MAKE) --no-print-directory four-state loop-latency check-pad-list bus-report test-extract
-	$(MAKE) --no-print-directory test-scan-trace-spare CHIP_FINAL_NETLIST=$(CHIP_DIR)/final.v \
-	  DECODER_FINAL_NETLIST=$(DECODER_DIR)/final.v
+	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	$(call signoff_item,signoff-$(DECODER),signoff run signoff/$(DECODER).toml -j 8 --out $(BUILD)/signoff/$(DECODER))
+	$(call signoff_item,signoff-$(CHIP),signoff run signoff/$(CHIP).toml -j 8 --out $(BUILD)/signoff/$(CHIP))
+	$(foreach item,$(SIGNOFF_SCRIPTS),$(call signoff_item,$(item),$(MAKE) --no-print-directory $(item));)
+	$(foreach item,$(SIGNOFF_FINAL_SCRIPTS),\
+	  $(call signoff_item,$(item),$(MAKE) --no-print-directory $(item) CHIP_FINAL_NETLIST=$(CHIP_DIR)/final.v \
+	    DECODER_FINAL_NETLIST=$(DECODER_DIR)/final.v CHIP_FINAL_SPEF=$(CHIP_DIR)/final_%.spef \
+	    DECODER_FINAL_SPEF=$(DECODER_DIR)/final_%.spef);)
+	@echo "make signoff: summary"
+	@cat $(SIGNOFF_LOGS)/summary.txt
+	@! grep -q '^FAIL' $(SIGNOFF_LOGS)/summary.txt
 
 MODES := func shift
 

@@ -433,3 +433,14 @@ Run ci-8 ran ``.ci/run`` on a clean clone of b2ef03a, the last commit before thi
 HOME on an otherwise idle machine: CI PASS in 21 min 41 s. The function checks took 374 s and 340 s one
 after the other, then the layout steps (flow 229 s, equivalence 150 s, early checks, floorplan and bad
 inputs) ran beside the simulations (unit tests 370 s, hand mutants 110 s, loop latency 26 s).
+
+make signoff after release-7
+----------------------------
+
+In release-6, ``make signoff`` stopped at the chip's drc failure, and the project's own scripts had to be
+run by hand. The target now runs both sign-off runs and every script even when one fails, logs each in
+``build/signoff/logs``, prints one summary line for each, and fails if any item failed. It was seen with a
+stand-in ``signoff`` command that printed a failing verdict: both runs were listed as FAIL, the scripts
+given on the command line still ran and passed, and make exited non-zero. A script target that does not
+exist was listed as FAIL too, and with a stand-in that passed and real scripts that passed, make exited 0.
+Release-7 ran the earlier form of the target; the new one has not yet run a whole sign-off.
