@@ -25,7 +25,7 @@ RTL_FILES    = $(wildcard $(addsuffix /*.sv,$(RTL_DIRS)))
         grt-chip route-chip eco-chip final-chip gds-chip views-chip pictures-routed clock-report test-clock-report test-clock-sram signoff handoff \
         check-floorplan decoder-sizes unit-sizes test-check-floorplan test-gate clean FORCE \
         routed-views-shift-decoder check-shift-views test-shift-views handoff-sdc test-handoff-sdc hand-mutants mutant-proofs spares-picture \
-        test-scan-trace-spare test-extract
+        test-scan-trace-spare test-extract pin-edge-jogs
 .DELETE_ON_ERROR:
 
 all: place-decoder views-decoder place-chip check-floorplan
@@ -539,7 +539,7 @@ signoff_item = { { $(2); echo $$? > $(SIGNOFF_LOGS)/$(1).status; } 2>&1 | tee $(
   echo "$$word  $(1)$${verdict:+: $$verdict}" >> $(SIGNOFF_LOGS)/summary.txt; }
 
 SIGNOFF_SCRIPTS ?= clock-report test-clock-report test-clock-sram check-floorplan equiv four-state loop-latency \
-                   check-pad-list bus-report test-extract
+                   check-pad-list bus-report test-extract pin-edge-jogs
 SIGNOFF_FINAL_SCRIPTS ?= flat-timing scan-shift test-scan-trace-spare
 
 signoff: gds-decoder routed-views-decoder gds-chip $(CORNER_SPEFS)
@@ -751,6 +751,13 @@ scan-shift: $(CHIP_FINAL_NETLIST) $(DECODER_FINAL_NETLIST) $(CHIP_SCAN_CHAINS)
 	  SCAN_CHAINS=$(CHIP_SCAN_CHAINS) SCAN_DIR=$(SCAN_FLAT_DIR)/scan SCAN_FOUR_STATE="$(SCAN_FOUR_STATE)" \
 	  SCAN_CELL_LIB=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  tests/scan/run_scan_shift.sh
+
+# Metal2 along the SRAM pin edges of the routed chip
+# The SRAM abstracts leave out 0.26 um of each pin's Metal2 behind its port, so a wire that runs inside the
+# pin edge can make a notch against it that the router cannot see. The query fails on such a notch.
+PIN_EDGE_DEF ?= $(CHIP_DIR)/final.def
+pin-edge-jogs: $(PIN_EDGE_DEF)
+	python3 scripts/pin_edge_jogs.py --def $(PIN_EDGE_DEF) --lef $(SRAM_LEFS) --band 0.48
 
 # The scan trace on a bad input: a chained flip-flop renamed as a spare
 test-scan-trace-spare: $(CHIP_FINAL_NETLIST) $(DECODER_FINAL_NETLIST) $(CHIP_SCAN_CHAINS)

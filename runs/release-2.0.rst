@@ -444,3 +444,93 @@ stand-in ``signoff`` command that printed a failing verdict: both runs were list
 given on the command line still ran and passed, and make exited non-zero. A script target that does not
 exist was listed as FAIL too, and with a stand-in that passed and real scripts that passed, make exited 0.
 Release-7 ran the earlier form of the target; the new one has not yet run a whole sign-off.
+
+The M2.b markers at their cause
+-------------------------------
+
+The markers of release-6 were traced to the SRAM abstracts. In the kit's GDS, each pin's Metal2 is a
+strip 0.26 um wide that runs 8.7 um into the macro, while the LEF gives only the port (0 to 0.26 um deep)
+and an obstruction from 0.52 um on. A 0.26 x 0.26 um square of pin metal behind every port is hidden from
+the router: 212 at the 256x16 macro and 380 at the 1024x32. At u_bis (turned W, pin edge at
+x = 491.69 um) the shared tie nets ran on the Metal2 track at x = 491.52 um, 0.17 um inside the edge, and
+with their 0.20 um width reached 0.27 um deep, just past the port. Where such a wire passed the next pin of
+the same net, its edge faced that pin's hidden square across a notch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker
+     - Net
+     - Pin of the same net
+     - Notch (limit 0.21 um)
+   * - (491.34, 1116.10)
+     - tie_u_core_u_bis_low_net_9
+     - A_BIST_ADDR[7]
+     - 0.125 um
+   * - (491.37, 1063.67)
+     - tie_u_core_u_bis_low_net_6
+     - B_BIST_ADDR[7]
+     - 0.175 um
+
+A space and notch check in a scratch session reproduced both markers with the macro's GDS and found none
+with its LEF. No Metal2 track falls between 0.16 and 0.42 um inside the pin edges of the nine 1024x32
+macros, so no wire there reached past a port in either release.
+
+``make pin-edge-jogs`` (scripts/pin_edge_jogs.py) counts the Metal2 runs parallel to each SRAM pin edge,
+from 0.52 um inside to 0.48 um outside, those that reach past a port, and same-net notches under 0.21 um,
+and fails on a notch:
+
+.. code-block:: text
+
+   release-6 final DEF: total: 1558 runs in band, 11 past port, 7 past port on shared nets, 2 notch   (exit 1)
+   release-7 final DEF: total: 1626 runs in band, 11 past port, 1 past port on shared nets, 0 notch   (exit 0)
+
+Release-7 still has 11 runs past the ports at u_bis, one of them on a shared signal net (net1283, to A_REN
+and A_MEN) with no pin of its own net close enough to make a notch. One tie cell a pin at u_bis is
+therefore a fix of this run's nets, not of the cause. A Metal2 routing blockage over the hidden squares
+(0.26 to 0.52 um behind each port), made from the macros' pin shapes for every SRAM and kept in the ECO
+stage, would keep every later route off them; it has not been made yet.
+
+Tester-input hold, flow against sign-off
+----------------------------------------
+
+On release-7's routed chip, at the fast corner in test mode, the flow's timing of the tester inputs is 0.03
+to 0.04 ns more pessimistic than sign-off's, not more optimistic as the shift and ECO stages' comments had
+said (0.17 and 0.05 ns). A reproduction of sign-off's settings matched its slacks to the last digit
+(rc_valid 0.465366 ns, host_ready 0.748417 ns, rst_n removal 0.491785 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Flow, routed SPEF
+     - Flow, placement estimate
+     - Sign-off
+   * - rc_valid
+     - 0.4345
+     - 0.4315
+     - 0.4654
+   * - host_ready
+     - 0.7119
+     - 0.7197
+     - 0.7484
+   * - rst_n (removal)
+     - 0.4563
+     - 0.4479
+     - 0.4918
+   * - spi_mosi
+     - 0.1326
+     - 0.3757
+     - 0.1639
+
+The gap comes from the port nets. The flow's extraction gives each net from a port through its bond pad to
+its pad 1.442 pF of wire, and sign-off's has no entry for them; the core_clk pad carries the same load, so
+about 0.035 ns is left. Input transition, driving cell, uncertainty, derates and clock reconvergence
+pessimism are the same in both, and the flow's two-corner session gives the same fast-corner figures as a
+fast-only one. The timers also differ by up to 0.006 ns on the slew of the read-channel clock
+multiplexer. The placement estimates at the shift stage differ from the routed wires by -0.15 ns
+(rc_erasure) to +0.21 ns (spi_mosi), and that, not the pads, is what the 0.25 ns of extra margin covers.
+The stage comments now say so. Leaving the port nets out of the flow's timing SPEF would bring the routed
+figures within 0.006 ns of sign-off's; that has not been done. Why the extraction gives those nets 1.44 pF,
+and why host_ready's delay cells from the clock-tree stage became buffers at global route, were not
+determined.

@@ -47,8 +47,9 @@ report_worst_slack -min -digits 3
 set misses [find_timing_paths -path_delay min -slack_max $eco_hold_floor -group_path_count 20 -endpoint_path_count 1]
 
 # Hold the tester inputs' paths to a wider floor
-# Sign-off reads each input pad's pin with a lighter load than this session does, so a path from a tester input
-# comes out there up to 0.05 ns worse against the core_clk pad's, as host_ready to its sample register did.
+# Before the extraction took the kit's via resistance, sign-off read host_ready to its sample register 0.045 ns
+# worse than this stage did (int-1). Since then this stage reads these paths 0.03 to 0.04 ns worse than
+# sign-off, because its extraction loads the port-to-pad nets, which sign-off's does not.
 set seen [lmap path_end $misses {get_full_name [$path_end pin]}]
 foreach path_end [find_timing_paths -from [get_ports $tester_hold_ports] -path_delay min -slack_max $eco_tester_floor \
                     -group_path_count 20 -endpoint_path_count 1] {

@@ -39,9 +39,8 @@ puts "shift: scan_en behind [llength $scan_enable_delay] delay cells at its pad,
 # Delay each tester input at its pad until its worst test-mode hold slack is met
 # The repair below would otherwise fix each endpoint on its own branch, and where two of these inputs meet in one
 # gate it strings a second chain behind the first, which the functional setup of the read channel cannot afford.
-# One chain at the pad serves every branch. The margin is wider than the repair's, because sign-off reads these
-# paths up to 0.17 ns worse at the fast corner than the flow does, which times the board's driver and the pad's
-# input from the slow corner's views.
+# One chain at the pad serves every branch. The margin is wider than the repair's, because these paths are timed
+# here on placement estimates, which read spi_mosi's path 0.21 ns better than its routed wires do (release-7).
 set margin [expr {$hold_margin + $tester_hold_extra}]
 foreach port $tester_hold_ports {
   set pad_pin [[$block findInst u_pad_$port] findITerm p2c]
