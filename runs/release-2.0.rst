@@ -443,7 +443,14 @@ run by hand. The target now runs both sign-off runs and every script even when o
 stand-in ``signoff`` command that printed a failing verdict: both runs were listed as FAIL, the scripts
 given on the command line still ran and passed, and make exited non-zero. A script target that does not
 exist was listed as FAIL too, and with a stand-in that passed and real scripts that passed, make exited 0.
-Release-7 ran the earlier form of the target; the new one has not yet run a whole sign-off.
+Release-7 ran the earlier form of the target. At 350847f the new target ran in the development build
+(run target-1) with the stand-in for the sign-off command, which printed SIGNOFF PASS, and the project's
+real scripts: the shift and ECO stages ran again for their changed comments and gave release-7's final DEF
+byte for byte, and every one of the 14 scripts, pin-edge-jogs among them, gave a PASS line, in 12 minutes
+53 seconds. The new target has not yet run with the real sign-off command.
+
+Run ci-9 ran ``.ci/run`` on a clean clone of 350847f with an empty HOME, alone on the machine: CI PASS in
+22 min 9 s.
 
 The M2.b markers at their cause
 -------------------------------
