@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Design descriptions
 
-Writes designs/hawfinch_chip.json and designs/hawfinch_decoder.json from the RTL file lists below.
+Writes designs/hawfinch_chip.json, designs/hawfinch_decoder.json and designs/hawfinch_chip_eco.json from the RTL
+file lists below. The ECO's description names the patched copy of the RTL, testbench and test cases that make
+eco-sources writes.
 Run from the project root: python3 designs/gen_designs.py
 """
 
@@ -122,8 +124,19 @@ def decoder():
     }
 
 
+def eco():
+    """The chip on the patched copy in build/eco/src"""
+    content = chip()
+    patched = "build/eco/src/"
+    content["files"] = [patched + path for path in content["files"]]
+    content["bench"]["files"] = [patched + path for path in content["bench"]["files"]]
+    content["bench"]["inc"] = [patched + path for path in content["bench"]["inc"]]
+    content["bench"]["data"] = [patched + path for path in content["bench"]["data"]]
+    return content
+
+
 # Write the descriptions
-for name, content in (("hawfinch_chip", chip()), ("hawfinch_decoder", decoder())):
+for name, content in (("hawfinch_chip", chip()), ("hawfinch_decoder", decoder()), ("hawfinch_chip_eco", eco())):
     path = pathlib.Path("designs") / f"{name}.json"
     path.write_text(json.dumps(content, indent=2) + "\n")
     print(f"wrote {path}")
