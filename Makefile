@@ -541,6 +541,9 @@ signoff_item = { { $(2); echo $$? > $(SIGNOFF_LOGS)/$(1).status; } 2>&1 | tee $(
 SIGNOFF_SCRIPTS ?= clock-report test-clock-report test-clock-sram check-floorplan equiv four-state loop-latency \
                    check-pad-list bus-report test-extract pin-edge-jogs
 SIGNOFF_FINAL_SCRIPTS ?= flat-timing scan-shift test-scan-trace-spare
+# The ECO's own scripts, on its build after the base release's
+ECO_SIGNOFF_SCRIPTS ?= eco-checks eco-mutants eco-unverified-block test-eco-unverified-block eco-gds-xor \
+                       test-eco-gds-xor spare-reach test-spare-reach test-check-eco-floorplan
 
 signoff: gds-decoder routed-views-decoder gds-chip $(CORNER_SPEFS)
 	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
@@ -551,6 +554,9 @@ signoff: gds-decoder routed-views-decoder gds-chip $(CORNER_SPEFS)
 	  $(call signoff_item,$(item),$(MAKE) --no-print-directory $(item) CHIP_FINAL_NETLIST=$(CHIP_DIR)/final.v \
 	    DECODER_FINAL_NETLIST=$(DECODER_DIR)/final.v CHIP_FINAL_SPEF=$(CHIP_DIR)/final_%.spef \
 	    DECODER_FINAL_SPEF=$(DECODER_DIR)/final_%.spef);)
+	$(call signoff_item,eco,$(MAKE) --no-print-directory eco)
+	$(call signoff_item,signoff-$(CHIP)-eco,signoff run $(ECO_SIGNOFF) -j 8 --out $(BUILD)/signoff/$(CHIP)_eco)
+	$(foreach item,$(ECO_SIGNOFF_SCRIPTS),$(call signoff_item,$(item),$(MAKE) --no-print-directory $(item));)
 	@echo "make signoff: summary"
 	@cat $(SIGNOFF_LOGS)/summary.txt
 	@! grep -q '^FAIL' $(SIGNOFF_LOGS)/summary.txt
@@ -610,7 +616,7 @@ test-shift-views: $(DECODER_ROUTED_VIEWS)
 # Stand-alone constraints for the hand-off, written from the routed layouts and checked in a fresh timer session
 # against the project's constraints. The partition's differ by corner, the chip's are one file per mode.
 # An ECO's hand-off names its chip folder here
-HANDOFF_CHIP_DIR ?= $(CHIP_DIR)
+HANDOFF_CHIP_DIR ?= $(ECO_CHIP_DIR)
 HANDOFF_SDC_DIR := $(BUILD)/handoff-sdc
 DECODER_HANDOFF_SDCS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF_SDC_DIR)/$(DECODER).$(mode).$(corner).sdc))
 CHIP_HANDOFF_SDCS := $(foreach mode,$(MODES),$(HANDOFF_SDC_DIR)/$(CHIP).$(mode).sdc)
@@ -848,6 +854,42 @@ test-bus-report:
 	  $(BUS_DIR)/test/missing_pin.out
 	@echo "test: the bus report failed on a partition pin prefix that matches nothing, as it must"
 
+# ---------------------------------------------------------------- spare reach
+
+.PHONY: spare-reach test-spare-reach
+
+# Distance from every placed logic cell to its nearest spare group, on the final DEFs as they stand
+SPARE_REACH_DIR ?= $(BUILD)/spare-reach
+SPARE_REACH := python3 scripts/spare_reach.py --lef $(CELL_LEFS)
+
+spare-reach:
+	status=0; \
+	$(SPARE_REACH) --def $(CHIP_DIR)/final.def --level chip --out-dir $(SPARE_REACH_DIR) || status=1; \
+	$(SPARE_REACH) --def $(DECODER_DIR)/final.def --level partition --out-dir $(SPARE_REACH_DIR) || status=1; \
+	exit $$status
+
+# The reach check must fail on a cut DEF, on a chip without spares, on a pattern that matches no cell and over a
+# tight limit, and still print its table in the last case
+test-spare-reach:
+	mkdir -p $(SPARE_REACH_DIR)/test
+	head -c 5000000 $(DECODER_DIR)/final.def > $(SPARE_REACH_DIR)/test/cut.def
+	! $(SPARE_REACH) --def $(SPARE_REACH_DIR)/test/cut.def --level partition --out-dir $(SPARE_REACH_DIR)/test \
+	  > $(SPARE_REACH_DIR)/test/cut.out
+	grep '^spare-reach: FAIL cannot parse' $(SPARE_REACH_DIR)/test/cut.out
+	sed 's/spare_g/former_g/g' $(CHIP_DIR)/final.def > $(SPARE_REACH_DIR)/test/no_spares.def
+	! $(SPARE_REACH) --def $(SPARE_REACH_DIR)/test/no_spares.def --level chip --out-dir $(SPARE_REACH_DIR)/test \
+	  > $(SPARE_REACH_DIR)/test/no_spares.out
+	grep '^spare-reach: FAIL no spare groups' $(SPARE_REACH_DIR)/test/no_spares.out
+	! $(SPARE_REACH) --def $(CHIP_DIR)/final.def --level chip --interface 'host_port=u_core/u_host_port/*' \
+	  --out-dir $(SPARE_REACH_DIR)/test > $(SPARE_REACH_DIR)/test/no_match.out
+	grep '^spare-reach: FAIL interface host_port: u_core/u_host_port/\* matches no logic cell' \
+	  $(SPARE_REACH_DIR)/test/no_match.out
+	! $(SPARE_REACH) --def $(CHIP_DIR)/final.def --level chip --limit-um 100 --out-dir $(SPARE_REACH_DIR)/test \
+	  > $(SPARE_REACH_DIR)/test/limit.out
+	grep '^spare-reach: FAIL all logic: .* over the limit of 100 um' $(SPARE_REACH_DIR)/test/limit.out
+	grep -q '^all logic ' $(SPARE_REACH_DIR)/test/limit.out
+	@echo "test: the reach check failed on all four bad inputs as it must"
+
 # ---------------------------------------------------------------- pad list
 
 .PHONY: pad-list check-pad-list test-pad-list
@@ -879,7 +921,8 @@ test-pad-list:
 
 # ---------------------------------------------------------------- functional ECOs on the routed chip
 
-.PHONY: eco-sources eco-bench eco-synth eco-patch eco-final eco-gds eco-views
+.PHONY: eco-sources eco-bench eco-synth eco-patch eco-final eco-gds eco-views eco-base-check eco-mutants \
+        eco-unverified-block test-eco-unverified-block
 
 ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -900,6 +943,19 @@ eco-sources: $(ECO_SRC)/applied
 # The testbench's eleven runs on the patched RTL
 eco-bench: $(ECO_SRC)/applied
 	$(ECO_SRC)/tb/run_bench.sh
+
+# Hand mutants of STATUS bit 7 and REVISION on the patched RTL, each through the runs that can see it
+eco-mutants: $(ECO_SRC)/applied
+	eco/run_mutants.sh
+
+# The model must give the patched testbench's UNVERIFIED block, and must fail to on another case's block
+eco-unverified-block:
+	python3 eco/unverified_block.py
+
+test-eco-unverified-block:
+	mkdir -p $(ECO_DIR)/tests
+	! python3 eco/unverified_block.py tests/cases/failure.in.hex > $(ECO_DIR)/tests/unverified.out
+	grep '^unverified: FAIL' $(ECO_DIR)/tests/unverified.out
 
 # Synthesis of the patched chip RTL, with the base release's settings; this netlist is the ECO's reference
 ECO_RTL      := $(ECO_SRC)/rtl
@@ -926,17 +982,22 @@ ECO_LIBERTY := --liberty $(cell_lib_slow) --opaque $(io_lib_slow) $(sram_libs_sl
 ECO_LIMITS := --max-fanout 8 --spare-reach 250
 
 # Name prefix of the ECO's new cells and nets, one for each ECO on a base
-ECO_PREFIX ?= eco1_
+ECO_PREFIX ?= eco2_
+
+# A metal-only ECO (1) takes spare cells and keeps every cell of the base where it is; otherwise (0) the patch
+# places new cells and sweeps the gates that drive nothing
+ECO_METAL_ONLY ?= 1
 
 $(ECO_CHIP_DIR)/patch_script.sha: FORCE $(ECO_CHIP_DIR)/synth.v $(CHIP_DIR)/synth.v $(CHIP_DIR)/final.v $(CHIP_DIR)/final.def \
                                  scripts/eco_patch.py \
                                  $(DECODER_DIR)/routed_views/$(DECODER).lef
-	$(call stamp,$@,$(filter-out FORCE,$^),$(ECO_LIMITS) $(ECO_PREFIX))
+	$(call stamp,$@,$(filter-out FORCE,$^),$(ECO_LIMITS) $(ECO_PREFIX) $(ECO_METAL_ONLY))
 
 $(ECO_CHIP_DIR)/patch.tcl: $(ECO_CHIP_DIR)/patch_script.sha
 	mkdir -p $(@D)/logs
 	python3 scripts/eco_patch.py $(ECO_LIBERTY) --release $(CHIP_DIR)/synth.v --patched $(ECO_CHIP_DIR)/synth.v \
-	  --routed $(CHIP_DIR)/final.v --routed-def $(CHIP_DIR)/final.def $(ECO_LIMITS) --prefix $(ECO_PREFIX) --output $(@D)/patch.json \
+	  --routed $(CHIP_DIR)/final.v --routed-def $(CHIP_DIR)/final.def $(ECO_LIMITS) --prefix $(ECO_PREFIX) \
+	  $(if $(filter 1,$(ECO_METAL_ONLY)),--spares --cell-lef $(CELL_LEFS)) --output $(@D)/patch.json \
 	  --report $(@D)/patch.rpt --tcl $@.new > $(@D)/logs/patch_script.out 2>&1 || \
 	  { tail -20 $(@D)/logs/patch_script.out; exit 1; }
 	grep -E '^eco: [0-9]+ (register|logic)' $(@D)/logs/patch_script.out
@@ -951,17 +1012,26 @@ $(ECO_CHIP_DIR)/%: export LEF_FILES = $(CHIP_LEFS)
 $(ECO_CHIP_DIR)/%: export DECODER_SCAN_REPORT = $(DECODER_DIR)/scan_chains.rpt
 $(ECO_CHIP_DIR)/%: export RELEASE_SCAN_REPORT = $(CHIP_DIR)/scan_chains.rpt
 
-# Cells in, legalized with every other cell held, the changed nets routed again
-ECO_FLOW := $(CHIP_FLOW) flow/eco/settings.tcl flow/eco/patch.tcl flow/eco/place.tcl flow/eco/chains.tcl
+# Cells in, legalized with every other cell held, the changed nets routed again; or, metal-only, spares taken and
+# the changed nets routed again with every cell held
+ECO_STAGE := $(if $(filter 1,$(ECO_METAL_ONLY)),flow/eco/spares.tcl,flow/eco/patch.tcl)
+ECO_FLOW := $(CHIP_FLOW) flow/eco/settings.tcl flow/eco/common.tcl $(ECO_STAGE) flow/eco/place.tcl flow/eco/chains.tcl
+
+# A metal-only ECO starts from the base release's routed chip exactly
+ECO_BASE_DEF_SHA ?= eco/base_chip_def.sha256
+
+eco-base-check: $(CHIP_DIR)/final.def
+	@$(if $(filter 1,$(ECO_METAL_ONLY)),cd $(CHIP_DIR) && sha256sum -c $(abspath $(ECO_BASE_DEF_SHA)) \
+	  || { echo "eco: FAIL $(CHIP_DIR)/final.def is not the base release's"; exit 1; },true)
 
 $(ECO_CHIP_DIR)/patch.sha: FORCE $(ECO_FLOW) $(ECO_CHIP_DIR)/patch.tcl $(CHIP_DIR)/final.odb \
                           $(CHIP_DIR)/scan_chains.rpt $(DECODER_DIR)/scan_chains.rpt
 	$(call stamp,$@,$(filter-out FORCE,$^))
-$(ECO_CHIP_DIR)/patch.odb: $(ECO_CHIP_DIR)/patch.sha
+$(ECO_CHIP_DIR)/patch.odb: $(ECO_CHIP_DIR)/patch.sha | eco-base-check
 	mkdir -p $(@D)/reports
 	cp $(CHIP_DIR)/reports/grt.global_route.rpt $(@D)/reports/
-	$(call run_stage,$(@D),patch,flow/eco/patch.tcl,$(CHIP_DIR)/final.odb,$(CHIP_LATE) ECO_PATCH=$(@D)/patch.tcl)
-	grep '^eco:' $(@D)/logs/patch.out | tail -4
+	$(call run_stage,$(@D),patch,$(ECO_STAGE),$(CHIP_DIR)/final.odb,$(CHIP_LATE) ECO_PATCH=$(@D)/patch.tcl)
+	grep '^eco:' $(@D)/logs/patch.out | tail -6
 
 # Markers and test-mode hold on the patched wires, then fill, extraction and reports, by the chip's own stages
 $(ECO_CHIP_DIR)/eco.sha: FORCE $(CHIP_FLOW) flow/chip/eco.tcl $(ECO_CHIP_DIR)/patch.odb $(CHIP_SHIFT_SDC)
@@ -969,10 +1039,13 @@ $(ECO_CHIP_DIR)/eco.sha: FORCE $(CHIP_FLOW) flow/chip/eco.tcl $(ECO_CHIP_DIR)/pa
 $(ECO_CHIP_DIR)/eco.odb: $(ECO_CHIP_DIR)/eco.sha
 	$(call run_stage,$(@D),eco,flow/chip/eco.tcl,$(@D)/patch.odb,$(CHIP_FAST_ONLY) SDC_FILE=$(CHIP_SHIFT_SDC))
 
-$(ECO_CHIP_DIR)/final.sha: FORCE $(CHIP_FLOW) flow/chip/final.tcl $(ECO_CHIP_DIR)/eco.odb
+# A metal-only ECO adds no hold buffer, so its final stage follows the patch directly
+ECO_FINAL_INPUT := $(ECO_CHIP_DIR)/$(if $(filter 1,$(ECO_METAL_ONLY)),patch,eco).odb
+
+$(ECO_CHIP_DIR)/final.sha: FORCE $(CHIP_FLOW) flow/chip/final.tcl $(ECO_FINAL_INPUT)
 	$(call stamp,$@,$(filter-out FORCE,$^))
 $(ECO_CHIP_DIR)/final.odb: $(ECO_CHIP_DIR)/final.sha
-	$(call run_stage,$(@D),final,flow/chip/final.tcl,$(@D)/eco.odb,$(CHIP_LATE))
+	$(call run_stage,$(@D),final,flow/chip/final.tcl,$(ECO_FINAL_INPUT),$(CHIP_LATE))
 
 $(ECO_CHIP_DIR)/final.spef $(ECO_CHIP_DIR)/final.v $(ECO_CHIP_DIR)/final.def: $(ECO_CHIP_DIR)/final.odb
 $(ECO_CHIP_DIR)/scan_chains.rpt: $(ECO_CHIP_DIR)/patch.odb
@@ -1003,9 +1076,25 @@ eco-gds: $(ECO_CHIP_DIR)/final.gds $(ECO_CHIP_DIR)/signoff.odb
 
 # ---------------------------------------------------------------- ECO: all stages, checks and sign-off
 
-.PHONY: eco eco-checks eco-signoff check-eco-names test-eco-names eco-picture
+.PHONY: eco eco-checks eco-signoff check-eco-names test-eco-names eco-picture test-check-eco-floorplan
 
 eco: eco-gds $(ECO_CORNER_SPEFS) $(ECO_CHIP_DIR)/scan_chains.rpt
+
+# The floorplan check on the ECO chip must fail on a metal revision that the read nets do not give and on a taken
+# spare left out of the record
+test-check-eco-floorplan: $(ECO_CHIP_DIR)/final.def
+	mkdir -p $(ECO_DIR)/tests
+	awk '/^taken / && !dropped {dropped = 1; next} {print}' $(ECO_CHIP_DIR)/reports/patch.changes \
+	  > $(ECO_DIR)/tests/patch.changes
+	! CHECK_LEVEL=$(CHIP) CHECK_FLOW=chip CHECK_DEF=$(ECO_CHIP_DIR)/final.def LEF_FILES="$(CHIP_LEFS)" \
+	  CHECK_PARTITION_CHAINS=$(DECODER_DIR)/scan_chains.rpt CHECK_PARTITION_METRICS=$(DECODER_DIR)/placed.metrics \
+	  CHECK_TAKEN_SPARES=$(ECO_DIR)/tests/patch.changes CHECK_METAL_REVISION=0x00 \
+	  $(call open_layout,scripts/check_floorplan.tcl,$(ECO_DIR)/tests/bad_eco_floorplan.log) \
+	  > $(ECO_DIR)/tests/bad_eco_floorplan.out 2>&1
+	grep '^check: MISS' $(ECO_DIR)/tests/bad_eco_floorplan.out
+	grep -q '^check: MISS metal_value:.*0x01, 0x00 expected' $(ECO_DIR)/tests/bad_eco_floorplan.out
+	grep -q '^check: MISS spare_counts:' $(ECO_DIR)/tests/bad_eco_floorplan.out
+	@echo "test: the floorplan check failed on a wrong metal revision and a missing taken spare, as it must"
 
 # The ECO netlist must keep the flat names of synthesis: a new register or net written with its hierarchy and
 # bus characters unescaped reads back as a bus wire that the release's netlist does not declare
@@ -1020,7 +1109,7 @@ check-eco-names: $(ECO_CHIP_DIR)/final.v $(CHIP_DIR)/final.v
 # The name check must fail on a netlist with one register bit written as a bus bit
 test-eco-names: $(ECO_CHIP_DIR)/final.v $(CHIP_DIR)/final.v
 	mkdir -p $(ECO_DIR)/tests
-	sed 's/^\( *\)wire \\u_core\/u_registers\/status\[6\] ;/\1wire [6:0] \\u_core\/u_registers\/status ;/' \
+	sed 's/^\( *\)wire \\u_core\/u_registers\/status\[7\] ;/\1wire [7:0] \\u_core\/u_registers\/status ;/' \
 	  $(ECO_CHIP_DIR)/final.v > $(ECO_DIR)/tests/bus_name.v
 	! cmp -s $(ECO_CHIP_DIR)/final.v $(ECO_DIR)/tests/bus_name.v
 	! ( $(call eco_names,$(CHIP_DIR)/final.v,$(ECO_DIR)/tests/bus_name.v) ) > $(ECO_DIR)/tests/bus_name.out
@@ -1032,6 +1121,8 @@ eco-checks: eco check-eco-names test-eco-names
 	$(MAKE) --no-print-directory clock-report CLOCK_CHIP_DIR=$(ECO_CHIP_DIR) CLOCK_DIR=$(ECO_DIR)/clocks
 	CHECK_LEVEL=$(CHIP) CHECK_FLOW=chip CHECK_DEF=$(ECO_CHIP_DIR)/final.def LEF_FILES="$(CHIP_LEFS)" \
 	  CHECK_PARTITION_CHAINS=$(DECODER_DIR)/scan_chains.rpt CHECK_PARTITION_METRICS=$(DECODER_DIR)/placed.metrics \
+	  $(if $(filter 1,$(ECO_METAL_ONLY)),CHECK_TAKEN_SPARES=$(ECO_CHIP_DIR)/reports/patch.changes) \
+	  CHECK_METAL_REVISION=$(ECO_METAL_REVISION) \
 	  $(call open_layout,scripts/check_floorplan.tcl,$(ECO_CHIP_DIR)/logs/check_floorplan.log) \
 	  > $(ECO_CHIP_DIR)/logs/check_floorplan.out 2>&1; status=$$?; grep '^check:' $(ECO_CHIP_DIR)/logs/check_floorplan.out; \
 	  grep -q '^check: $(CHIP): .* 0 missed' $(ECO_CHIP_DIR)/logs/check_floorplan.out && test $$status -eq 0
@@ -1043,9 +1134,13 @@ eco-checks: eco check-eco-names test-eco-names
 	$(MAKE) --no-print-directory check-pad-list PAD_DEF=$(ECO_CHIP_DIR)/final.def
 	$(MAKE) --no-print-directory bus-report BUS_DEF=$(ECO_CHIP_DIR)/final.def BUS_SPEF=$(ECO_CHIP_DIR)/final_%.spef \
 	  BUS_DIR=$(ECO_DIR)/bus
+	$(MAKE) --no-print-directory pin-edge-jogs PIN_EDGE_DEF=$(ECO_CHIP_DIR)/final.def
 
 # The sign-off command on the ECO chip, after the base release's partition, by the ECO's own configuration
 ECO_SIGNOFF ?= signoff/$(CHIP)_eco.toml
+
+# Metal revision that the ECO's read nets must give
+ECO_METAL_REVISION ?= 0x01
 
 eco-signoff: eco
 	signoff run $(ECO_SIGNOFF) -j 8 --out $(BUILD)/signoff/$(CHIP)_eco

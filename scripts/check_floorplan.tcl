@@ -1002,9 +1002,55 @@ if {$level eq "hawfinch_chip"} {
     }
   }
   verdict metal_pairs $faults "$metal_bits metal revision pairs fixed, u_high beside u_low on one row"
+
+  # Metal revision as the read nets are wired: each bit's read net on u_high for 1, u_low for 0
+  set expected_revision [expr {[info exists ::env(CHECK_METAL_REVISION)] ? $::env(CHECK_METAL_REVISION) : 0}]
+  set faults {}
+  set revision 0
+  for {set bit 0} {$bit < $metal_bits} {incr bit} {
+    set prefix u_core/u_registers/g_metal_revision\[$bit\].u_metal_bit
+    set read {}
+    foreach {cell value} {u_low 0 u_high 1} {
+      set inst [inst $prefix/$cell]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+          lappend read $value
+        }
+      }
+    }
+    if {[llength $read] != 1} {
+      lappend faults "bit $bit is read from [llength $read] tie cells"
+      continue
+    }
+    set revision [expr {$revision | ([lindex $read 0] << $bit)}]
+  }
+  if {$revision != $expected_revision} {
+    lappend faults [format "the read nets give metal revision 0x%02x, 0x%02x expected" $revision $expected_revision]
+  }
+  verdict metal_value $faults [format "metal revision 0x%02x as wired" $revision]
 }
 
 # ---------------------------------------------------------------- spare cells
+
+# Spares that a metal-only ECO took, renamed, from its record ("taken SPARE NEW_NAME MASTER X Y")
+set taken_spares {}
+if {[info exists ::env(CHECK_TAKEN_SPARES)]} {
+  set record [open $::env(CHECK_TAKEN_SPARES)]
+  foreach line [split [read $record] \n] {
+    if {[regexp "^taken ${spare_prefix}g(\\d+)_\\S+ \\S+ (\\S+)" $line -> group master_name]} {
+      dict lappend taken_spares $group $master_name
+    }
+  }
+  close $record
+  if {[dict size $taken_spares] == 0} {
+    puts "check: FAIL $::env(CHECK_TAKEN_SPARES) lists no taken spare"
+    exit 1
+  }
+}
 
 # Spare cells by group, from their names (spare_g012_nand2_0)
 set spare_groups_found {}
@@ -1037,14 +1083,23 @@ if {[dict size $spare_groups_found] != $spare_groups} {
   lappend faults "[dict size $spare_groups_found] groups, the plan has $spare_groups"
 }
 set totals {}
+set taken_total 0
 dict for {group cells} $spare_groups_found {
   set kinds {}
   foreach inst $cells {
     dict incr kinds [[$inst getMaster] getName]
     dict incr totals [[$inst getMaster] getName]
   }
+  set taken {}
+  foreach master_name [expr {[dict exists $taken_spares $group] ? [dict get $taken_spares $group] : {}}] {
+    dict incr taken $master_name
+    incr taken_total
+  }
   foreach master_name [lsort -unique [concat [dict keys $expected] [dict keys $kinds]]] {
     set want [expr {[dict exists $expected $master_name] ? [dict get $expected $master_name] : 0}]
+    if {[dict exists $taken $master_name]} {
+      set want [expr {$want - [dict get $taken $master_name]}]
+    }
     set have [expr {[dict exists $kinds $master_name] ? [dict get $kinds $master_name] : 0}]
     if {$have != $want} {
       lappend faults "group $group has $have $master_name, the settings $want"
@@ -1052,8 +1107,8 @@ dict for {group cells} $spare_groups_found {
   }
 }
 set spare_total [tcl::mathop::+ 0 {*}[dict values $totals]]
-verdict spare_counts $faults [format "%d groups of %d cells, %d spare cells: %s" [dict size $spare_groups_found] \
-  [tcl::mathop::+ {*}[dict values $expected]] $spare_total \
+verdict spare_counts $faults [format "%d groups of %d cells less %d taken, %d spare cells: %s" \
+  [dict size $spare_groups_found] [tcl::mathop::+ {*}[dict values $expected]] $taken_total $spare_total \
   [join [lmap {master_name count} $totals {format "%d %s" $count $master_name}] {, }]]
 
 # Fixed in place, outputs open, every input on a tie net of its own group within the fanout limit
