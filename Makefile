@@ -327,7 +327,7 @@ chip_stream = $(PYTHON_EXE) scripts/stream_gds.py --def $(1)/final.def --lef $(C
   grep '^stream:' $(1)/logs/gds.out
 
 chip_fill = $(PYTHON_EXE) scripts/fill_gds.py --input $(1)/routed.gds --output $(1)/filled.gds --margin $(FILL_MARGIN) \
-  --blocks $(DECODER_DIR)/routed_views/$(DECODER).lef \
+  --blocks $(DECODER_DIR)/routed_views/$(DECODER).lef $(if $(2),--device-fill-from $(2)) \
   > $(1)/logs/fill.out 2>&1 || { cat $(1)/logs/fill.out; exit 1; }; \
   grep '^fill:' $(1)/logs/fill.out
 
@@ -1056,8 +1056,10 @@ $(ECO_CHIP_DIR)/final_%.spef: $(ECO_CHIP_DIR)/final.spef scripts/corner_spef.py
 $(ECO_CHIP_DIR)/routed.gds: $(ECO_CHIP_DIR)/final.odb $(DECODER_DIR)/final.gds scripts/stream_gds.py
 	$(call chip_stream,$(ECO_CHIP_DIR))
 
-$(ECO_CHIP_DIR)/filled.gds: $(ECO_CHIP_DIR)/routed.gds $(DECODER_DIR)/routed_views/$(DECODER).lef scripts/fill_gds.py
-	$(call chip_fill,$(ECO_CHIP_DIR))
+# A metal-only ECO keeps the base release's device fill and fills the metal layers again
+$(ECO_CHIP_DIR)/filled.gds: $(ECO_CHIP_DIR)/routed.gds $(DECODER_DIR)/routed_views/$(DECODER).lef scripts/fill_gds.py \
+                            $(if $(filter 1,$(ECO_METAL_ONLY)),$(CHIP_DIR)/filled.gds)
+	$(call chip_fill,$(ECO_CHIP_DIR),$(if $(filter 1,$(ECO_METAL_ONLY)),$(CHIP_DIR)/filled.gds))
 
 $(ECO_CHIP_DIR)/final.gds: $(ECO_CHIP_DIR)/filled.gds
 	$(call chip_seal,$(ECO_CHIP_DIR))
@@ -1073,6 +1075,32 @@ eco-views: $(ECO_VIEWS)
 
 eco-final: $(ECO_CHIP_DIR)/final.odb
 eco-gds: $(ECO_CHIP_DIR)/final.gds $(ECO_CHIP_DIR)/signoff.odb
+
+# ---------------------------------------------------------------- ECO: layer XOR against the base release's GDS
+
+.PHONY: eco-gds-xor test-eco-gds-xor
+
+ECO_XOR_DIR := $(ECO_DIR)/gds-xor
+
+# A metal-only ECO may change only the metal and via layers of the base release's GDS
+eco-gds-xor: $(CHIP_DIR)/final.gds $(ECO_CHIP_DIR)/final.gds scripts/gds_xor.py
+	mkdir -p $(ECO_XOR_DIR)
+	$(PYTHON_EXE) scripts/gds_xor.py --base $(CHIP_DIR)/final.gds --eco $(ECO_CHIP_DIR)/final.gds --top $(CHIP) \
+	  --out-csv $(ECO_XOR_DIR)/layers.csv > $(ECO_XOR_DIR)/gds_xor.log 2>&1 || { cat $(ECO_XOR_DIR)/gds_xor.log; exit 1; }
+	grep '^gds-xor: .*differs\|^gds-xor: PASS' $(ECO_XOR_DIR)/gds_xor.log
+
+# The XOR must fail on a copy of the ECO GDS with one Activ box added in the top cell, naming that layer alone
+test-eco-gds-xor: $(ECO_CHIP_DIR)/final.gds scripts/gds_xor.py
+	mkdir -p $(ECO_XOR_DIR)/tests
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.cell(sys.argv[3]).shapes(layout.layer(1, 0)).insert(db.DBox(1600, 1600, 1610, 1610)); \
+	  layout.write(sys.argv[2])' $(ECO_CHIP_DIR)/final.gds $(ECO_XOR_DIR)/tests/extra_activ.gds $(CHIP)
+	! $(PYTHON_EXE) scripts/gds_xor.py --base $(ECO_CHIP_DIR)/final.gds --eco $(ECO_XOR_DIR)/tests/extra_activ.gds \
+	  --top $(CHIP) --out-csv $(ECO_XOR_DIR)/tests/extra_activ.csv > $(ECO_XOR_DIR)/tests/extra_activ.log 2>&1
+	grep '^gds-xor: FAIL' $(ECO_XOR_DIR)/tests/extra_activ.log
+	test $$(grep -c '^gds-xor: FAIL' $(ECO_XOR_DIR)/tests/extra_activ.log) -eq 1
+	grep -q '^gds-xor: FAIL layer Activ.drawing 1/0 (below Metal1) differs by' $(ECO_XOR_DIR)/tests/extra_activ.log
+	@echo "test: the GDS XOR failed on an ECO GDS with one Activ box added, naming Activ, as it must"
 
 # ---------------------------------------------------------------- ECO: all stages, checks and sign-off
 

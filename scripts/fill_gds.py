@@ -120,6 +120,9 @@ def main():
     parser.add_argument("--def", dest="def_file", help="a hardened block's DEF: fill its die on the layers it wires")
     parser.add_argument("--blocks", nargs="*", default=[],
                         help="LEF files of hardened blocks that fill their own layers")
+    parser.add_argument("--device-fill-from",
+                        help="a filled GDS of the same cells and places whose device layer fill is taken as it is, "
+                             "for a change of metal and via layers alone")
     args = parser.parse_args()
 
     layout = kdb.Layout()
@@ -177,6 +180,29 @@ def main():
 
     for name, layer, size, pitch, keepouts, macro_free in fills:
         start = time.time()
+        if name in DEVICE_LAYERS and args.device_fill_from:
+            # Place the base layout's device fill arrays as they are. New vias are instances of the top cell too,
+            # and their outlines would otherwise keep device fill away although they carry no device layer.
+            base = kdb.Layout()
+            base.read(args.device_fill_from)
+            base_cell = base.cell(f"fill_{name}")
+            if base_cell is None or base.dbu != layout.dbu:
+                sys.exit(f"fill: {args.device_fill_from} has no fill_{name} cell at this grid")
+            fill_cell = layout.create_cell(f"fill_{name}")
+            for shape_layer in base.layer_indexes():
+                info = base.get_info(shape_layer)
+                for shape in base_cell.shapes(shape_layer).each():
+                    fill_cell.shapes(layout.layer(info.layer, info.datatype)).insert(shape)
+            placed = 0
+            for instance in base.top_cell().each_inst():
+                if instance.cell_index == base_cell.cell_index():
+                    array = instance.cell_inst.dup()
+                    array.cell_index = fill_cell.cell_index()
+                    top.insert(array)
+                    placed += instance.size()
+            print(f"fill: {name}: {placed} boxes taken from {args.device_fill_from}, in {time.time() - start:.0f} s",
+                  flush=True)
+            continue
         blocked = drawn(layer, NOFILL_DATATYPE)
         if macro_free:
             blocked += macros
