@@ -539,7 +539,7 @@ signoff_item = { { $(2); echo $$? > $(SIGNOFF_LOGS)/$(1).status; } 2>&1 | tee $(
   echo "$$word  $(1)$${verdict:+: $$verdict}" >> $(SIGNOFF_LOGS)/summary.txt; }
 
 SIGNOFF_SCRIPTS ?= clock-report test-clock-report test-clock-sram check-floorplan equiv four-state loop-latency \
-                   check-pad-list bus-report test-extract pin-edge-jogs
+                   check-pad-list-base bus-report test-extract pin-edge-jogs
 SIGNOFF_FINAL_SCRIPTS ?= flat-timing scan-shift test-scan-trace-spare
 # The ECO's own scripts, on its build after the base release's
 ECO_SIGNOFF_SCRIPTS ?= eco-checks eco-mutants eco-unverified-block test-eco-unverified-block eco-gds-xor \
@@ -892,10 +892,11 @@ test-spare-reach:
 
 # ---------------------------------------------------------------- pad list
 
-.PHONY: pad-list check-pad-list test-pad-list
+.PHONY: pad-list check-pad-list check-pad-list-base test-pad-list
 
 PAD_DIR ?= $(BUILD)/pads
-PAD_DEF ?= $(CHIP_DIR)/final.def
+# The document describes the hand-off's chip, release 2.1's metal-only ECO; the base chip must give its tables
+PAD_DEF ?= $(HANDOFF_CHIP_DIR)/final.def
 
 # Pad tables of doc/pad_list.rst from the chip's final DEF, read as it is without building it
 pad-list:
@@ -903,6 +904,9 @@ pad-list:
 
 check-pad-list:
 	$(PYTHON_EXE) scripts/pad_list.py --def $(PAD_DEF) --lef $(IO_LEFS) --check doc/pad_list.rst
+
+check-pad-list-base:
+	$(PYTHON_EXE) scripts/pad_list.py --def $(CHIP_DIR)/final.def --lef $(IO_LEFS) --check doc/pad_list.rst --tables-only
 
 # The pad list must fail on a DEF with two pads swapped and a pad's net renamed
 test-pad-list:

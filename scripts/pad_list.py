@@ -509,6 +509,8 @@ def main():
     action = parser.add_mutually_exclusive_group()
     action.add_argument("--update", metavar="DOCUMENT")
     action.add_argument("--check", metavar="DOCUMENT")
+    parser.add_argument("--tables-only", action="store_true",
+                        help="leave out the run table, which names the database that the document was made from")
     arguments = parser.parse_args()
 
     lef_paths = arguments.lef
@@ -519,6 +521,8 @@ def main():
         lef_paths = [os.path.join(lef_dir, "sg13g2_io.lef"), os.path.join(lef_dir, "bondpad_70x70.lef")]
 
     blocks, verdict = generate(arguments.def_path, lef_paths, arguments.spec, arguments.floorplan_check)
+    if arguments.tables_only:
+        del blocks["run"]
     if not arguments.update and not arguments.check:
         for name, block in blocks.items():
             print("\n".join([BEGIN.format(source=SOURCE, name=name), ""] + block + ["", END.format(name=name)]))
