@@ -14,6 +14,21 @@ hawfinch_chip,setup_slack_ns,0.757821
 hawfinch_chip,synth_cells,12002
 hawfinch_chip,timed_endpoints,28101
 hawfinch_chip,wire_length_um,2.41668e+06
+hawfinch_chip-eco2,bench_pass_cycles,2205
+hawfinch_chip-eco2,bench_turnaround_cycles,20150
+hawfinch_chip-eco2,cell_area_um2,440066
+hawfinch_chip-eco2,core_area_um2,6.60696e+06
+hawfinch_chip-eco2,die_area_um2,1.07584e+07
+hawfinch_chip-eco2,excepted_endpoints,348
+hawfinch_chip-eco2,exceptions,21
+hawfinch_chip-eco2,hold_slack_ns,0.058412
+hawfinch_chip-eco2,max_delays_ns,60
+hawfinch_chip-eco2,period_ns,10
+hawfinch_chip-eco2,power_mw,67.484
+hawfinch_chip-eco2,setup_slack_ns,0.757824
+hawfinch_chip-eco2,synth_cells,12042
+hawfinch_chip-eco2,timed_endpoints,28129
+hawfinch_chip-eco2,wire_length_um,2.43634e+06
 hawfinch_decoder,bench_pass_cycles,2205
 hawfinch_decoder,bench_turnaround_cycles,20150
 hawfinch_decoder,cell_area_um2,630789

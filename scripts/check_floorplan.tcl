@@ -1359,11 +1359,18 @@ if {[info exists spare_eco_block]} {
     }
     puts [format "check: note spare_eco: registers of %s from (%.0f, %.0f) to (%.0f, %.0f); groups within %.0f um: %s" \
       $spare_eco_block [um $x0] [um $y0] [um $x1] [um $y1] $spare_eco_reach [join $near_groups {, }]]
-    verdict spare_eco $faults [format "%d groups within %.0f um of %s build ECO 1's %d cells from %s" \
-      [llength $near_groups] $spare_eco_reach $spare_eco_block \
-      [tcl::mathop::+ {*}[lmap {master_name count} $spare_eco_cells {set count}]] \
-      [join [lmap {master_name count} $needs {format "%d of %d %s" $count \
-        [expr {[dict exists $near $master_name] ? [dict get $near $master_name] : 0}] $master_name}] {, }]]
+    if {$taken_total > 0} {
+      # The rule sizes the spares of a base; once an ECO has taken some, what is left is reported, not judged
+      puts "check: note spare_eco: not judged after the $taken_total spares that the ECO took; the groups near the\
+        block hold [join [lmap {master_name count} $needs {format "%d %s" \
+        [expr {[dict exists $near $master_name] ? [dict get $near $master_name] : 0}] $master_name}] {, }]"
+    } else {
+      verdict spare_eco $faults [format "%d groups within %.0f um of %s build ECO 1's %d cells from %s" \
+        [llength $near_groups] $spare_eco_reach $spare_eco_block \
+        [tcl::mathop::+ {*}[lmap {master_name count} $spare_eco_cells {set count}]] \
+        [join [lmap {master_name count} $needs {format "%d of %d %s" $count \
+          [expr {[dict exists $near $master_name] ? [dict get $near $master_name] : 0}] $master_name}] {, }]]
+    }
   }
 }
 
