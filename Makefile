@@ -1178,8 +1178,9 @@ eco-signoff: eco
 	signoff run $(ECO_SIGNOFF) -j 8 --out $(BUILD)/signoff/$(CHIP)_eco
 
 # The ECO's region of the routed chip with the new cells highlighted, for the README
-ECO_PICTURE_AREA ?= 900 1760 1240 2140
-ECO_PICTURE_CELLS ?= 'eco*'
+ECO_PICTURE_AREA ?= 530 1090 1210 1510
+ECO_PICTURE_CELLS ?= 'eco2_*' '*status?7?*' '*irq_enable?7?*' '*wdata?7?*'
+ECO_PICTURE ?= doc/images/eco2_region.png
 
 eco-picture: $(ECO_CHIP_DIR)/final.odb
 	mkdir -p doc/images $(BUILD)/pictures
@@ -1189,4 +1190,4 @@ eco-picture: $(ECO_CHIP_DIR)/final.odb
 	python3 scripts/mark_cells.py --def $(ECO_CHIP_DIR)/final.def --lef $(CELL_LEFS) --area $(ECO_PICTURE_AREA) \
 	  --patterns $(ECO_PICTURE_CELLS) --image $(BUILD)/pictures/eco_region.png --output $(BUILD)/pictures/eco_marked.png
 	convert $(BUILD)/pictures/eco_marked.png -resize 50% -colors 16 -strip \
-	  -set comment 'Made by make eco-picture from the ECO chip final DEF' doc/images/eco_region.png
+	  -set comment 'Made by make eco-picture from the ECO chip final DEF' $(ECO_PICTURE)

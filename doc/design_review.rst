@@ -263,3 +263,89 @@ the rest.
      - The specification says which count the limit applies to and gives
        the placed and final counts as information.
      - The sign-off command's size check.
+
+Review of metal-only ECO 2
+==========================
+
+The RTL patch, the spare mapping and the routing plan of metal-only ECO 2
+(Hawfinch-ECC metal-only ECO 2) were read against the specification and
+release 2.0's routed chip by a reviewer who did not write them, after the
+first development runs of the ECO stages and before the ECO's recorded run.
+The same reading covered the two changes that followed release-6, one tie
+cell a pin at u_bis and extraction at the technology LEF's via resistance,
+which had had no review. The reviewer compared the development ECO's final
+netlist with the patched synthesis at every register input by simulation,
+checked each way of building a kind against the kit's functions, and
+measured the blockages and the ties in the DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 35 27
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - REVISION read 0x0281. The patch script read both tie outputs of a
+       metal revision bit as the bit's variable, so it took the open
+       tie-high output of bit 7 (_08298_) as the source of bit 7 for the
+       read multiplexer. reg_rdata[7]'s D input was 1 in 64 of the 2^14
+       patterns of its inputs, all with reg_addr 0x08 and reg_req 1.
+     - High
+     - Only a bit's read net, the tie output with loads, is the bit's
+       variable. Open metal-bit outputs and the spare groups' tie nets are
+       never reused as sources.
+     - The equiv check of the ECO configuration, and the testbench's
+       REVISION check on the ECO's netlists (run eco2-1).
+   * - The patch report counted 45 spare tie nets, where the 37 taken
+       spares sit on 21.
+     - Low
+     - The count takes the union of the tie nets.
+     - build/eco/hawfinch_chip/patch.rpt of run eco2-1
+   * - The script counted the scan chain nets of the new registers'
+       neighbours, which do not change, where the layout stage splits the
+       chain nets ahead of the anchors that it chooses.
+     - Low
+     - The count takes one chain net for each new register, without
+       naming it, and the stage records the nets that it changes.
+     - The nets_rerouted goal of the ECO configuration
+   * - VDD and VSS were listed as changed nets, because a renamed spare
+       changes the names of its supply pins.
+     - Low
+     - The stage leaves supply nets out of the changed nets.
+     - patch.changes of run eco2-1
+   * - The final DEF kept 304 of the 3,632 Metal2 blockages. The 3,328
+       shortened ones were 0.04 to 0.11 um deep, under the layer's width,
+       and were dropped when the database was written again.
+     - Low
+     - A shortened blockage reaches on into the macro's own obstruction,
+       to at least the layer's width.
+     - The blockage count in the final DEF of run eco2-1
+   * - The routed extraction sets Via1 to Via4 at 20 ohms a cut (TopVia1
+       4.0, TopVia2 2.2) for every corner. These are the kit's high-end
+       figures; its typical is 9 ohms and its low-end 5.
+     - Medium
+     - None in the flow. Sign-off's extraction reads the same LEF values,
+       and the flow's hold slack agreed with it within 3 ps (run
+       release-7). The corner SPEF files scale capacitance alone, which
+       is listed in the README as a weakness, and this adds the via
+       resistance to it.
+     - README, open items
+   * - The plan said that a new register's reset is its neighbour's reset
+       net. For irq_enable[7] and reg_wdata[7] the neighbours' nets were
+       at the fanout limit, and the patch took a net of the same function.
+     - Low
+     - The document says so.
+     - Hawfinch-ECC metal-only ECO 2, section How the gates map onto spares
+
+The reviewer found sound: the RTL patch against the specification, all ten
+ways of building a kind, the kinds and counts of the mapping, every other
+register input of the ECO netlist, metal revision bit 0's rewiring, no
+taken spare pin left on a tie net and no net over the fanout limit, the new
+flip-flops' clocks, resets, scan enables and chain anchors (none a
+synchronizer), every cell's master and place, one blockage inside the
+hidden square of each of the 3,632 SRAM pins for the N, FS, E and W
+orientations, one tie cell for each of u_bis's 126 tied pins with no SRAM
+input left undriven, and the LEF reader of the extraction change. It did
+not check the equivalence run, the gate-level simulation, hold beyond the
+stage's report, the GDS merge and fill, or sign-off's own via value.

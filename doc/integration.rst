@@ -19,6 +19,14 @@ is named; release 2.0's own are in ``runs/release-2.0.rst`` (run release-7,
 which gave SIGNOFF PASS at both levels from a clean checkout). The hand-off
 of release 2.0 carries the chip and the partition of one build.
 
+Release 2.1 is release 2.0 with metal-only ECO 2: STATUS and IRQ_ENABLE bit
+7 (block_unverified) and REVISION 0x0201, made in metal and via layers alone
+on release 2.0's chip with its spare cells (Hawfinch-ECC metal-only ECO 2).
+Its hand-off carries the ECO chip's GDS, netlist, parasitics, views and
+constraints, and release 2.0's partition unchanged. A part of either
+release fits the same board: pads, ports, outline and every cell are the
+same.
+
 This guide gives what you need to put the chip on a board or the partition
 into another chip. The behaviour at the pins and registers is given in
 Hawfinch-ECC interface, and the design behind it in Hawfinch-ECC
@@ -610,10 +618,11 @@ Revisions and metal-only changes
 
 From release 2.0 on, the REVISION register at 0x08 tells you which mask set
 a part comes from (Hawfinch-ECC interface, section Register map). Release
-2.0 reads 0x0200: base revision 0x02 and metal revision 0x00. A part that
-reads 0 at 0x08 is a release 1.x part, so host software can tell all three
-releases apart and, on 1.x, fall back to reading RESULT after every
-block_drained instead of enabling block_failed.
+2.0 reads 0x0200: base revision 0x02 and metal revision 0x00, and release
+2.1 reads 0x0201. A part that reads 0 at 0x08 is a release 1.x part, so host
+software can tell the releases apart: on 1.x, fall back to reading RESULT
+after every block_drained instead of enabling block_failed, and below 0x0201
+read RESULT to find UNVERIFIED blocks instead of enabling block_unverified.
 
 A later metal-only revision keeps every cell of release 2.0 in its place
 and changes metal and via layers alone. It raises the metal revision by
@@ -1157,8 +1166,10 @@ either level is waived.
 
 These weaknesses stay open.
 
-- A metal-only change has not been tried on release 2.0. The spare groups
-  and revision pairs are checked by the floorplan check, not by a change.
+- Metal-only ECO 2 (release 2.1) is the one change made so far on release
+  2.0's spares. It took 37 of the chip's 946 spares, most of those within
+  200 um of the register block, so a later change there has fewer near
+  spares (the floorplan check's note on the ECO chip lists what is left).
 
 - Surviving mutants, each of which needs a better test (the mutant checks
   pass, because the counts stay above their limits):

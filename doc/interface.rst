@@ -444,8 +444,9 @@ alone.
    * - 0x08
      - REVISION
      - RO
-     - 0x0200
-     - Base and metal revision of the part. From release 2.0 on.
+     - 0x0201
+     - Base and metal revision of the part. From release 2.0 on, 0x0200
+       in release 2.0.
 
 .. list-table:: CONTROL fields
    :header-rows: 1
@@ -491,12 +492,21 @@ alone.
      - block_failed
      - The host_last word of a block whose result is FAILED was transferred,
        in the same cycle as block_drained. From release 1.1 on.
+   * - 7
+     - block_unverified
+     - The host_last word of a block whose result is UNVERIFIED was
+       transferred, in the same cycle as block_drained. From release 2.1
+       on.
 
-Bits 15:7 of STATUS and IRQ_ENABLE read 0. In release 1.0, bit 6 of both
-registers reads 0 too and cannot be written, so a host that must run on
-either release reads RESULT after every block_drained. From release 1.1 on,
-you can enable block_failed alone and take an interrupt on failed blocks
-only. A block with the result VERIFIED or UNVERIFIED never sets it.
+Bits 15:8 of STATUS and IRQ_ENABLE read 0. In release 1.0, bits 6 and 7 of
+both registers read 0 too and cannot be written, and in releases 1.1 and
+2.0 bit 7 does, so a host that must run on those releases reads RESULT
+after every block_drained. From release 1.1 on, you can enable block_failed
+alone and take an interrupt on failed blocks only, and from release 2.1 on
+block_unverified for the blocks that stopped after pass 6 without the stop
+rule met. A block with the result VERIFIED or UNVERIFIED never sets
+block_failed, and one with the result VERIFIED or FAILED never sets
+block_unverified.
 
 .. list-table:: RESULT fields
    :header-rows: 1
@@ -523,16 +533,35 @@ has CORRECTED at 0.
    * - Bits
      - Content
    * - 7:0
-     - Metal revision, 0x00 in release 2.0
+     - Metal revision, 0x00 in release 2.0 and 0x01 in release 2.1
    * - 15:8
-     - Base revision, 0x02 in release 2.0
+     - Base revision, 0x02 in releases 2.0 and 2.1
 
 REVISION tells you which mask set a part was made from. The base revision
 changes with a new set of all layers, and the metal revision with a change
-of metal and via layers alone on the same base. Release 2.0 reads 0x0200.
-Releases 1.0 and 1.1 have no REVISION register and read 0 at 0x08, so a
-host that reads 0 there has a release 1.x part. Writes to REVISION are
-ignored.
+of metal and via layers alone on the same base. Release 2.0 reads 0x0200
+and release 2.1 reads 0x0201. Releases 1.0 and 1.1 have no REVISION
+register and read 0 at 0x08, so a host that reads 0 there has a release 1.x
+part. Writes to REVISION are ignored.
+
+.. list-table:: What a host reads, by release
+   :header-rows: 1
+
+   * - Release
+     - REVISION
+     - STATUS and IRQ_ENABLE bits
+   * - 1.0
+     - 0x0000
+     - 5:0
+   * - 1.1
+     - 0x0000
+     - 6:0, with block_failed
+   * - 2.0
+     - 0x0200
+     - 6:0, with block_failed
+   * - 2.1
+     - 0x0201
+     - 7:0, with block_failed and block_unverified
 
 irq is the OR of the STATUS bits whose IRQ_ENABLE bits are set. It follows
 STATUS and IRQ_ENABLE within 3 core_clk cycles.

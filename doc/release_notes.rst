@@ -2,6 +2,90 @@
 Hawfinch-ECC release notes
 ==========================
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with metal-only ECO 2 (Hawfinch-ECC metal-only
+ECO 2). A drive that keeps a log of marginal discs had to read RESULT after
+every block_drained to find the blocks that stopped after pass 6 without the
+stop rule met. STATUS bit 7, block_unverified, is set with block_drained
+for those blocks, and IRQ_ENABLE bit 7 enables it into irq, so the host
+takes an interrupt on them alone. REVISION reads 0x0201.
+
+What changed
+------------
+
+- STATUS and IRQ_ENABLE bit 7 (block_unverified), RW1C like the other
+  bits. Bits 15:8 read 0.
+- REVISION 0x0201: metal revision bit 0's read net moves from the bit's
+  tie-low cell to its tie-high cell.
+- The change is made in the metal and via layers alone. The masks of
+  Metal1 to Metal5 and Via1 to Via4 change, drawn and fill. Activ, GatPoly,
+  Cont, every other layer below Metal1 (device fill included), TopVia1,
+  TopMetal1, TopVia2 and TopMetal2 are release 2.0's (``make eco-gds-xor``,
+  run eco2-1).
+- The new logic stands on 37 spare cells of groups 010, 013, 014, 018 and
+  019 (33 gates: 8 a22oi, 11 inverters, 8 nand2, 3 nor2, 2 o21ai and a
+  mux2, and 4 flip-flops), which are renamed after the logic they now are.
+  Seven gates of release 2.0 drive nothing any more and stay in place.
+- The four new flip-flops are on the scan chains, which grow to 2366, 2367,
+  2366 and 2365 flip-flops.
+- The partition, its views and its GDS are release 2.0's.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (release-7)
+     - Release 2.1 (eco2-1)
+   * - Cells by master and place, fill included
+     - 181,722
+     - 181,722, none added, removed, moved or resized
+   * - Spare cells at the chip
+     - 946
+     - 909, 37 taken
+   * - Worst setup slack, slow corner
+     - +0.758 ns (host_data[0] output), +1.380 ns between registers
+     - +0.758 ns (host_data[0] output), +1.207 ns between registers
+       (reg_addr[4] to reg_rdata[7], through the spares)
+   * - Worst hold slack, fast corner
+     - +0.060 ns (shift), +0.080 ns (func)
+     - +0.058 ns (shift), +0.080 ns (func)
+   * - Flat timing across both levels, func slow and shift fast
+     - setup +0.667 ns, hold +0.036 ns
+     - setup +0.667 ns, hold +0.035 ns
+   * - Workload power, typical corner
+     - 67.47 mW
+     - 67.48 mW
+   * - Static IR drop, VDD and VSS
+     - 0.459% and 0.355%
+     - 0.459% and 0.355%
+   * - Wire length
+     - 2,416,680 um
+     - 2,436,340 um
+   * - Mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20, and the ten hand mutants of bit 7 and REVISION
+   * - Line coverage
+     - 99.6%
+     - 99.7%
+
+What was run and what was not
+-----------------------------
+
+Development run eco2-1 ran the sign-off command on the ECO configuration,
+every check, and the project's scripts on the ECO build (clock report,
+floorplan check with its bad input, flat timing, scan shift, four-state
+simulation, pad list, bus report, the pin-edge query, the layer XOR with its
+bad input and the hand mutants). The clean-checkout run of release 2.1 and
+its hand-off are recorded in ``runs/eco-2.rst``. The ECO's spares were
+chosen nearest to their logic, and the router moved 2 nets that the patch
+does not touch to reach them; the goal on rerouted nets counts, before the
+run, the 25 nets whose Metal2 passes over a taken spare's pin.
+
 Release 2.0
 ===========
 

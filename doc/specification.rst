@@ -428,9 +428,14 @@ The interrupt is the OR of the enabled STATUS bits, from a core_clk register.
 From release 1.1 on, STATUS bit 6 (block_failed) is set with block_drained
 when the drained block's result is FAILED, and IRQ_ENABLE bit 6 enables it.
 Release 1.0 has no bit 6, and its STATUS and IRQ_ENABLE read 0 there.
+From release 2.1 on, STATUS bit 7 (block_unverified) is set with
+block_drained when the drained block's result is UNVERIFIED, and
+IRQ_ENABLE bit 7 enables it. Releases 2.0 and earlier read 0 in bit 7.
 
 From release 2.0 on, the read-only REVISION register at 0x08 gives the base
-revision in bits 15:8 (0x02) and the metal revision in bits 7:0 (0x00).
+revision in bits 15:8 (0x02) and the metal revision in bits 7:0: 0x00 in
+release 2.0, and 0x01 in release 2.1, which metal-only ECO 2 made by moving
+bit 0's read net to its tie-high cell.
 The base revision is a constant of the RTL. Each metal revision bit comes
 from its own hawfinch_metal_bit cell
 (u_core/u_registers/g_metal_revision[N].u_metal_bit), which places a
@@ -1248,6 +1253,21 @@ macros' pin edges. Signals route on Metal1 to Metal5. The macros block
 Metal1 to Metal4, so any route over a macro uses Metal5, and the chip's
 signal ports stand on the pads' Metal5 pin shapes.
 
+The SRAM abstracts give each pin's Metal2 port only its first 0.26 um from
+the macro edge. In the macro's layout the pin's metal runs on for another
+0.26 um, a square of the pin's width, before the obstruction starts at
+0.52 um. The router cannot see that square, and a wire that runs beside it
+closer than the Metal2 spacing of 0.21 um breaks the rules (release-6's two
+M2.b markers were such notches). A routing stage that works beside the SRAM
+pins of a finished layout, such as a metal-only ECO's, therefore puts a
+Metal2 routing blockage over the square behind every SRAM pin, placed by
+query from the macro's pin shapes and orientation, before it routes. Where a
+routed wire of the pin's own net already comes within the spacing of the
+square, the blockage starts that much deeper, because the router reads a
+blockage as another net's metal. The release 2.0 base was routed without
+these blockages; the next base of all layers takes them in its own routing
+stage.
+
 Station fences
 --------------
 
@@ -1529,6 +1549,18 @@ clock root, as ECO 1 did. Rename every spare that a change takes (instance
 names are not on the masks), so that the scan steps and the checks count it
 as a register again. A tie cell left without loads stays where it is.
 
+A metal revision changes the masks of the metal and via layers alone. The
+masks of Activ, GatPoly, Cont and every other layer below Metal1 stay as the
+base made them, device fill included, because every cell keeps its master
+and place and the metal-only ECO takes its device fill from the base's GDS.
+Metal-only ECO 2 (release 2.1) changed the drawn metal of Metal1 to Metal5,
+the vias Via1 to Via4 and the metal fill of Metal1 to Metal5, and left
+TopVia1, TopMetal1, TopVia2 and TopMetal2 as they were (run eco2-1, ``make
+eco-gds-xor``). A change whose wires reach the top metals would change those
+masks too. The floorplan check reads the metal revision from the wiring of
+the revision pairs, and on an ECO chip it counts each group's spares less
+those that the ECO took.
+
 The floorplan check judges the spares on placed and routed layouts. Every
 group must hold the mix and the ties above, the number of groups must be the
 plan's, every spare must be fixed with its outputs open and its inputs held
@@ -1581,11 +1613,69 @@ because the clock trees and timing repair add cells after placement. The
 chip's spare share is well above the partition's because the rule of ECO 1
 beside the partition sets the density of the whole grid.
 
-The rows under the channel blockages lie up to about 638 um from a group.
-The host output registers stand in the east column's channels, and a
-metal-only change there would cost more than the 0.72 ns slack of the
-host_data outputs (run release-5). The spares do not cover such a
-change.
+The rows under the channel blockages lie up to about 638 um from a group,
+but no logic cell stands there. ``make spare-reach`` measures the distance
+from every placed logic cell of the routed layouts to the centre of its
+nearest group, as the detour table does. Clock tree and repair buffers count
+as logic. Synthesis flattens the names of gates, so a gate counts for the
+interface of the nearest registers that it drives or that drive it, and the
+pads and the partition's pins take in the buffer and delay chains up to
+their first gate or register. On release 2.0's routed chip (run release-7)
+no logic cell lies beyond the reach that the grid table allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface (run release-7)
+     - Logic cells
+     - Farthest cell from a group
+     - Distance
+     - Detour at the slow corner
+   * - Host port
+     - 448
+     - _13585_, read multiplexer into host_data[1]
+     - 301.3 um
+     - 0.87 ns
+   * - Read channel
+     - 1,215
+     - _15470_, read channel FIFO write side
+     - 310.6 um
+     - 0.90 ns
+   * - SPI and interrupt
+     - 495
+     - _15426_, SPI read word
+     - 288.3 um
+     - 0.83 ns
+   * - Register block
+     - 536
+     - u_core/u_registers/result_sequence[2]
+     - 287.9 um
+     - 0.83 ns
+   * - Partition edge (cells on the partition's pins and their buffer chains)
+     - 470
+     - u_core/flag_wr_data_q[13]
+     - 255.4 um
+     - 0.73 ns
+   * - All chip logic
+     - 17,573
+     - _15470_
+     - 310.6 um
+     - 0.90 ns
+   * - All partition logic
+     - 34,251
+     - u_key_equation/lambda[125]
+     - 200.0 um
+     - 0.57 ns
+
+The detours follow the model of the table above. At the farthest chip cell
+the detour leaves 0.39 ns of the 1.29 ns register-to-register slack (run
+release-5) for the spare gates, so one spare gate fits there behind a
+driver no weaker than sg13g2_nand2_1. The host_data output registers lie up
+to 235 um from a group, where the detour alone costs 0.67 ns of the outputs'
+0.72 ns slack (run release-5), so a change on the host outputs does not fit
+in the spares. The check fails on a DEF that it cannot read, on a layout
+without spares, on an interface pattern that matches no cell and on a cell
+beyond the limit (``make test-spare-reach``).
 
 
 Clocking
