@@ -869,9 +869,12 @@ Views and how they were made
 ``build/handoff`` and copies the views into it, and writes the manifest
 ``MANIFEST``, which gives the SHA-256 checksum, size and path of every file.
 It prints the commit that it was built from, marked when the checkout has
-changes, and writes it to ``SOURCE``. For release 2.0 both levels' files
-come from one build, build/hawfinch_chip and build/hawfinch_decoder, and in
-run release-7 it wrote the 31 files below and their manifest. Release 1.1's
+changes, and writes it to ``SOURCE``. For release 2.1 the chip's files
+come from the metal-only ECO's chip (build/eco/hawfinch_chip) and the
+partition's from release 2.0's partition of the same build, and in run
+release-8 it wrote the 31 files below and their manifest, with SOURCE
+"hawfinch-ecc b86f476". Release 2.0's hand-off (run release-7) had the same
+files, with the chip's taken from build/hawfinch_chip. Release 1.1's
 hand-off (run release-5) took the chip's files from the ECO chip
 (build/eco/hawfinch_chip) and the partition's from release 1.0's partition.
 Release 1.0's hand-off (run release-4, 23 files from commit 7ea54df) had no

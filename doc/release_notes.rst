@@ -76,15 +76,22 @@ Before and after
 What was run and what was not
 -----------------------------
 
-Development run eco2-1 ran the sign-off command on the ECO configuration,
-every check, and the project's scripts on the ECO build (clock report,
-floorplan check with its bad input, flat timing, scan shift, four-state
-simulation, pad list, bus report, the pin-edge query, the layer XOR with its
-bad input and the hand mutants). The clean-checkout run of release 2.1 and
-its hand-off are recorded in ``runs/eco-2.rst``. The ECO's spares were
-chosen nearest to their logic, and the router moved 2 nets that the patch
-does not touch to reach them; the goal on rerouted nets counts, before the
-run, the 25 nets whose Metal2 passes over a taken spare's pin.
+Release 2.1 was built and signed off from a clean checkout of b86f476 in
+run release-8: one ``make signoff`` rebuilt release 2.0, whose final DEF
+files came out byte-equal to release-7's, and ECO 2, and gave SIGNOFF PASS
+for the partition (28 checks), the chip of release 2.0 (31) and the ECO
+chip (32), with nothing pending and every one of the project's scripts
+passing, among them the clock report, the floorplan check, flat timing,
+scan shift, the four-state simulation, the pad list, the bus report, the
+pin-edge query, the layer XOR and the hand mutants of bit 7 and REVISION.
+``make handoff`` then wrote release 2.1's views (``runs/eco-2.rst``). The
+ECO's spares were chosen nearest to their logic, and the router moved 2
+nets that the patch does not touch to reach them; the goal on rerouted nets
+counts, before the run, the 25 nets whose Metal2 passes over a taken
+spare's pin. The frozen check counts the 37 renamed spares as added and
+removed, so those goals stand at 37, not 0. Not run for release 2.1: the
+partition's sign-off against an ECO (its GDS, views and RTL are release
+2.0's), and an UNVERIFIED block whose pass 6 is clean after a failed pass 5.
 
 Release 2.0
 ===========

@@ -28,6 +28,11 @@ Runs
      - ``make eco`` at 82ab261 in the working build, then the fill change
        of dfd4034, then the sign-off command on the ECO configuration with
        ``--record`` and the project's scripts.
+   * - release-8
+     - ``make signoff`` and ``make handoff`` from a clean clone of b86f476
+       (below).
+   * - ci-10
+     - ``.ci/run`` on a clean clone of 41554bd.
 
 What the development runs found
 -------------------------------
@@ -382,3 +387,55 @@ Metal2 beside an SRAM pin. The hand mutants of bit 7 and REVISION (``make
 eco-mutants``) caught all ten in the testbench's runs spi, failure and
 stop_rule, and the patched testbench failed on release 2.0's RTL in the spi
 and failure runs (REVISION 0200, and IRQ_ENABLE bit 7 reading 0).
+
+Run release-8
+-------------
+
+Run release-8 rebuilt release 2.0 and ECO 2 from a clean clone of b86f476
+beside the project's working folder, so that the lock check finds the locked
+limits, with the build folder linked to an empty folder, an empty HOME and
+only PATH, PDK_ROOT, PDK, FLOW_HOME and PYTHON_EXE set::
+
+   make signoff && make handoff
+
+``make signoff`` started at 07:02 and ended at 10:41 (3 h 39 min, with run
+ci-10 beside it for half an hour) and exited 0. Nothing was copied into the
+clone. The final DEF files of both levels came out byte-equal to release-7's,
+and the ECO's final DEF byte-equal to eco2-1's. Its summary::
+
+   PASS  signoff-hawfinch_decoder: SIGNOFF PASS hawfinch_decoder: 28 passed; not applicable: frozen, macros,
+         rebuilt, levels, goals, faults
+   PASS  signoff-hawfinch_chip: SIGNOFF PASS hawfinch_chip: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  clock-report, test-clock-report, test-clock-sram, check-floorplan, equiv, four-state, loop-latency,
+         check-pad-list-base, bus-report, test-extract, pin-edge-jogs, flat-timing, scan-shift,
+         test-scan-trace-spare
+   PASS  eco
+   PASS  signoff-hawfinch_chip-eco: SIGNOFF PASS hawfinch_chip-eco2: 32 passed; not applicable: rebuilt, faults
+   PASS  eco-checks, eco-mutants, eco-unverified-block, test-eco-unverified-block, eco-gds-xor,
+         test-eco-gds-xor, spare-reach, test-spare-reach, test-check-eco-floorplan
+
+The ECO's sign-off read the same figures as eco2-1 (record 17 of 17):
+cells_added 37, cells_removed 37, cells_moved 0, cells_resized 0,
+nets_rerouted 111, setup +0.758 ns, hold +0.058 ns, 67.48 mW, and drc
+passed in 3,758 s. The project's scripts on the ECO build gave the lines of
+eco2-1 above, the layer XOR the same 14 metal and via layers, and the ten
+hand mutants were caught in 242 s.
+
+``make handoff`` then wrote 31 files and their manifest into build/handoff,
+with SOURCE "hawfinch-ecc b86f476" and no local changes: the ECO chip's GDS
+(byte-equal to build/eco/hawfinch_chip/final.gds), netlist, SPEF at the
+three corners, LEF, Liberty and SDC files, release 2.0's partition views
+unchanged, and the pad list. Each hand-off SDC file of the chip matched the
+project's constraints within 1 ps at both corners (76 port slacks in func,
+82 in shift).
+
+Run ci-10
+---------
+
+``.ci/run`` on a clean clone of 41554bd with an empty HOME, beside run
+release-8 on the same machine, passed in 28 min 32 s (``CI PASS``). The
+ECO configuration's lock, design and bench checks took 94 s, its hand
+mutants 239 s (beside the layout steps) and the model check of its
+UNVERIFIED block 2 s. The release 2.0 steps took what they took in ci-8 and
+ci-9, slowed by the sign-off run beside them (the chip's function checks
+450 s).

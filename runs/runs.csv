@@ -85,3 +85,6 @@ dev-7,hawfinch_chip,signoff,rtl/,0.758,0.000,0.060,0,0,19150,440066,58.6,release
 release-7,hawfinch_decoder,signoff,rtl/,1.588,0.000,0.097,0,0,34678,630789,65.4,release-2.0.rst
 release-7,hawfinch_chip,signoff,rtl/,0.758,0.000,0.060,0,0,19150,440066,58.6,release-2.0.rst
 eco2-1,hawfinch_chip,signoff,build/eco/src/rtl/,0.758,0.000,0.058,0,0,19150,440066,58.6,eco-2.rst
+release-8,hawfinch_decoder,signoff,rtl/,1.588,0.000,0.097,0,0,34678,630789,65.4,eco-2.rst
+release-8,hawfinch_chip,signoff,rtl/,0.758,0.000,0.060,0,0,19150,440066,58.6,eco-2.rst
+release-8,hawfinch_chip-eco2,signoff,build/eco/src/rtl/,0.758,0.000,0.058,0,0,19150,440066,58.6,eco-2.rst
