@@ -94,7 +94,7 @@ module core_registers_tb;
     for (int a = 1; a < 8; a++) begin
       expect_register(7'(a), 16'h0000, "reset value");
     end
-    expect_register(7'h08, 16'h0200, "REVISION");
+    expect_register(7'h08, 16'h0300, "REVISION");
     expect_register(7'h09, 16'h0000, "unmapped");
     expect_register(7'h7F, 16'h0000, "unmapped");
 
@@ -121,7 +121,7 @@ module core_registers_tb;
     expect_register(7'h00, 16'h4845, "ID after a write");
     expect_register(7'h04, 16'h0000, "RESULT after a write");
     expect_register(7'h07, 16'h0000, "DROPPED after a write");
-    expect_register(7'h08, 16'h0200, "REVISION after a write");
+    expect_register(7'h08, 16'h0300, "REVISION after a write");
     expect_register(7'h40, 16'h0000, "unmapped after a write");
 
     $display("STATUS events, write-1-to-clear, and an event that meets its clear");
@@ -177,8 +177,8 @@ module core_registers_tb;
       drain_block(2'd2, 3'd6, 16'(i), 8'd0);
     end
     expect_register(7'h04, 16'h2B1A, "RESULT of block 299 (sequence wraps)");
-    expect_register(7'h02, 16'h0060, "STATUS after drains, block 1 FAILED");
-    write_register(7'h02, 16'h007F);
+    expect_register(7'h02, 16'h00E0, "STATUS after drains, block 1 FAILED, blocks 2 to 299 UNVERIFIED");
+    write_register(7'h02, 16'h00FF);
 
     $display("DROPPED counts overflows and saturates");
     for (int i = 0; i < 5; i++) begin
@@ -198,7 +198,7 @@ module core_registers_tb;
     for (int a = 1; a < 8; a++) begin
       expect_register(7'(a), 16'h0000, "value after rst_n");
     end
-    expect_register(7'h08, 16'h0200, "REVISION after rst_n");
+    expect_register(7'h08, 16'h0300, "REVISION after rst_n");
 
     if (errors == 0) begin
       $display("PASS");
