@@ -352,6 +352,7 @@ module hawfinch_core (
   hawfinch_pass_controller u_pass_controller (
     .clk               (core_clk),
     .rst_n             (decoder_rst_n),
+    .report_rst_n      (core_rst_n),
     .fill_ready        (fill_ready),
     .fill_buffer       (fill_buffer),
     .fill_claim        (fill_claim),

@@ -3,6 +3,7 @@
 module hawfinch_pass_controller (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        report_rst_n,
 
   // Filling
   output logic        fill_ready,
@@ -37,7 +38,8 @@ module hawfinch_pass_controller (
   input  logic        distributor_empty,
   input  logic        flag_port_busy,
 
-  // Block results
+  // Block results; block_drained and the drained_* outputs are cleared by report_rst_n alone, and the drained_*
+  // outputs hold the draining block's result from the drain's start
   output logic        block_decoded,
   output logic        block_drained,
   output logic [1:0]  drained_result,
@@ -316,8 +318,10 @@ module hawfinch_pass_controller (
   end
 
   // Report the drained block
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The report sits on report_rst_n, which a decoder reset leaves alone, as the drain's end does. The result is
+  // taken when the drain starts, so a decoder reset after the drain's end cannot lose the block's report.
+  always_ff @(posedge clk or negedge report_rst_n) begin
+    if (!report_rst_n) begin
       block_drained <= 1'b0;
       drained_result <= '0;
       drained_passes <= '0;
@@ -325,11 +329,11 @@ module hawfinch_pass_controller (
       drained_failed <= '0;
     end else begin
       block_drained <= drain_done;
-      if (drain_done) begin
-        drained_result <= stored_result[drain_buffer];
-        drained_passes <= stored_passes[drain_buffer];
-        drained_corrected <= stored_corrected[drain_buffer];
-        drained_failed <= stored_failed[drain_buffer];
+      if (start_drain) begin
+        drained_result <= stored_result[drain_choice];
+        drained_passes <= stored_passes[drain_choice];
+        drained_corrected <= stored_corrected[drain_choice];
+        drained_failed <= stored_failed[drain_choice];
       end
     end
   end

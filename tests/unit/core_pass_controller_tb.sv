@@ -6,6 +6,7 @@ module core_pass_controller_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  wire         report_rst_n = rst_n;
   logic        fill_ready;
   logic        fill_buffer;
   logic        fill_claim = 1'b0;
