@@ -839,17 +839,24 @@ on both sides. Your side of the edge must keep these rules.
    * - rd\_
      - Start a pair only when your registered copy of rd_ready is 1 and at
        least 4 cycles after the first beat of the previous pair. Send the
-       beats of a pair on consecutive cycles.
+       beats of a row or column pair on consecutive cycles. In pass 0 they
+       may come one to four cycles apart. The first pair of a pass may
+       start in the cycle after pass_start. Send every pair of the pass
+       once, in any order. The throughput figures assume the scan order.
    * - fix\_
      - Lower fix_ready while you have fewer than 8 free entries. Four
        corrections can still arrive after it falls.
    * - flag\_
      - Lower flag_wr_ready while you have fewer than 8 free entries. With an
        extra input register on your side, as the chip has, up to 5 writes
-       can still arrive after it falls.
+       can still arrive after it falls. Without it, up to 4 can arrive.
    * - cw\_
-     - cw_index and cw_count are spare outputs, which the chip leaves
-       unconnected.
+     - cw_valid marks each codeword's decision, the six of pass 0
+       included, with cw_result 0 clean, 1 corrected, 2 failed and 3
+       decoded with nothing to correct. cw_pass_clean (every codeword
+       clean) and cw_pass_fail (a codeword failed) are valid with
+       cw_pass_done. cw_index and cw_count are spare outputs, which the
+       chip leaves unconnected.
 
 While the partition is in reset, rd_ready, fix_valid, flag_wr_valid, cw_valid
 and cw_pass_done are 0. The parameters CHIEN_POSITIONS and QUEUE_DEPTH

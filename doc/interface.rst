@@ -251,7 +251,8 @@ taken when the read-channel port is out of reset (see Resets).
        counts one. Its symbols are ignored, with no status bit, until the
        next block start.
 
-A buffer is free from the end of its drain until a block start claims it.
+A buffer is free from the end of its drain, or from a reset that discards
+the block arriving in it, until a block start claims it.
 With two buffers, a block finds no free buffer when the one before it is
 still arriving or waiting and the one before that is still being decoded or
 drained.
@@ -383,7 +384,8 @@ read data.
 
 spi_cs_n must fall at least 30 ns before edge 1. It may rise from 0 ns after
 the frame's last rising edge, and it must stay high for at least 50 ns
-between frames. spi_sclk idles low while spi_cs_n is high.
+between frames. spi_sclk idles low while spi_cs_n is high, except that
+spi_cs_n may rise before spi_sclk falls after the last rising edge.
 
 Register map
 ------------
@@ -430,7 +432,8 @@ alone.
      - RO
      - 0x0000
      - Symbol corrections written in passes 1 to 6 of the last drained
-       block
+       block (every correction written counts, merged or not, so a symbol
+       corrected in two passes counts twice)
    * - 0x06
      - FAILED
      - RO
@@ -613,8 +616,8 @@ While a port is stopped it accepts no transfer. The read channel ignores
 every symbol and block start, and host_valid is 0. A stopped port accepts
 transfers again once its reset and every reset of the logic behind it have
 ended. The read channel takes a block start that arrives a crossing window
-or more after the last of them ends, and the host port may send its first word from
-then on. An earlier block start may be ignored whole, in which case its
+or more after the last of them ends. The host port may send its first word
+once its logic is out of reset. An earlier block start may be ignored whole, in which case its
 symbols are ignored with no status bit. After rst_n rises, the first SPI
 frame may start once the 50 ns above have passed.
 
@@ -652,8 +655,9 @@ a phase boundary, the outcome of either phase may occur, but exactly one.
    * - Phase
      - host_reset or decoder_reset
    * - In the drain, in the host FIFO or in the output registers
-     - The drain is abandoned, STATUS.drain_abandoned is set and its buffer
-       is freed. host_valid falls within the crossing window and is
+     - The drain is abandoned. STATUS.drain_abandoned is set and the buffer
+       freed within the crossing window after edge 24 of the write.
+       host_valid falls within the crossing window and is
        asynchronous to host_clk_out while it falls, so discard every word
        transferred after edge 24 of the write. No word of that block is
        sent again, and no second host_last appears.
@@ -806,6 +810,8 @@ Figures for verification
        port-A read to the edge at which it samples the port-B write of the
        same address, seen at the bank pins, in row and column passes
      - 7 (the design gives 3)
+
+These limits hold for blocks that meet the load condition below.
 
 With blocks back to back at the full line rate and host_ready at 1, no
 block is dropped while, in every run of four consecutive pairs of the scan

@@ -399,7 +399,8 @@ deinterleaver claims a FREE buffer at a block start. The decoder takes FULL
 buffers in arrival order, one at a time, and the drain takes DECODED buffers
 in the same order. A decode and a drain of the other buffer run at the same
 time. A buffer becomes FREE when its drain has sent host_last or is
-abandoned. A DRAINING buffer cannot receive.
+abandoned, or when a reset discards the block arriving in it. A DRAINING
+buffer cannot receive.
 
 For each pass the controller starts the partition, runs the scan at the
 partition's pace, and collects the codeword results. The partition raises
@@ -497,10 +498,10 @@ each. The pairs are taken from the four quarters of the block in turn:
      - [0, 30, 15, 45][j mod 4] + j div 4
      - 0, 30, 15, 45, 1, 31, 16, 46
 
-With this order a burst over at most 34 consecutive rows loads at most one
-pair in every four, and a burst that fills a recorded row group at most
-two. The queue in front of the search absorbs the bunching within the
-four. Taking pairs alternately from two
+With this order a burst over at most 34 consecutive rows, or one that fills
+a recorded row group, loads at most two pairs, and four codewords, in any
+four consecutive positions. The queue in front of the search absorbs the
+bunching within the four. Taking pairs alternately from two
 halves is not enough. Two bursts (rows 0 to 33 of one column and rows 68 to
 101 of a later one) would put pairs 0 to 16 and 34 to 50 first, every pair
 would need two searches, and the pass would take about 3,000 cycles.
@@ -588,7 +589,8 @@ column is decoded for errors alone and fails, later passes change nothing,
 and the block is FAILED.
 
 The block's counters are CORRECTED, the symbol corrections written in
-passes 1 to 6 (each symbol counts once, merged or not), and FAILED, the
+passes 1 to 6 (every correction written counts, merged or not, so a symbol
+corrected in two passes counts twice), and FAILED, the
 failed codewords of the last pass.
 
 
@@ -1081,7 +1083,11 @@ cover the fastest clock-to-output at the fast corner, with no wire credit.
      - 0.0, 3.0 ns
    * - cw\_ and pass\_
      - pass_start, pass_number in, cw_valid, cw_index, cw_result,
-       cw_count, cw_pass_done, cw_pass_clean, cw_pass_fail out
+       cw_count, cw_pass_done, cw_pass_clean, cw_pass_fail out. cw_valid
+       marks each codeword's decision, the six of pass 0 included, with
+       cw_result 0 clean, 1 corrected, 2 failed and 3 decoded with nothing
+       to correct. cw_pass_clean (every codeword clean) and cw_pass_fail (a
+       codeword failed) are valid with cw_pass_done.
      - South
      - Pass controller
      - 0.1, 3.0 ns
