@@ -66,7 +66,8 @@ set scan_enable_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4
                        sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
 set scan_outputs {host_data[0] host_data[1] host_data[2] host_data[3]}
 set tester_hold_ports {rc_erasure rc_valid rc_block_start host_ready spi_cs_n spi_mosi rst_n}
-set tester_hold_cell sg13g2_dlygate4sd3_1
+# Delay cells of the tester input chains, shortest first; the last cell of a chain is the shortest that meets the margin
+set tester_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set tester_hold_max_cells 10
 set tester_hold_extra 0.25
 set scan_strips 5

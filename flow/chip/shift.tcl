@@ -41,7 +41,13 @@ puts "shift: scan_en behind [llength $scan_enable_delay] delay cells at its pad,
 # gate it strings a second chain behind the first, which the functional setup of the read channel cannot afford.
 # One chain at the pad serves every branch. The margin is wider than the repair's, because these paths are timed
 # here on placement estimates, which read spi_mosi's path 0.21 ns better than its routed wires do (release-7).
+# Each cell is tried from the shortest delay up, so the last one overshoots the margin by less than a full
+# cell, which the functional setup of the read channel needs.
 set margin [expr {$hold_margin + $tester_hold_extra}]
+proc tester_hold_path {port} {
+  estimate_parasitics -placement
+  return [lindex [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 1] 0]
+}
 foreach port $tester_hold_ports {
   set pad_pin [[$block findInst u_pad_$port] findITerm p2c]
   set root [$pad_pin getNet]
@@ -52,16 +58,12 @@ foreach port $tester_hold_ports {
   set place_y [expr {max([$core yMin], min([$core yMax], $pad_y))}]
   set driving $root
   set count 0
-  while {1} {
-    estimate_parasitics -placement
-    set path [lindex [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 1] 0]
-    if {$path eq "" || [get_property $path slack] >= $margin} {
-      break
-    }
+  set path [tester_hold_path $port]
+  while {$path ne "" && [get_property $path slack] < $margin} {
     if {$count == $tester_hold_max_cells} {
       error "shift: $port still misses test-mode hold by [format %.3f [expr {$margin - [get_property $path slack]}]] ns behind $count delay cells"
     }
-    set delay [odb::dbInst_create $block [$db findMaster $tester_hold_cell] tester_hold_${port}_$count]
+    set delay [odb::dbInst_create $block [$db findMaster [lindex $tester_hold_cells 0]] tester_hold_${port}_$count]
     set net [odb::dbNet_create $block tester_delayed_${port}_$count]
     [$delay findITerm A] connect $driving
     [$delay findITerm X] connect $net
@@ -71,12 +73,25 @@ foreach port $tester_hold_ports {
     }
     $delay setLocation $place_x $place_y
     $delay setPlacementStatus PLACED
+    set path [tester_hold_path $port]
+
+    # Lengthen the new cell until the margin is met or it is the longest
+    foreach cell [lrange $tester_hold_cells 1 end] {
+      if {[get_property $path slack] >= $margin} {
+        break
+      }
+      $delay swapMaster [$db findMaster $cell]
+      set path [tester_hold_path $port]
+    }
     $delay setDoNotTouch 1
     set driving $net
     incr count
   }
   set slack [expr {$path eq "" ? "none, unconstrained" : [format "%.3f ns" [get_property $path slack]]}]
-  puts "shift: $port behind $count delay cells at its pad, worst test-mode hold slack $slack"
+  set masters [lmap inst [$block getInsts] {
+    expr {[string match tester_hold_${port}_* [$inst getName]] ? [[$inst getMaster] getName] : [continue]}
+  }]
+  puts "shift: $port behind $count delay cells at its pad ([lsort $masters]), worst test-mode hold slack $slack"
 }
 global_connect
 detailed_placement
