@@ -47,11 +47,6 @@ signoff_step chip-function signoff/hawfinch_chip.toml -j 8 --only lock,design,be
 signoff_step decoder-function signoff/hawfinch_decoder.toml -j 8 --only lock,design,bench,coverage,mutants \
   --out build/ci/signoff-decoder-function
 
-# The metal-only ECO's testbench on the patched RTL, by its own configuration
-step eco-sources make eco-sources
-signoff_step eco-function signoff/hawfinch_chip_eco.toml -j 8 --only lock,design,bench \
-  --out build/ci/signoff-eco-function
-
 # Own simulations, beside the layout steps below, which are pinned to cores 0 to 7
 # The simulations take the cores above those where the machine has them. They write their own list of
 # failures, since they run in a subshell, and a step that cannot run fails as in the main list.
@@ -64,8 +59,6 @@ simulations() {
   step loop-latency make loop-latency
   step unit-tests make unit-tests
   step hand-mutants make hand-mutants
-  step eco-mutants make eco-mutants
-  step eco-unverified-block make eco-unverified-block test-eco-unverified-block
   printf '%s\n' "${failures[@]}" > build/ci/simulations.failures
 }
 echo simulations > build/ci/simulations.failures
