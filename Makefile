@@ -22,7 +22,7 @@ RTL_FILES    = $(wildcard $(addsuffix /*.sv,$(RTL_DIRS)))
         grt-decoder route-decoder eco-decoder final-decoder gds-decoder routed-views-decoder cts-chip shift-chip \
         grt-chip route-chip eco-chip final-chip gds-chip views-chip pictures-routed clock-report test-clock-report test-clock-sram signoff handoff \
         check-floorplan decoder-sizes unit-sizes test-check-floorplan test-gate clean FORCE \
-        routed-views-shift-decoder check-shift-views test-shift-views handoff-sdc test-handoff-sdc hand-mutants mutant-proofs spares-picture \
+        routed-views-shift-decoder check-shift-views test-shift-views handoff-sdc test-handoff-sdc hand-mutants mutant-proofs spares-picture unverified-block test-unverified-block \
         test-scan-trace-spare test-extract pin-edge-jogs
 .DELETE_ON_ERROR:
 
@@ -714,6 +714,15 @@ hand-mutants:
 # Surviving mutants proved against the RTL from reset, beside the controls that must differ
 mutant-proofs:
 	BUILD=$(BUILD) THREADS=$(THREADS) SRAM_DIR=$(SRAM_DIR) taskset -c $(CPUS) sh tests/mutants/run_proofs.sh
+
+# The model must give the testbench's UNVERIFIED block, and must fail to on another case's block
+unverified-block:
+	python3 tests/unverified_block.py
+
+test-unverified-block:
+	mkdir -p $(SIM_BUILD)
+	! python3 tests/unverified_block.py tests/cases/failure.in.hex > $(SIM_BUILD)/unverified.out
+	grep '^unverified: FAIL' $(SIM_BUILD)/unverified.out
 
 # Unit tests of the I/O units, the core control and the partition
 unit-tests:

@@ -38,11 +38,11 @@ eco-mutants: $(ECO_SRC)/applied
 
 # The model must give the patched testbench's UNVERIFIED block, and must fail to on another case's block
 eco-unverified-block:
-	python3 eco/unverified_block.py
+	python3 tests/unverified_block.py
 
 test-eco-unverified-block:
 	mkdir -p $(ECO_DIR)/tests
-	! python3 eco/unverified_block.py tests/cases/failure.in.hex > $(ECO_DIR)/tests/unverified.out
+	! python3 tests/unverified_block.py tests/cases/failure.in.hex > $(ECO_DIR)/tests/unverified.out
 	grep '^unverified: FAIL' $(ECO_DIR)/tests/unverified.out
 
 # Synthesis of the patched chip RTL, with the base release's settings; this netlist is the ECO's reference

@@ -59,6 +59,7 @@ simulations() {
   step loop-latency make loop-latency
   step unit-tests make unit-tests
   step hand-mutants make hand-mutants
+  step unverified-block make unverified-block test-unverified-block
   printf '%s\n' "${failures[@]}" > build/ci/simulations.failures
 }
 echo simulations > build/ci/simulations.failures

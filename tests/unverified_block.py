@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 """Model result of the testbench's UNVERIFIED error pattern
 
-The ECO's testbench adds error pattern 4 to block 0 of the spi case: 186 errors in three layers of rows, so that
+The testbench adds error pattern 4 to block 0 of the spi case: 186 errors in three layers of rows, so that
 each pass clears one layer and pass 6 corrects the last 16 rows as erasures. This script adds the same errors to
 the block and decodes it with the reference model, which must give UNVERIFIED after 6 passes with 186
 corrections, the constants that the testbench expects. Run from the project root:
-python3 eco/unverified_block.py [CASE.in.hex], the spi case by default.
+python3 tests/unverified_block.py [CASE.in.hex], the spi case by default.
 """
 
 import pathlib
