@@ -47,7 +47,14 @@ detailed_placement
 global_route -congestion_report_file $reports/grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# Repair the nets behind test_mode too
+# The SDC holds test_mode at a constant, which the repair reads as a net with no slew, while sign-off judges the
+# slew of every net. An sg13g2_inv_1 spread test_mode's complement over the clock muxes and reset bypasses at
+# 2.72 ns against the mux select's limit of 2.51 ns.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
