@@ -703,11 +703,12 @@ handoff: gds-decoder routed-views-decoder $(HANDOFF_CHIP_DIR)/final.gds $(foreac
 ci:
 	scripts/ci.sh
 
-# The chip testbench's eleven runs, without the sign-off command
+# The chip testbench's twelve runs, without the sign-off command
 bench:
 	tb/run_bench.sh
 
-# Hand mutants of STATUS bit 6 and REVISION, each through the runs that can see it
+# Hand mutants of STATUS bits 6 and 7, REVISION and the drained block's report reset, each through the runs that
+# can see it
 hand-mutants:
 	tests/mutants/run_hand_mutants.sh
 

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Design descriptions
 
-Writes designs/hawfinch_chip.json, designs/hawfinch_decoder.json and designs/hawfinch_chip_eco.json from the RTL
-file lists below. The ECO's description names the patched copy of the RTL, testbench and test cases that make
-eco-sources writes.
+Writes designs/hawfinch_chip.json and designs/hawfinch_decoder.json from the RTL file lists below. The ECO 2
+description, designs/hawfinch_chip_eco.json, was written by this script at tag v2.1 (commit b86f476), with that
+release's eleven runs, and is no longer written.
 Run from the project root: python3 designs/gen_designs.py
 """
 
@@ -53,7 +53,7 @@ TOP_FILES = [
 BENCH_FILES = ["tb/hawfinch_tb.sv"]
 BENCH_INC = ["tb"]
 RUNS = ["workload", "basic", "burst", "flags", "failure", "host", "blocks", "spi", "soft_reset", "reset_length",
-        "stop_rule"]
+        "stop_rule", "reset_report"]
 PLUSARGS = [f"+test={name}" for name in RUNS]
 CASES = sorted(str(path) for path in pathlib.Path("tests/cases").glob("*.hex"))
 MACROS = ["RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"]
@@ -124,19 +124,8 @@ def decoder():
     }
 
 
-def eco():
-    """The chip on the patched copy in build/eco/src"""
-    content = chip()
-    patched = "build/eco/src/"
-    content["files"] = [patched + path for path in content["files"]]
-    content["bench"]["files"] = [patched + path for path in content["bench"]["files"]]
-    content["bench"]["inc"] = [patched + path for path in content["bench"]["inc"]]
-    content["bench"]["data"] = [patched + path for path in content["bench"]["data"]]
-    return content
-
-
 # Write the descriptions
-for name, content in (("hawfinch_chip", chip()), ("hawfinch_decoder", decoder()), ("hawfinch_chip_eco", eco())):
+for name, content in (("hawfinch_chip", chip()), ("hawfinch_decoder", decoder())):
     path = pathlib.Path("designs") / f"{name}.json"
     path.write_text(json.dumps(content, indent=2) + "\n")
     print(f"wrote {path}")

@@ -94,6 +94,9 @@
       "tests/cases/reset_length.in.hex",
       "tests/cases/reset_length.out.hex",
       "tests/cases/reset_length.status.hex",
+      "tests/cases/reset_report.in.hex",
+      "tests/cases/reset_report.out.hex",
+      "tests/cases/reset_report.status.hex",
       "tests/cases/soft_reset.in.hex",
       "tests/cases/soft_reset.out.hex",
       "tests/cases/soft_reset.status.hex",
@@ -119,7 +122,8 @@
       "+test=spi",
       "+test=soft_reset",
       "+test=reset_length",
-      "+test=stop_rule"
+      "+test=stop_rule",
+      "+test=reset_report"
     ]
   },
   "spec": "doc/specification.rst",

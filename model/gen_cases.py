@@ -380,6 +380,7 @@ BUILDERS = [
     lambda: build_light("soft_reset", 109, "Soft reset runs"),
     lambda: build_light("reset_length", 110, "Reset length runs"),
     build_stop_rule,
+    lambda: build_light("reset_report", 111, "Reset report runs"),
 ]
 
 

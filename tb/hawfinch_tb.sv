@@ -1782,6 +1782,259 @@ module hawfinch_tb;
     expect_register(REG_DROPPED, 16'h0, "after the stop_rule block");
   endtask
 
+  // Reset report: a soft reset whose arrival at the core steps one core cycle at a time across the host_last
+  // transfer. Offset N places edge 24 of the setting write mid-cycle, so that the core edge that first samples
+  // the write comes N cycles after the one that first samples the host_last transfer. Both requests then cross
+  // alike at every point, whatever the phase of host_clk. Each point costs a whole block, so a window holds
+  // only the offsets around its change of outcome (between -1 and 0 for decoder_reset, between -3 and -2 for
+  // host_reset), and offsets 0 and 1 of decoder_reset are the cycles in which the report used to be lost. A
+  // sweep with a single outcome fails, since it no longer crosses the transfer.
+  localparam int DECODER_FIRST_OFFSET = -1;
+  localparam int DECODER_POINTS = 3;
+  localparam int HOST_FIRST_OFFSET = -3;
+  localparam int HOST_POINTS = 2;
+  localparam logic [15:0] REPORT_BITS = 16'(1 << ST_DRAIN_ABANDONED) | 16'(1 << ST_BLOCK_DRAINED);
+
+  longint core_edge_ps = 0;
+  int report_sequence = 0;
+  logic [15:0] report_result = 16'h0;
+  logic [15:0] report_corrected = 16'h0;
+  logic [15:0] report_failed = 16'h0;
+  int report_misses = 0;
+  realtime report_irq_time = 0.0;
+
+  always @(posedge irq) report_irq_time = $realtime;
+
+  // Report a miss and go on, so that every point of a sweep is judged
+  task automatic report_miss(input string reason);
+    $display("BENCH FAIL: %s (at %0.1f ns, run %s)", reason, $realtime, test_name);
+    report_misses++;
+  endtask
+
+  // Judge one block's report
+  task automatic judge_report(input string what, input int id, input bit host_last_seen, input logic [15:0] status,
+                              input logic [15:0] result, input logic [15:0] corrected, input logic [15:0] failed,
+                              output bit drained);
+    logic [15:0] expected;
+
+    drained = status[ST_BLOCK_DRAINED];
+    if (drained && status[ST_DRAIN_ABANDONED])
+      report_miss($sformatf("%s: STATUS reads %04h, with both block_drained and drain_abandoned", what, status));
+    if (!drained && !status[ST_DRAIN_ABANDONED])
+      report_miss($sformatf("%s: STATUS reads %04h, with neither block_drained nor drain_abandoned", what, status));
+    if ((status & ~(REPORT_BITS | 16'(1 << ST_BLOCK_DECODED))) !== 16'h0)
+      report_miss($sformatf("%s: STATUS reads %04h, with a bit other than block_decoded, block_drained and %s", what,
+                            status, "drain_abandoned"));
+
+    // Result of this block, or the last one kept
+    if (drained) begin
+      expected = {8'(report_sequence), 3'b000, instance_status[id][4:2], instance_status[id][1:0]};
+      if (!host_last_seen) report_miss($sformatf("%s: block_drained set, but host_last was never transferred", what));
+      if (result !== expected)
+        report_miss($sformatf("%s: RESULT %04h with block_drained, expected %04h", what, result, expected));
+      if (corrected !== instance_status[id][31:16])
+        report_miss($sformatf("%s: CORRECTED %0d with block_drained, expected %0d", what, corrected,
+                              instance_status[id][31:16]));
+      if (failed !== instance_status[id][47:32])
+        report_miss($sformatf("%s: FAILED %0d with block_drained, expected %0d", what, failed,
+                              instance_status[id][47:32]));
+      report_sequence++;
+    end else if ({result, corrected, failed} !== {report_result, report_corrected, report_failed}) begin
+      report_miss($sformatf("%s: RESULT %04h, CORRECTED %0d, FAILED %0d without block_drained, %s %04h, %0d, %0d",
+                            what, result, corrected, failed, "expected the kept", report_result, report_corrected,
+                            report_failed));
+    end
+    report_result = result;
+    report_corrected = corrected;
+    report_failed = failed;
+  endtask
+
+  // Give a sweep's figure, and check that it crossed the transfer
+  task automatic sweep_figure(input string name, input int points, input int drained_points,
+                              input int abandoned_points);
+    $display("FIGURE reset_report %s points=%0d drained=%0d abandoned=%0d", name, points, drained_points,
+             abandoned_points);
+    if (drained_points + abandoned_points == points && (drained_points == 0 || abandoned_points == 0))
+      report_miss($sformatf("the %s sweep gave %0d drained and %0d abandoned points, so its window does not cross %s",
+                            name, drained_points, abandoned_points, "the host_last transfer"));
+  endtask
+
+  // Read the report registers and clear STATUS, for a caller that holds spi_lock
+  task automatic read_report(output logic [15:0] status, output logic [15:0] result, output logic [15:0] corrected,
+                             output logic [15:0] failed);
+    spi_read_frame(REG_STATUS, status);
+    spi_read_frame(REG_RESULT, result);
+    spi_read_frame(REG_CORRECTED, corrected);
+    spi_read_frame(REG_FAILED, failed);
+    spi_write_frame(REG_STATUS, STATUS_BITS);
+  endtask
+
+  // One point of a sweep, on the drain of block id
+  task automatic report_point(input logic [15:0] bits, input string name, input int id, input int offset,
+                              inout int drained_points, inout int abandoned_points);
+    longint period_ps;
+    longint sample_ps;
+    realtime last_time;
+    realtime edge_24;
+    realtime start;
+    realtime predicted;
+    realtime deadline;
+    logic [15:0] status;
+    logic [15:0] result;
+    logic [15:0] corrected;
+    logic [15:0] failed;
+    bit host_last_seen;
+    bit drained;
+    string what;
+    string outcome;
+
+    // Predict the host_last transfer, one word per host_clk period with host_ready at 1
+    wait_drain_position(id, DRAIN_WORDS - MEET_WORDS, 20000, $sformatf("%s at offset %0d", name, offset));
+    spi_lock.get();
+    last_time = last_word_time + (DRAIN_WORDS - drain_position) * HOST_PERIOD;
+
+    // Place edge 24 half a core period before the core edge offset cycles after the transfer's first sample
+    period_ps = longint'(core_period * 1000.0);
+    sample_ps = longint'(last_time * 1000.0);
+    sample_ps = core_edge_ps + ((sample_ps - core_edge_ps) / period_ps + 1) * period_ps;
+    edge_24 = sample_ps / 1000.0 + (offset - 0.5) * core_period;
+    start = edge_24 - (SPI_LEAD + 23.0 * 2.0 * SPI_HALF);
+    if ($realtime > start || start < spi_ready_time) fail($sformatf("no time left to place the %s write", name));
+    if (edge_24 > last_time) what = $sformatf("%0.1f ns after", edge_24 - last_time);
+    else what = $sformatf("%0.1f ns before", last_time - edge_24);
+    what = $sformatf("%s at offset %0d, edge 24 %s host_last", name, offset, what);
+    #(start - $realtime);
+
+    // Set and clear the reset. No word of the block may move from a crossing window after edge 24 until the
+    // reset is over.
+    if (irq !== 1'b0) fail({what, ": irq high before the reset"});
+    report_irq_time = 0.0;
+    host_quiet_reason = {name, " is in reset"};
+    spi_write_frame(REG_CONTROL, bits);
+    if (spi_last_edge < edge_24 - 0.01 || spi_last_edge > edge_24 + 0.01)
+      fail($sformatf("%s: edge 24 at %0.3f ns, placed at %0.3f ns", what, spi_last_edge, edge_24));
+    fork
+      begin
+        #(edge_24 + CROSSING_WINDOW - $realtime);
+        host_quiet = 1'b1;
+      end
+    join_none
+    spi_write_frame(REG_CONTROL, 16'h0);
+    fork
+      begin
+        wait_soft_reset_over();
+        host_quiet = 1'b0;
+      end
+    join_none
+
+    // Check the predicted times
+    host_last_seen = instance_last_word[id] != 0.0;
+    if (host_last_seen) begin
+      predicted = last_time;
+      if (instance_last_word[id] < predicted - 0.5 || instance_last_word[id] > predicted + 0.5)
+        fail($sformatf("%s: host_last transferred at %0.3f ns, expected at %0.3f ns", what, instance_last_word[id],
+                       predicted));
+    end else begin
+      if (drain_queue.size() == 0 || drain_queue[0] != id) fail({what, ": the block is neither draining nor drained"});
+      predicted = last_time - (DRAIN_WORDS - drain_position) * HOST_PERIOD;
+      if (last_word_time < predicted - 0.5 || last_word_time > predicted + 0.5)
+        fail($sformatf("%s: word %0d transferred at %0.3f ns, expected at %0.3f ns", what, drain_position - 1,
+                       last_word_time, predicted));
+      note($sformatf("drain of block %0d stopped after %0d words", instance_block[id], drain_position));
+      void'(drain_queue.pop_front());
+      drain_position = 0;
+    end
+
+    // Judge the report, whose bit must reach irq within a crossing window of the later of edge 24 and host_last
+    read_report(status, result, corrected, failed);
+    spi_lock.put();
+    judge_report(what, id, host_last_seen, status, result, corrected, failed, drained);
+    deadline = ((edge_24 > last_time) ? edge_24 : last_time) + CROSSING_WINDOW + 3.0 * core_period;
+    if ((status & REPORT_BITS) != 16'h0 && (report_irq_time == 0.0 || report_irq_time > deadline))
+      report_miss($sformatf("%s: irq rose at %0.1f ns, after the crossing window that ends at %0.1f ns", what,
+                            report_irq_time, deadline));
+    if ((status & REPORT_BITS) == 16'(1 << ST_BLOCK_DRAINED)) begin
+      outcome = "drained";
+      drained_points++;
+    end else if ((status & REPORT_BITS) == 16'(1 << ST_DRAIN_ABANDONED)) begin
+      outcome = "abandoned";
+      abandoned_points++;
+    end else begin
+      outcome = "no single outcome";
+    end
+    note($sformatf("%s: STATUS %04h, RESULT %04h, CORRECTED %0d, FAILED %0d, %s", what, status, result, corrected,
+                   failed, outcome));
+  endtask
+
+  task automatic run_reset_report();
+    int ids [$];
+    int id;
+    int drained_points;
+    int abandoned_points;
+    logic [15:0] status;
+    logic [15:0] result;
+    logic [15:0] corrected;
+    logic [15:0] failed;
+    bit drained;
+
+    load_case("reset_report");
+    start_chip();
+    register_checks = 1'b0;
+    host_mode = HOST_READY;
+    spi_write(REG_IRQ_ENABLE, REPORT_BITS);
+    @(posedge core_clk);
+    core_edge_ps = longint'($realtime * 1000.0);
+
+    // decoder_reset loses every block held, so each point sends its block once the reset before is over
+    note("decoder_reset across the host_last transfer");
+    drained_points = 0;
+    abandoned_points = 0;
+    for (int point = 0; point < DECODER_POINTS; point++) begin
+      wait_soft_reset_over();
+      send_block(point % 2, 1'b1, 0, id);
+      rc_idle(1);
+      report_point(CONTROL_DECODER, "decoder_reset", id, DECODER_FIRST_OFFSET + point, drained_points,
+                   abandoned_points);
+    end
+    sweep_figure("decoder_reset", DECODER_POINTS, drained_points, abandoned_points);
+
+    // host_reset leaves the decoder alone, so the blocks follow each other at the full line rate, and the block
+    // after the last point drains whole
+    note("host_reset across the host_last transfer");
+    drained_points = 0;
+    abandoned_points = 0;
+    wait_soft_reset_over();
+    fork
+      begin
+        for (int point = 0; point <= HOST_POINTS; point++) begin
+          send_block(point % 2, 1'b1, 0, id);
+          ids.push_back(id);
+        end
+        rc_idle(1);
+      end
+      for (int point = 0; point < HOST_POINTS; point++) begin
+        wait (ids.size() > point);
+        report_point(CONTROL_HOST, "host_reset", ids[point], HOST_FIRST_OFFSET + point, drained_points,
+                     abandoned_points);
+      end
+    join
+    sweep_figure("host_reset", HOST_POINTS, drained_points, abandoned_points);
+
+    // Last block, with no reset
+    wait_drained(drained_count + 1, 20000, "block after the last host_reset");
+    spi_lock.get();
+    read_report(status, result, corrected, failed);
+    spi_lock.put();
+    judge_report("block after the last host_reset", ids[HOST_POINTS], 1'b1, status, result, corrected, failed, drained);
+    if (!drained)
+      report_miss($sformatf("block after the last host_reset: STATUS reads %04h, without block_drained", status));
+    note($sformatf("block after the last host_reset: STATUS %04h, RESULT %04h, CORRECTED %0d, FAILED %0d", status,
+                   result, corrected, failed));
+    expect_register(REG_CONTROL, 16'h0, "after the sweeps");
+    expect_register(REG_DROPPED, 16'h0, "after the sweeps");
+    if (report_misses > 0) fail($sformatf("%0d checks of the reset report missed", report_misses));
+  endtask
+
   // Watchdog
   initial begin
     #(4.0e6);
@@ -1805,6 +2058,7 @@ module hawfinch_tb;
       "soft_reset": run_soft_reset();
       "reset_length": run_reset_length();
       "stop_rule": run_stop_rule();
+      "reset_report": run_reset_report();
       default: fail({"unknown run ", test_name});
     endcase
     if (drain_queue.size() != 0) fail($sformatf("%0d blocks never drained", drain_queue.size()));

@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build=build/tb/bench
-all_runs=(workload basic burst flags failure host blocks spi soft_reset reset_length stop_rule)
+all_runs=(workload basic burst flags failure host blocks spi soft_reset reset_length stop_rule reset_report)
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
