@@ -395,20 +395,36 @@ foreach {mux clock} $test_clock_muxes {
   set aim [expr {$core_mean - $mux_delay - $tree}]
   set test_pin [$inst findITerm A1]
   set index 0
+  # Try each delay cell from the longest down, and take the first that does not pass the aim by more than the
+  # tolerance; a gap that even the shortest overshoots is left. A longest cell chosen by the gap alone put the
+  # host domain 0.25 ns past its aim on release 3.0's first layout, which test-mode hold at host_ready paid for.
   while {$aim - [late_arrival [get_pins $mux/A1]] > $partition_tolerance && $index < 8} {
-    set gap [expr {$aim - [late_arrival [get_pins $mux/A1]]}]
-    set cell [lindex $test_clock_delays [expr {$gap > 0.45 ? 0 : ($gap > 0.2 ? 1 : 2)}]]
-    set delay [odb::dbInst_create $block [$db findMaster $cell] ${clock}_test_delay_$index]
+    set feeding [$test_pin getNet]
+    set delay [odb::dbInst_create $block [$db findMaster [lindex $test_clock_delays 0]] ${clock}_test_delay_$index]
     set delay_net [odb::dbNet_create $block ${clock}_test_$index]
     $delay_net setSigType CLOCK
-    set feeding [$test_pin getNet]
     $test_pin disconnect
     [$delay findITerm A] connect $feeding
     [$delay findITerm X] connect $delay_net
     $test_pin connect $delay_net
     place_near $delay {*}[instance_center $inst]
-    incr index
     estimate_parasitics -placement
+    foreach cell [lrange $test_clock_delays 1 end] {
+      if {[late_arrival [get_pins $mux/A1]] - $aim <= $partition_tolerance} {
+        break
+      }
+      $delay swapMaster [$db findMaster $cell]
+      estimate_parasitics -placement
+    }
+    if {[late_arrival [get_pins $mux/A1]] - $aim > $partition_tolerance} {
+      $test_pin disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+      $test_pin connect $feeding
+      estimate_parasitics -placement
+      break
+    }
+    incr index
   }
   puts [format "cts: %s test input %.3f ns late, aim %.3f ns, %d delay cells" $clock \
     [late_arrival [get_pins $mux/A1]] $aim $index]

@@ -127,10 +127,12 @@ set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_padding 2
 
-# Routed test-mode hold: endpoints under this slack get one delay cell
-set eco_hold_floor 0.02
-set eco_tester_floor 0.1
-set eco_hold_cell sg13g2_dlygate4sd1_1
+# Routed test-mode hold: endpoints under their floor get delay cells until it is met
+set eco_hold_floor 0.05
+# Masters of the tester chains' cells, longest delay first, that the ECO stage may shorten them to
+set tester_trim_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+set eco_hold_max_cells 4
+set eco_hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 set overflow_rounds 3
 
 # Spare cells

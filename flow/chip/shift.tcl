@@ -36,13 +36,46 @@ global_connect
 detailed_placement
 puts "shift: scan_en behind [llength $scan_enable_delay] delay cells at its pad, ahead of [llength $loads] loads"
 
+# Take the clock tree stage's delay cells off the tester inputs' paths
+# That stage repaired functional hold, and the chains below cover it. Left in, they would be counted into the
+# chains' sizing, while the setup repair at global route takes them out again: on release 3.0's first layout it
+# took two from behind host_ready, which cost its test-mode hold 0.5 ns.
+estimate_parasitics -placement
+set bypassed {}
+foreach path_end [find_timing_paths -from [get_ports $tester_hold_ports] -path_delay min -group_path_count 10000 \
+                    -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    set name [get_full_name $pin]
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {$inst ne "NULL" && [string match sg13g2_dlygate* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]
+        && [$inst getName] ni $bypassed} {
+      lappend bypassed [$inst getName]
+    }
+  }
+}
+foreach name $bypassed {
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+puts "shift: [llength $bypassed] delay cells of the clock tree stage taken off the tester inputs' paths"
+
 # Delay each tester input at its pad until its worst test-mode hold slack is met
 # The repair below would otherwise fix each endpoint on its own branch, and where two of these inputs meet in one
 # gate it strings a second chain behind the first, which the functional setup of the read channel cannot afford.
-# One chain at the pad serves every branch. The margin is wider than the repair's, because these paths are timed
-# here on placement estimates, which read spi_mosi's path 0.21 ns better than its routed wires do (release-7).
-# Each cell is tried from the shortest delay up, so the last one overshoots the margin by less than a full
-# cell, which the functional setup of the read channel needs.
+# One chain at the pad serves every branch. These paths are timed here on placement estimates, which differ from
+# the routed wires by -0.15 to +0.21 ns (release-7), but the margin is only the repair's: the ECO stage tops up
+# each endpoint on the routed wires, and every cell more than the path needs costs the functional setup of the
+# read channel and of host_ready about three times its hold. Each cell is tried from the shortest delay up, so
+# the last one overshoots the margin by less than a full cell.
 set margin [expr {$hold_margin + $tester_hold_extra}]
 proc tester_hold_path {port} {
   estimate_parasitics -placement
