@@ -71,11 +71,11 @@ puts "shift: [llength $bypassed] delay cells of the clock tree stage taken off t
 # Delay each tester input at its pad until its worst test-mode hold slack is met
 # The repair below would otherwise fix each endpoint on its own branch, and where two of these inputs meet in one
 # gate it strings a second chain behind the first, which the functional setup of the read channel cannot afford.
-# One chain at the pad serves every branch. These paths are timed here on placement estimates, which differ from
-# the routed wires by -0.15 to +0.21 ns (release-7), but the margin is only the repair's: the ECO stage tops up
-# each endpoint on the routed wires, and every cell more than the path needs costs the functional setup of the
-# read channel and of host_ready about three times its hold. Each cell is tried from the shortest delay up, so
-# the last one overshoots the margin by less than a full cell.
+# One chain at the pad serves every branch. The margin is wider than the repair's, because these paths are timed
+# here on placement estimates, which differ from the routed wires by -0.15 to +0.30 ns. The ECO stage shortens
+# each chain again on the routed wires, since every cell more than the path needs costs the functional setup of
+# the read channel and of host_ready about three times its hold. Each cell is tried from the shortest delay up,
+# so the last one overshoots the margin by less than a full cell.
 set margin [expr {$hold_margin + $tester_hold_extra}]
 proc tester_hold_path {port} {
   estimate_parasitics -placement
