@@ -1849,11 +1849,12 @@ module hawfinch_tb;
     report_failed = failed;
   endtask
 
-  // Give a sweep's figure, and check that it crossed the transfer
+  // Give a sweep's figures, one name and number a line, and check that it crossed the transfer
   task automatic sweep_figure(input string name, input int points, input int drained_points,
                               input int abandoned_points);
-    $display("FIGURE reset_report %s points=%0d drained=%0d abandoned=%0d", name, points, drained_points,
-             abandoned_points);
+    $display("FIGURE %s_points %0d", name, points);
+    $display("FIGURE %s_drained %0d", name, drained_points);
+    $display("FIGURE %s_abandoned %0d", name, abandoned_points);
     if (drained_points + abandoned_points == points && (drained_points == 0 || abandoned_points == 0))
       report_miss($sformatf("the %s sweep gave %0d drained and %0d abandoned points, so its window does not cross %s",
                             name, drained_points, abandoned_points, "the host_last transfer"));
