@@ -88,3 +88,12 @@ eco2-1,hawfinch_chip,signoff,build/eco/src/rtl/,0.758,0.000,0.058,0,0,19150,4400
 release-8,hawfinch_decoder,signoff,rtl/,1.588,0.000,0.097,0,0,34678,630789,65.4,eco-2.rst
 release-8,hawfinch_chip,signoff,rtl/,0.758,0.000,0.060,0,0,19150,440066,58.6,eco-2.rst
 release-8,hawfinch_chip-eco2,signoff,build/eco/src/rtl/,0.758,0.000,0.058,0,0,19150,440066,58.6,eco-2.rst
+r3-1,hawfinch_chip,final,rtl/,-0.195,-0.195,0.078,0,0,19512,444566,58.6,release-3.0.rst
+r3-2,hawfinch_chip,final,rtl/,0.204,0.000,0.078,0,0,19517,444544,58.6,release-3.0.rst
+r3-3,hawfinch_chip,final,rtl/,0.206,0.000,0.076,0,0,19546,445018,58.6,release-3.0.rst
+r3-4,hawfinch_chip,final,rtl/,-0.067,-0.067,0.076,0,0,not recorded,not recorded,58.6,release-3.0.rst
+r3-5,hawfinch_chip,final,rtl/,0.054,0.000,0.076,0,0,not recorded,not recorded,58.6,release-3.0.rst
+r3-6,hawfinch_chip,final,rtl/,-0.464,-0.464,0.079,0,0,not recorded,not recorded,not recorded,release-3.0.rst
+r3-7,hawfinch_chip,final,rtl/,-0.738,-0.738,0.078,0,0,not recorded,not recorded,not recorded,release-3.0.rst
+r3-8,hawfinch_chip,final,rtl/,-0.232,-0.232,0.079,0,0,not recorded,not recorded,not recorded,release-3.0.rst
+r3-9,hawfinch_chip,final,rtl/,0.333,0.000,0.078,0,0,19566,445212,58.6,release-3.0.rst

@@ -1,19 +1,25 @@
 name,figure,value
+hawfinch_chip,bench_decoder_reset_abandoned,1
+hawfinch_chip,bench_decoder_reset_drained,2
+hawfinch_chip,bench_decoder_reset_points,3
+hawfinch_chip,bench_host_reset_abandoned,1
+hawfinch_chip,bench_host_reset_drained,1
+hawfinch_chip,bench_host_reset_points,2
 hawfinch_chip,bench_pass_cycles,2205
 hawfinch_chip,bench_turnaround_cycles,20150
-hawfinch_chip,cell_area_um2,440066
+hawfinch_chip,cell_area_um2,445212
 hawfinch_chip,core_area_um2,6.60696e+06
 hawfinch_chip,die_area_um2,1.07584e+07
-hawfinch_chip,excepted_endpoints,344
+hawfinch_chip,excepted_endpoints,346
 hawfinch_chip,exceptions,21
-hawfinch_chip,hold_slack_ns,0.059598
+hawfinch_chip,hold_slack_ns,0.064985
 hawfinch_chip,max_delays_ns,60
 hawfinch_chip,period_ns,10
-hawfinch_chip,power_mw,67.4651
-hawfinch_chip,setup_slack_ns,0.757821
-hawfinch_chip,synth_cells,12002
-hawfinch_chip,timed_endpoints,28101
-hawfinch_chip,wire_length_um,2.41668e+06
+hawfinch_chip,power_mw,67.6739
+hawfinch_chip,setup_slack_ns,0.408872
+hawfinch_chip,synth_cells,11889
+hawfinch_chip,timed_endpoints,28129
+hawfinch_chip,wire_length_um,2.4112e+06
 hawfinch_chip-eco2,bench_pass_cycles,2205
 hawfinch_chip-eco2,bench_turnaround_cycles,20150
 hawfinch_chip-eco2,cell_area_um2,440066
@@ -29,6 +35,12 @@ hawfinch_chip-eco2,setup_slack_ns,0.757824
 hawfinch_chip-eco2,synth_cells,12042
 hawfinch_chip-eco2,timed_endpoints,28129
 hawfinch_chip-eco2,wire_length_um,2.43634e+06
+hawfinch_decoder,bench_decoder_reset_abandoned,1
+hawfinch_decoder,bench_decoder_reset_drained,2
+hawfinch_decoder,bench_decoder_reset_points,3
+hawfinch_decoder,bench_host_reset_abandoned,1
+hawfinch_decoder,bench_host_reset_drained,1
+hawfinch_decoder,bench_host_reset_points,2
 hawfinch_decoder,bench_pass_cycles,2205
 hawfinch_decoder,bench_turnaround_cycles,20150
 hawfinch_decoder,cell_area_um2,630789
