@@ -349,3 +349,55 @@ orientations, one tie cell for each of u_bis's 126 tied pins with no SRAM
 input left undriven, and the LEF reader of the extraction change. It did
 not check the equivalence run, the gate-level simulation, hold beyond the
 stage's report, the GDS merge and fill, or sign-off's own via value.
+
+Review of release 3.0's RTL change
+==================================
+
+The report mend of the pass controller, STATUS bit 7 and REVISION 0x0300 in the RTL, and the
+testbench run reset_report were read against the specification and the interface by a reviewer
+who did not write them, after the change had landed and before the release run. The reviewer
+also swept decoder_reset, host_reset and both together over a drain's start, its end and points
+within it, in a scratch testbench of the register block, pass controller, drain, host FIFO and
+host port (150 points at each of five host clock periods and phases, with the plain and the
+settling synchronizer models). That sweep found no miss on the mended RTL, found the original
+fault on the RTL before it, and failed on a mutant that reads the previous drain's buffer. It is
+zero-delay simulation and is not part of the project's tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 35 27
+
+   * - Finding
+     - Severity
+     - Disposition
+     - Where
+   * - drain_active, drain_done and drain_abort (rst_n alone) take their D inputs from flops that
+       the decoder reset clears (all_issued, the host_last toggle's synchronizer, drain_started,
+       the FIFO's write side). A decoder reset whose clear lands in their setup window could
+       give both bits or neither. The assertion path of the decoder reset is not timed.
+     - Medium
+     - Not changed in release 3.0; listed as open. The new report registers take the same kind
+       of crossing at the drain's start, where a bad capture is overwritten before any report.
+     - README, section What is closed and what is open
+   * - The specification said exactly one of the two bits is set for every drain. A decoder
+       reset in the cycle after the buffer became DRAINING loses the block with no bit and no
+       word, which the interface allows as a block waiting for its drain.
+     - Medium
+     - The specification's Host drain section and the release notes now say so.
+     - Hawfinch-ECC specification, section Host drain
+   * - The specification and the integration guide listed the pass controller among what
+       decoder_reset clears, and not the report registers among what only rst_n clears.
+     - Low
+     - Corrected.
+     - Specification, section Resets; integration guide, reset table
+   * - reset_report samples three decoder_reset offsets and two host_reset offsets at one host
+       clock phase with the plain synchronizer, no reset at the drain's start and no two resets
+       together; both of its blocks are VERIFIED after two passes.
+     - Medium
+     - Listed as open; the bench's time budget bounds the run.
+     - README, section What is closed and what is open
+   * - The interface defines drain_abandoned as a drain ended without host_last, while a reset
+       a few cycles after host_last also gives it, as the soft-reset table allows.
+     - Low
+     - Listed as open; a change to the interface's wording was outside this release's scope.
+     - README, section What is closed and what is open

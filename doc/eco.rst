@@ -7,21 +7,12 @@ release 1.0 and releases the result as 1.1. The partition, its views and its
 GDS are those of release 1.0, and the chip keeps its ports, pins, outline,
 placement and clock tree.
 
-From release 2.0 on, bit 6 is in rtl/ and tb/. eco/ now holds the patches
-of metal-only ECO 2 (Hawfinch-ECC metal-only ECO 2), which takes spare
-cells instead of placing new ones.
-Release 1.1 is rebuilt from its own commit (see the README). The flow below
-stays as the project's functional ECO flow, and it now starts from the
-current build's routed chip (build/hawfinch_chip, release 2.0's): you put an
-ECO's RTL and testbench patches into eco/, set its cell prefix with
-``ECO_PREFIX`` (eco2\_ by default), write its sign-off configuration with a
-[frozen] table and goals (``ECO_SIGNOFF``, by default
-signoff/hawfinch_chip_eco.toml), and run ``make eco eco-checks eco-signoff``.
-This flow places new cells, so it changes every layer, and it runs with
-``ECO_METAL_ONLY=0``. A change of metal and via layers alone (the default)
-uses the spare cells and the metal revision bits that release 2.0 provides
-(Hawfinch-ECC specification, section Spare cells, and section SPI registers
-and interrupt), and it is judged by a [frozen] check that keeps base_layers. The rest of this document records ECO 1 as it was
+From release 2.0 on, bit 6 is in rtl/ and tb/. Release 1.1 is rebuilt from
+its own commit, de00cfa (see the README). The functional ECO flow below
+(``ECO_METAL_ONLY=0``) and the metal-only flow of ECO 2 (Hawfinch-ECC
+metal-only ECO 2) stand outside the build from release 3.0: their make rules
+are in eco/eco.mk, which no makefile includes, and they run from the
+Makefile at the commit of their release. The rest of this document records ECO 1 as it was
 made on release 1.0.
 
 The change

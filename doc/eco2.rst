@@ -10,6 +10,12 @@ chip's spare cells, and the metal revision bit 0 is moved from its tie-low to
 its tie-high cell. The partition, its views and its GDS are those of
 release 2.0.
 
+From release 3.0 on, bit 7 stands in rtl/ and tb/, and the base revision is
+0x03. The ECO's patches, scripts and flow stages stay in eco/, flow/eco/,
+scripts/eco_patch.py, scripts/gds_xor.py and signoff/hawfinch_chip_eco.toml,
+and its make rules in eco/eco.mk, outside the build and CI. They run from the
+Makefile at tag v2.1 (commit b86f476), where this document's commands apply.
+
 The change
 ==========
 

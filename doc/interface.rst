@@ -447,9 +447,8 @@ alone.
    * - 0x08
      - REVISION
      - RO
-     - 0x0201
-     - Base and metal revision of the part. From release 2.0 on, 0x0200
-       in release 2.0.
+     - 0x0300
+     - Base and metal revision of the part, from release 2.0 on
 
 .. list-table:: CONTROL fields
    :header-rows: 1
@@ -536,16 +535,16 @@ has CORRECTED at 0.
    * - Bits
      - Content
    * - 7:0
-     - Metal revision, 0x00 in release 2.0 and 0x01 in release 2.1
+     - Metal revision, 0x00 in releases 2.0 and 3.0 and 0x01 in release 2.1
    * - 15:8
-     - Base revision, 0x02 in releases 2.0 and 2.1
+     - Base revision, 0x02 in releases 2.0 and 2.1 and 0x03 in release 3.0
 
 REVISION tells you which mask set a part was made from. The base revision
 changes with a new set of all layers, and the metal revision with a change
-of metal and via layers alone on the same base. Release 2.0 reads 0x0200
-and release 2.1 reads 0x0201. Releases 1.0 and 1.1 have no REVISION
-register and read 0 at 0x08, so a host that reads 0 there has a release 1.x
-part. Writes to REVISION are ignored.
+of metal and via layers alone on the same base. Release 2.0 reads 0x0200,
+release 2.1 reads 0x0201 and release 3.0 reads 0x0300. Releases 1.0 and
+1.1 have no REVISION register and read 0 at 0x08, so a host that reads 0
+there has a release 1.x part. Writes to REVISION are ignored.
 
 .. list-table:: What a host reads, by release
    :header-rows: 1
@@ -564,6 +563,9 @@ part. Writes to REVISION are ignored.
      - 6:0, with block_failed
    * - 2.1
      - 0x0201
+     - 7:0, with block_failed and block_unverified
+   * - 3.0
+     - 0x0300
      - 7:0, with block_failed and block_unverified
 
 irq is the OR of the STATUS bits whose IRQ_ENABLE bits are set. It follows

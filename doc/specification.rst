@@ -432,11 +432,14 @@ Release 1.0 has no bit 6, and its STATUS and IRQ_ENABLE read 0 there.
 From release 2.1 on, STATUS bit 7 (block_unverified) is set with
 block_drained when the drained block's result is UNVERIFIED, and
 IRQ_ENABLE bit 7 enables it. Releases 2.0 and earlier read 0 in bit 7.
+Release 2.1 added the bit by a metal-only change, and from release 3.0 it
+stands in the RTL.
 
 From release 2.0 on, the read-only REVISION register at 0x08 gives the base
-revision in bits 15:8 (0x02) and the metal revision in bits 7:0: 0x00 in
-release 2.0, and 0x01 in release 2.1, which metal-only ECO 2 made by moving
-bit 0's read net to its tie-high cell.
+revision in bits 15:8 and the metal revision in bits 7:0: 0x0200 in
+release 2.0, 0x0201 in release 2.1, which metal-only ECO 2 made by moving
+bit 0's read net to its tie-high cell, and 0x0300 in release 3.0, a new
+set of all layers.
 The base revision is a constant of the RTL. Each metal revision bit comes
 from its own hawfinch_metal_bit cell
 (u_core/u_registers/g_metal_revision[N].u_metal_bit), which places a
@@ -463,9 +466,19 @@ host_valid and host_last on host_clk, with host_clk_out forwarded on the
 same edge. The host side flips a toggle at the transfer of host_last, and
 the drain ends (drain_done) when the toggle has crossed back to core_clk.
 
-The drain's control state, drain_done and drain_abort are held in flops
-cleared by rst_n alone, so that a decoder reset in mid-drain can still be
-reported. A decoder reset is taken from the falling edge of a synchronized
+drain_active, drain_done and drain_abort are held in flops cleared by
+rst_n alone, so that a decoder reset in mid-drain can still be reported.
+The drain's read counters and the synchronizer of the host_last toggle are
+cleared by the decoder reset. The pass controller takes the draining
+block's result (code, passes, CORRECTED and FAILED) when the drain starts
+and registers block_drained from drain_done, and those report registers
+are cleared by rst_n alone too, so a decoder reset that comes after
+drain_done cannot clear the report on its way to STATUS and RESULT. Once
+drain_active has risen, exactly one of block_drained and drain_abandoned is
+set. A decoder reset in the cycle after the buffer became DRAINING clears
+drain_start before drain_active rises, so that block is lost with no status
+bit and no word, as a block waiting for its drain is. A decoder reset is
+taken from the falling edge of a synchronized
 copy of the decoder reset, and a host reset from the FIFO's closed port
 once the drain has issued its first read. Either ends the drain with
 drain_abort, which sets STATUS.drain_abandoned directly. A drain that starts
@@ -756,8 +769,8 @@ spi_sclk is stopped, so no frame may run while rst_n is low.
 
 The CONTROL register holds three soft resets. CONTROL itself, the SPI
 bridge, IRQ_ENABLE, STATUS, RESULT, CORRECTED, FAILED, DROPPED, the block
-sequence counter and the drain's control state (see Host drain) are cleared
-by rst_n only.
+sequence counter, the drain's control flops and the pass controller's
+report registers (see Host drain) are cleared by rst_n only.
 
 .. list-table::
    :header-rows: 1
@@ -772,9 +785,10 @@ by rst_n only.
      - host_clk domain, with the read side of the host FIFO
      - The drain in progress (STATUS.drain_abandoned)
    * - decoder_reset
-     - The core domain's decoding logic (pass controller, partition, bank
-       stations, distributor, the core sides of the deinterleaver and the
-       drain, buffer ownership), with the core sides of both FIFOs
+     - The core domain's decoding logic (pass controller but for its report
+       registers, partition, bank stations, distributor, the core sides of
+       the deinterleaver and the drain, buffer ownership), with the core
+       sides of both FIFOs
      - Every block held. A block being received is lost without a status
        bit and a drain in progress sets STATUS.drain_abandoned. Blocks that were full,
        decoding or waiting are lost without a status bit.
@@ -850,11 +864,15 @@ rc_block_start, host_ready, spi_cs_n and spi_mosi as inputs, host_valid,
 host_last, spi_miso and irq as outputs) have the same 0 to 10 ns window.
 Because an input may change at the core_clk pin's edge while the core's
 tree reaches its flip-flops 1 to 2 ns later at the fast corner, the layout
-delays rc_erasure, rc_valid, rc_block_start, host_ready, spi_cs_n and
-spi_mosi each at its pad by a chain of delay cells that meets test-mode hold
-with a margin of 0.3 ns, scan_en by a fixed chain of six, and rst_n at the
-reset pins that it reaches. The chains stay in the functional paths, where
-the read-channel and host inputs keep their own budgets. The scan chains are
+delays rc_erasure, rc_valid, rc_block_start, host_ready, spi_cs_n, spi_mosi
+and rst_n each at its pad by a chain of delay cells, and scan_en by a fixed
+chain of six. The chains are sized on placement estimates with a margin of
+0.3 ns and shortened again on the routed wires, cell by cell to the shortest
+delay cell that keeps 0.05 ns of test-mode hold, because they stay in the
+functional paths, where the read-channel and host inputs keep their own
+budgets. host_ready's functional setup and test-mode hold are the chip's
+tightest pair, since the host domain's test clock is delayed to end with the
+core's. The scan chains are
 stitched after synthesis. Until then the RTL ties the
 partition's scan_in and scan_out to 0 and drives host_data[3:0] to 0 while
 test_mode is 1.
@@ -901,8 +919,8 @@ The first estimate was about 32,000 cells as placed, 23,000 in the
 partition and 9,000 in the rest of the core. At CHIEN_POSITIONS = 4 the
 design places 49,747 standard cells, 32,628 in the partition and 17,119 at
 the chip level (placed stages of run release-3), so the planned
-size is about 50,000 cells. Release 2.0 places 33,060 in the partition and
-16,443 at the chip level (run release-7), with 425 and 946 spare cells and
+size is about 50,000 cells. Release 3.0 places 33,060 in the partition and
+16,476 at the chip level (run dev-9), with 425 and 946 spare cells and
 about 1,500 fewer tie cells in the chip (686, against 2,184 with a tie cell a pin in run ties-1). The design is neither padded
 nor cut to reach a figure. Two positions, the value nearest the first estimate, save about
 2,100 cells but miss the turnaround limit in the workload (search positions
@@ -1270,9 +1288,10 @@ Metal2 routing blockage over the square behind every SRAM pin, placed by
 query from the macro's pin shapes and orientation, before it routes. Where a
 routed wire of the pin's own net already comes within the spacing of the
 square, the blockage starts that much deeper, because the router reads a
-blockage as another net's metal. The release 2.0 base was routed without
-these blockages; the next base of all layers takes them in its own routing
-stage.
+blockage as another net's metal. Only the routing stage of metal-only ECO
+2 (release 2.1) has placed these blockages. The routing stages of the
+bases, release 3.0's included, do not place them. On a base such a notch
+shows in ``make pin-edge-jogs`` and in the sign-off command's DRC deck.
 
 Station fences
 --------------
@@ -1610,12 +1629,11 @@ revision pairs fail.
 
 The chip's limit of 18,000 cells applies to its synthesized netlist, which
 the sign-off size check counts, and the partition counts apart. That netlist
-holds 12,002 cells in release 2.0 (runs release-6 and release-7) and no spares, because
+holds 11,938 cells in release 3.0 (run dev-9) and no spares, because
 the spares are added in layout. The placed and routed counts are larger and
-are given for information only. The placed chip holds 16,443 cells with its
-spares and the routed chip 19,150 (run release-7; 16,375 and 19,555 in run
-release-6, before u_bis's tie cells and the extraction change),
-because the clock trees and timing repair add cells after placement. The
+are given for information only. The placed chip holds 16,476 cells with its
+spares and the routed chip 19,566 (run dev-9; 16,443 and 19,150 in release
+2.0's run release-7), because the clock trees and timing repair add cells after placement. The
 chip's spare share is well above the partition's because the rule of ECO 1
 beside the partition sets the density of the whole grid.
 
@@ -1626,47 +1644,47 @@ nearest group, as the detour table does. Clock tree and repair buffers count
 as logic. Synthesis flattens the names of gates, so a gate counts for the
 interface of the nearest registers that it drives or that drive it, and the
 pads and the partition's pins take in the buffer and delay chains up to
-their first gate or register. On release 2.0's routed chip (run release-7)
-no logic cell lies beyond the reach that the grid table allows:
+their first gate or register. On release 3.0's routed chip (run dev-9) no
+logic cell lies beyond the reach that the grid table allows:
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface (run release-7)
+   * - Interface (run dev-9)
      - Logic cells
      - Farthest cell from a group
      - Distance
      - Detour at the slow corner
    * - Host port
-     - 448
-     - _13585_, read multiplexer into host_data[1]
-     - 301.3 um
+     - 561
+     - _12958_, host FIFO read side into host_last
+     - 299.7 um
      - 0.87 ns
    * - Read channel
-     - 1,215
-     - _15470_, read channel FIFO write side
-     - 310.6 um
-     - 0.90 ns
+     - 1,248
+     - hold7269, hold buffer into the capture registers of rc_data
+     - 294.3 um
+     - 0.85 ns
    * - SPI and interrupt
-     - 495
-     - _15426_, SPI read word
-     - 288.3 um
-     - 0.83 ns
+     - 521
+     - load_slew5818, SPI bit counter
+     - 244.2 um
+     - 0.70 ns
    * - Register block
-     - 536
-     - u_core/u_registers/result_sequence[2]
-     - 287.9 um
-     - 0.83 ns
+     - 561
+     - _14924_, CORRECTED bit 12
+     - 278.9 um
+     - 0.80 ns
    * - Partition edge (cells on the partition's pins and their buffer chains)
-     - 470
-     - u_core/flag_wr_data_q[13]
-     - 255.4 um
-     - 0.73 ns
+     - 510
+     - u_core/u_pass_controller/filling_buffer
+     - 273.7 um
+     - 0.79 ns
    * - All chip logic
-     - 17,573
-     - _15470_
-     - 310.6 um
-     - 0.90 ns
+     - 17,988
+     - _14460_, host FIFO storage
+     - 305.9 um
+     - 0.89 ns
    * - All partition logic
      - 34,251
      - u_key_equation/lambda[125]
@@ -1674,7 +1692,7 @@ no logic cell lies beyond the reach that the grid table allows:
      - 0.57 ns
 
 The detours follow the model of the table above. At the farthest chip cell
-the detour leaves 0.39 ns of the 1.29 ns register-to-register slack (run
+the detour leaves 0.40 ns of the 1.29 ns register-to-register slack (run
 release-5) for the spare gates, so one spare gate fits there behind a
 driver no weaker than sg13g2_nand2_1. The host_data output registers lie up
 to 235 um from a group, where the detour alone costs 0.67 ns of the outputs'
