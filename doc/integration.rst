@@ -10,22 +10,20 @@ a 3,280 um die with 80 pads, and its decoder is a hardened partition
 (hawfinch_decoder) at the die centre that you can also place in a chip of
 your own.
 
-Release 2.0 is a new base of all layers. It carries STATUS and IRQ_ENABLE
-bit 6 (block_failed) in its RTL, adds the REVISION register, spare cells at
-both levels, shared tie cells at the SRAM pins and an SRAM clock leaf within
-150 um of every SRAM clock pin. Its pads, ports, outline and floorplan are
-those of release 1.x. The figures below are release 1.0's where no other run
-is named; release 2.0's own are in ``runs/release-2.0.rst`` (run release-7,
-which gave SIGNOFF PASS at both levels from a clean checkout). The hand-off
-of release 2.0 carries the chip and the partition of one build.
+Release 3.0 is a new base of all layers. Its RTL carries STATUS and
+IRQ_ENABLE bit 7 (block_unverified), which release 2.1 made by a metal-only
+ECO, and keeps a drained block's report on rst_n alone, so that a decoder
+reset after the drain's end cannot lose it. REVISION reads 0x0300. Its
+pads, ports, outline and floorplan are those of release 2.0, and the
+partition's RTL and flow are release 2.0's, so a part of release 2.x or 3.0
+fits the same board. The figures below are release 1.0's where no other run
+is named; release 3.0's own are in ``runs/release-3.0.rst`` and the README.
+The hand-off of release 3.0 carries the chip and the partition of one build.
 
-Release 2.1 is release 2.0 with metal-only ECO 2: STATUS and IRQ_ENABLE bit
-7 (block_unverified) and REVISION 0x0201, made in metal and via layers alone
-on release 2.0's chip with its spare cells (Hawfinch-ECC metal-only ECO 2).
-Its hand-off carries the ECO chip's GDS, netlist, parasitics, views and
-constraints, and release 2.0's partition unchanged. A part of either
-release fits the same board: pads, ports, outline and every cell are the
-same.
+Release 2.0 added the REVISION register, spare cells at both levels, shared
+tie cells at the SRAM pins and an SRAM clock leaf within 150 um of every
+SRAM clock pin, and release 2.1 was release 2.0 with metal-only ECO 2
+(Hawfinch-ECC metal-only ECO 2). Each is rebuilt from its own commit.
 
 This guide gives what you need to put the chip on a board or the partition
 into another chip. The behaviour at the pins and registers is given in
@@ -273,9 +271,10 @@ rst_n alone.
      - One write frame, 1.2 us
      - spi_sclk (24 periods a frame)
    * - CONTROL.decoder_reset
-     - The decoding logic of the core domain (pass controller, partition,
-       bank stations, distributor, the core sides of the deinterleaver and
-       the drain, buffer ownership) with the core sides of both FIFOs
+     - The decoding logic of the core domain (pass controller but for its
+       report registers, partition, bank stations, distributor, the core
+       sides of the deinterleaver and the drain, buffer ownership) with the
+       core sides of both FIFOs
      - One write frame, 1.2 us
      - spi_sclk (24 periods a frame)
 
@@ -618,13 +617,17 @@ Revisions and metal-only changes
 
 From release 2.0 on, the REVISION register at 0x08 tells you which mask set
 a part comes from (Hawfinch-ECC interface, section Register map). Release
-2.0 reads 0x0200: base revision 0x02 and metal revision 0x00, and release
-2.1 reads 0x0201. A part that reads 0 at 0x08 is a release 1.x part, so host
-software can tell the releases apart: on 1.x, fall back to reading RESULT
-after every block_drained instead of enabling block_failed, and below 0x0201
-read RESULT to find UNVERIFIED blocks instead of enabling block_unverified.
+2.0 reads 0x0200: base revision 0x02 and metal revision 0x00, release 2.1
+reads 0x0201, and release 3.0 reads 0x0300. A part that reads 0 at 0x08 is a
+release 1.x part, so host software can tell the releases apart: on 1.x, fall
+back to reading RESULT after every block_drained instead of enabling
+block_failed, and on 0x0200 read RESULT to find UNVERIFIED blocks instead of
+enabling block_unverified. On parts before 0x0300 a decoder_reset that
+arrives right after a drain's end can leave neither block_drained nor
+drain_abandoned set, so a host that resets the decoder should not wait for
+either bit on those parts.
 
-A later metal-only revision keeps every cell of release 2.0 in its place
+A later metal-only revision keeps every cell of release 3.0 in its place
 and changes metal and via layers alone. It raises the metal revision by
 rewiring the eight revision bits, each of which has a tie-high and a
 tie-low cell fixed side by side beside the register block, and it builds
@@ -876,12 +879,12 @@ Views and how they were made
 ``build/handoff`` and copies the views into it, and writes the manifest
 ``MANIFEST``, which gives the SHA-256 checksum, size and path of every file.
 It prints the commit that it was built from, marked when the checkout has
-changes, and writes it to ``SOURCE``. For release 2.1 the chip's files
-come from the metal-only ECO's chip (build/eco/hawfinch_chip) and the
-partition's from release 2.0's partition of the same build, and in run
-release-8 it wrote the 31 files below and their manifest, with SOURCE
-"hawfinch-ecc b86f476". Release 2.0's hand-off (run release-7) had the same
-files, with the chip's taken from build/hawfinch_chip. Release 1.1's
+changes, and writes it to ``SOURCE``. For release 3.0 the chip's files come
+from build/hawfinch_chip and the partition's from build/hawfinch_decoder of
+the same build; in run release-9 it wrote the 31 files below and their
+manifest, with SOURCE "hawfinch-ecc 6dad1ac". Release 2.1's hand-off (run release-8)
+had the same files, with the chip's taken from the metal-only ECO's chip
+(build/eco/hawfinch_chip), and so had release 2.0's (run release-7). Release 1.1's
 hand-off (run release-5) took the chip's files from the ECO chip
 (build/eco/hawfinch_chip) and the partition's from release 1.0's partition.
 Release 1.0's hand-off (run release-4, 23 files from commit 7ea54df) had no

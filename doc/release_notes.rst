@@ -2,6 +2,94 @@
 Hawfinch-ECC release notes
 ==========================
 
+Release 3.0
+===========
+
+Release 3.0 is a new base of all layers. It carries STATUS and IRQ_ENABLE
+bit 7 (block_unverified), which release 2.1 made by metal-only ECO 2, in
+its RTL, and it mends a lost block report: a decoder_reset that arrived at
+the core in the cycle after the drain's end had been registered, or in the
+next, left neither STATUS.block_drained nor STATUS.drain_abandoned set, and
+RESULT, CORRECTED and FAILED kept the previous block's values. REVISION
+reads 0x0300. Its pads, ports, outline and floorplan are those of release
+2.0, and the partition's RTL and flow are release 2.0's.
+
+What changed
+------------
+
+- The pass controller's report registers (block_drained and the drained
+  block's code, passes, CORRECTED and FAILED) are cleared by rst_n alone,
+  as the drain's end is, and take the draining block's result when its
+  drain starts. A drain that has begun now sets exactly one of
+  block_drained and drain_abandoned, whenever a soft reset comes
+  (Hawfinch-ECC specification, section Host drain).
+- STATUS and IRQ_ENABLE bit 7 behave as in release 2.1 and now stand in the
+  RTL.
+- REVISION 0x0300: base revision 0x03, metal revision 0x00.
+- The chip is laid out anew. The flow sizes the tester inputs' test-mode
+  hold chains again on the routed wires, repairs the nets behind test_mode,
+  and balances the host test clock without passing its aim (run record
+  Release 3.0 runs, section Layout runs).
+- The ECOs of releases 1.1 and 2.1 are outside the build. Their patches,
+  scripts and rules stay in the tree and run from their own commits.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (eco2-1)
+     - Release 3.0 (dev-9)
+   * - REVISION
+     - 0x0201
+     - 0x0300
+   * - A decoder_reset 1 to 10 ns either side of a host_last transfer
+     - neither block_drained nor drain_abandoned in 3 or 4 of 5 tries
+     - exactly one, with the block's RESULT when drained (reset_report)
+   * - Synthesized chip cells (sign-off's count)
+     - 12,002 (release 2.0)
+     - 11,889
+   * - Routed chip cells
+     - 19,150 (release 2.0's cells, 37 spares taken)
+     - 19,566
+   * - Worst setup and hold slack, chip sign-off
+     - +0.758 ns, +0.058 ns
+     - +0.409 ns, +0.065 ns
+   * - Flat timing across both levels
+     - +0.667 ns, +0.035 ns
+     - +0.219 ns, +0.037 ns
+   * - Core clock insertion at the slow corner
+     - 2.603 ns (release 2.0)
+     - 3.263 ns
+   * - Workload power, typical corner
+     - 67.48 mW
+     - 67.67 mW
+   * - Wire length
+     - 2,436,340 um
+     - 2,411,205 um
+   * - Mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20, and the 15 hand mutants
+   * - Line and branch coverage, chip configuration
+     - 99.7% and 99.1%
+     - 99.7% and 99.1%
+
+What was run and what was not
+-----------------------------
+
+Release 3.0 was built and signed off from a clean checkout of 6dad1ac in
+run release-9: one ``make signoff`` rebuilt both levels, whose final DEF
+files came out byte-equal to the development build's (dev-9), and gave
+SIGNOFF PASS for the partition (28 checks) and the chip (31), with nothing
+pending and every one of the project's scripts passing. ``make handoff``
+then wrote release 3.0's views (``runs/release-3.0.rst``). The partition's
+figures are release 2.0's. Not run for release 3.0: a review of the chip
+flow's changes, resets at a drain's start or two resets together in the
+testbench (a scratch sweep of the review covered them in zero-delay
+simulation), and the wider reset sweeps, which ran by hand only.
+
 Release 2.1
 ===========
 

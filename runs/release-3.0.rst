@@ -181,3 +181,34 @@ at the fast corner from 1.141 ns to 1.534 ns. Its cause was not analysed; the sk
 Run ci-11 ran ``.ci/run`` on a clean clone of 5e16ef4 with an empty HOME, beside dev-9's sign-off
 runs on the same machine: ``CI PASS`` in about 29 minutes. Its 15 hand mutants were all caught in
 187 s.
+
+Run release-9
+-------------
+
+Run release-9 rebuilt release 3.0 from a clean clone of 6dad1ac beside the project's working
+folder, so that the lock check finds the locked limits, with the build folder linked to an empty
+folder, an empty HOME and only PATH, PDK_ROOT, PDK, FLOW_HOME and PYTHON_EXE set::
+
+   make signoff && make handoff
+
+``make signoff`` started at 23:33 and ended at 00:46 (1 h 13 min) and exited 0. Nothing was
+copied into the clone. Both levels' final DEF files and the chip's netlist came out byte-equal to
+dev-9's (chip DEF SHA-256 beginning a3c15d24b267, partition 8991e4a3a293). Its summary::
+
+   PASS  signoff-hawfinch_decoder: SIGNOFF PASS hawfinch_decoder: 28 passed; not applicable: frozen, macros,
+         rebuilt, levels, goals, faults
+   PASS  signoff-hawfinch_chip: SIGNOFF PASS hawfinch_chip: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  clock-report, test-clock-report, test-clock-sram, check-floorplan, equiv, four-state, loop-latency,
+         check-pad-list, bus-report, test-extract, pin-edge-jogs, spare-reach, test-spare-reach, flat-timing,
+         scan-shift, test-scan-trace-spare
+
+The record checks passed (22 of 22 items for the partition, 23 of 23 for the chip), so the
+figures are dev-9's: chip setup +0.409 ns, hold +0.065 ns, 67.67 mW, IR drop 0.465%; partition
++1.588 ns, +0.097 ns, 11.11 mW, 0.039%. The chip's drc check took 2,229 s and the partition's
+848 s.
+
+``make handoff`` then wrote 31 files and their manifest into build/handoff, with SOURCE
+"hawfinch-ecc 6dad1ac" and the chip's GDS byte-equal to build/hawfinch_chip/final.gds (SHA-256
+beginning 13f2760b62cb). Each hand-off SDC file of the chip matched the project's constraints
+within 1 ps at both corners (76 port slacks in func, 82 in shift). Release 3.0 is tagged v3.0 on
+6dad1ac; the commits after it change documents and records only.
