@@ -212,3 +212,6 @@ figures are dev-9's: chip setup +0.409 ns, hold +0.065 ns, 67.67 mW, IR drop 0.4
 beginning 13f2760b62cb). Each hand-off SDC file of the chip matched the project's constraints
 within 1 ps at both corners (76 port slacks in func, 82 in shift). Release 3.0 is tagged v3.0 on
 6dad1ac; the commits after it change documents and records only.
+
+Run ci-12 ran ``.ci/run`` on a clean clone of 3f87735 with an empty HOME, alone on the machine:
+``CI PASS`` in 33 minutes, the chip's function checks taking 780 s of it.
