@@ -537,7 +537,7 @@ signoff_item = { { $(2); echo $$? > $(SIGNOFF_LOGS)/$(1).status; } 2>&1 | tee $(
   echo "$$word  $(1)$${verdict:+: $$verdict}" >> $(SIGNOFF_LOGS)/summary.txt; }
 
 SIGNOFF_SCRIPTS ?= clock-report test-clock-report test-clock-sram check-floorplan equiv four-state loop-latency \
-                   check-pad-list bus-report test-extract pin-edge-jogs spare-reach test-spare-reach
+                   check-pad-list bus-report test-extract pin-edge-jogs spare-reach test-spare-reach test-topmetal2-wide
 SIGNOFF_FINAL_SCRIPTS ?= flat-timing scan-shift test-scan-trace-spare
 
 signoff: gds-decoder routed-views-decoder gds-chip $(CORNER_SPEFS)
@@ -921,3 +921,11 @@ test-pad-list:
 	grep -q '^pads: FAIL west pad 4 is rc_data\[0\], the specification has rc_data\[1\]$$' $(PAD_DIR)/test/bad_pads.out
 	grep -q '^pads: FAIL u_pad_irq: its pad pin is on net irq_pad, the port irq is on irq$$' $(PAD_DIR)/test/bad_pads.out
 	@echo "test: the pad list failed on two swapped pads and a renamed pad net, as it must"
+
+# ---------------------------------------------------------------- TopMetal2 wide-line deck
+
+.PHONY: test-topmetal2-wide
+
+# The deck that the chip's sign-off reads for rule TM2.bR, on drawn pairs of lines with and without the miss
+test-topmetal2-wide:
+	$(PYTHON_EXE) tests/topmetal2_wide_deck.py $(BUILD)/topmetal2_wide

@@ -83,6 +83,7 @@ step floorplan make check-floorplan
 step floorplan-bad-input make test-check-floorplan
 step gate-bad-input make test-gate THREADS=8 CPUS=0-7
 step extract-bad-input make test-extract
+step topmetal2-wide-cases make test-topmetal2-wide
 
 # Wait for the simulations and add their verdicts
 wait "${simulations_pid}"

@@ -114,3 +114,6 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizers are bypassed, so rst_n reaches the flip-flops straight from its pad and is timed as a tester input against the core_clk pin"
+
+[decks]
+own = ["signoff/rules/topmetal2_wide.drc"]
