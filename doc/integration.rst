@@ -389,8 +389,9 @@ the pads at 3.3 V (3.0 V and 3.6 V).
      - Feeds
    * - VDD, VSS
      - 8 and 8
-     - The core ring (TopMetal2 and TopMetal1, 10 um), TopMetal1 straps
-       (vertical) and TopMetal2 straps (horizontal) at 150 um, Metal1 rails,
+     - The core ring (TopMetal2 and TopMetal1, lines 9 um wide and 5 um
+       apart), TopMetal1 straps (vertical) and TopMetal2 straps
+       (horizontal) at 150 um, Metal1 rails,
        the SRAMs' VDD!, VDDARRAY! and VSS! pins, and the partition's
        TopMetal1 pins from the TopMetal2 straps
    * - IOVDD, IOVSS

@@ -1772,7 +1772,12 @@ Power grid
 ==========
 
 Power enters on the 16 core supply pads into a core ring and straps on
-TopMetal1 (vertical) and TopMetal2 (horizontal). Metal5 straps cross the
+TopMetal1 (vertical) and TopMetal2 (horizontal). The ring's VDD and VSS
+lines are 9 um wide and 5 um apart, 4 um outside the core, on TopMetal2
+along the north and south sides and on TopMetal1 along the west and east.
+A TopMetal2 line wider than 5 um keeps 5 um from any other TopMetal2 over a
+parallel run of more than 50 um (the kit's recommended rule TM2.bR); the
+chip's sign-off reads the project's deck for that rule. Metal5 straps cross the
 vertical Metal4 supply pins of the north and south macros. Metal5 is
 horizontal, so the four rotated macros (both bank 3 macros, u_flags and
 u_bis) are fed from vertical TopMetal1 straps through stacked vias down to

@@ -42,8 +42,9 @@ set metal_bits 8
 set trunk_gap 60.0
 
 # Power grid
-set ring_width 10.0
-set ring_spacing 3.0
+# The ring's lines are wider than 5 um, so the kit's recommended rule TM2.bR keeps them 5 um apart on TopMetal2
+set ring_width 9.0
+set ring_spacing 5.0
 set ring_core_offset 4.0
 set rail_width 0.44
 set strap_width 4.0
