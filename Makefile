@@ -23,7 +23,7 @@ RTL_FILES    = $(wildcard $(addsuffix /*.sv,$(RTL_DIRS)))
         grt-chip route-chip eco-chip final-chip gds-chip views-chip pictures-routed clock-report test-clock-report test-clock-sram signoff handoff \
         check-floorplan decoder-sizes unit-sizes test-check-floorplan test-gate clean FORCE \
         routed-views-shift-decoder check-shift-views test-shift-views handoff-sdc test-handoff-sdc hand-mutants mutant-proofs spares-picture unverified-block test-unverified-block \
-        test-scan-trace-spare test-extract pin-edge-jogs
+        test-scan-trace-spare test-extract pin-edge-jogs ring-picture
 .DELETE_ON_ERROR:
 
 all: place-decoder views-decoder place-chip check-floorplan
@@ -472,6 +472,17 @@ spares-picture: $(CHIP_DIR)/final.odb
 	  --output $(BUILD)/pictures/chip_spares_marked.png
 	convert $(BUILD)/pictures/chip_spares_marked.png -resize 30% -colors 16 -strip \
 	  -set comment 'Made by make spares-picture from the routed chip DEF' doc/images/chip_spares.png
+
+# The core ring at the south-west corner of the routed chip, with the power grid shown, for the documents
+RING_PICTURE_AREA ?= 300 300 420 420
+
+ring-picture: $(CHIP_DIR)/final.odb
+	mkdir -p doc/images $(BUILD)/pictures
+	PICTURE_DEF=$(CHIP_DIR)/final.def PICTURE_PNG=$(BUILD)/pictures/chip_ring_corner.png PICTURE_PIXELS=1200 \
+	  PICTURE_AREA="$(RING_PICTURE_AREA)" PICTURE_ROUTED=1 PICTURE_POWER=1 LEF_FILES="$(CHIP_LEFS)" \
+	  $(call open_layout,scripts/picture.tcl,$(CHIP_DIR)/logs/picture_ring.log) | grep '^picture:'
+	convert $(BUILD)/pictures/chip_ring_corner.png -resize 50% -colors 32 -strip \
+	  -set comment 'Made by make ring-picture from the routed chip DEF' doc/images/chip_ring_corner.png
 
 # ---------------------------------------------------------------- clocks, sign-off and hand-off
 

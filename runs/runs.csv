@@ -97,3 +97,4 @@ r3-6,hawfinch_chip,final,rtl/,-0.464,-0.464,0.079,0,0,not recorded,not recorded,
 r3-7,hawfinch_chip,final,rtl/,-0.738,-0.738,0.078,0,0,not recorded,not recorded,not recorded,release-3.0.rst
 r3-8,hawfinch_chip,final,rtl/,-0.232,-0.232,0.079,0,0,not recorded,not recorded,not recorded,release-3.0.rst
 r3-9,hawfinch_chip,final,rtl/,0.333,0.000,0.078,0,0,19566,445212,58.6,release-3.0.rst
+r3-10,hawfinch_chip,final,rtl/,0.329,0.000,0.080,0,0,19564,445346,58.6,release-3.0.1.rst

@@ -7,19 +7,19 @@ hawfinch_chip,bench_host_reset_drained,1
 hawfinch_chip,bench_host_reset_points,2
 hawfinch_chip,bench_pass_cycles,2205
 hawfinch_chip,bench_turnaround_cycles,20150
-hawfinch_chip,cell_area_um2,445212
+hawfinch_chip,cell_area_um2,445346
 hawfinch_chip,core_area_um2,6.60696e+06
 hawfinch_chip,die_area_um2,1.07584e+07
 hawfinch_chip,excepted_endpoints,346
 hawfinch_chip,exceptions,21
-hawfinch_chip,hold_slack_ns,0.064985
+hawfinch_chip,hold_slack_ns,0.057595
 hawfinch_chip,max_delays_ns,60
 hawfinch_chip,period_ns,10
-hawfinch_chip,power_mw,67.6739
-hawfinch_chip,setup_slack_ns,0.408872
+hawfinch_chip,power_mw,67.6831
+hawfinch_chip,setup_slack_ns,0.680469
 hawfinch_chip,synth_cells,11889
 hawfinch_chip,timed_endpoints,28129
-hawfinch_chip,wire_length_um,2.4112e+06
+hawfinch_chip,wire_length_um,2.41089e+06
 hawfinch_chip-eco2,bench_pass_cycles,2205
 hawfinch_chip-eco2,bench_turnaround_cycles,20150
 hawfinch_chip-eco2,cell_area_um2,440066

@@ -7,10 +7,11 @@ read_def $::env(PICTURE_DEF)
 set block [ord::get_db_block]
 set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
 
-# Show cells, macros and blockages; a routed picture shows the signal wires too, never the power grid
-set hidden {
-  Rows/CoreSite Nets/Power Nets/Ground Misc/Instances/Names Misc/Instances/Pins
-  Layers/TopMetal1 Layers/TopMetal2
+# Show cells, macros and blockages; a routed picture shows the signal wires too, and the power grid only
+# where PICTURE_POWER is set
+set hidden {Rows/CoreSite Misc/Instances/Names Misc/Instances/Pins}
+if {![info exists ::env(PICTURE_POWER)]} {
+  lappend hidden Nets/Power Nets/Ground Layers/TopMetal1 Layers/TopMetal2
 }
 if {![info exists ::env(PICTURE_ROUTED)]} {
   lappend hidden {Shape Types/Routing/Segments} {Shape Types/Routing/Vias} Layers/Metal5
