@@ -940,3 +940,11 @@ test-pad-list:
 # The deck that the chip's sign-off reads for rule TM2.bR, on drawn pairs of lines with and without the miss
 test-topmetal2-wide:
 	$(PYTHON_EXE) tests/topmetal2_wide_deck.py $(BUILD)/topmetal2_wide
+
+# Pairs of wide lines side by side on Metal1 to Metal5 and TopMetal2, which the kit's deck leaves out of its
+# wide-line spacing rules; read by hand on a built GDS, outside CI and make signoff (about 9 minutes on the chip)
+WIDE_PAIRS_GDS ?= $(CHIP_DIR)/final.gds
+
+.PHONY: wide-metal-pairs
+wide-metal-pairs:
+	$(PYTHON_EXE) scripts/wide_metal_pairs.py --gds $(WIDE_PAIRS_GDS)
