@@ -10,15 +10,19 @@ a 3,280 um die with 80 pads, and its decoder is a hardened partition
 (hawfinch_decoder) at the die centre that you can also place in a chip of
 your own.
 
-Release 3.0 is a new base of all layers. Its RTL carries STATUS and
-IRQ_ENABLE bit 7 (block_unverified), which release 2.1 made by a metal-only
-ECO, and keeps a drained block's report on rst_n alone, so that a decoder
-reset after the drain's end cannot lose it. REVISION reads 0x0300. Its
-pads, ports, outline and floorplan are those of release 2.0, and the
-partition's RTL and flow are release 2.0's, so a part of release 2.x or 3.0
-fits the same board. The figures below are release 1.0's where no other run
-is named; release 3.0's own are in ``runs/release-3.0.rst`` and the README.
-The hand-off of release 3.0 carries the chip and the partition of one build.
+Release 3.0.1 is release 3.0 laid out again with the core ring's lines 9 um
+wide and 5 um apart, so that its TopMetal2 meets the kit's rule TM2.bR; its
+GDS replaces release 3.0's, which is not to be made. Release 3.0 is a new
+base of all layers. Its RTL carries STATUS and IRQ_ENABLE bit 7
+(block_unverified), which release 2.1 made by a metal-only ECO, and keeps a
+drained block's report on rst_n alone, so that a decoder reset after the
+drain's end cannot lose it. REVISION reads 0x0300 in both. Their pads,
+ports, outline and floorplan are those of release 2.0, and the partition's
+RTL and flow are release 2.0's, so a part of release 2.x or 3.0.1 fits the
+same board. The figures below are release 1.0's where no other run is
+named; those of releases 3.0 and 3.0.1 are in the run records Release 3.0
+runs and Release 3.0.1 runs and in the README. The hand-off of release
+3.0.1 carries the chip and the partition of one build.
 
 Release 2.0 added the REVISION register, spare cells at both levels, shared
 tie cells at the SRAM pins and an SRAM clock leaf within 150 um of every
@@ -619,8 +623,9 @@ Revisions and metal-only changes
 From release 2.0 on, the REVISION register at 0x08 tells you which mask set
 a part comes from (Hawfinch-ECC interface, section Register map). Release
 2.0 reads 0x0200: base revision 0x02 and metal revision 0x00, release 2.1
-reads 0x0201, and release 3.0 reads 0x0300. A part that reads 0 at 0x08 is a
-release 1.x part, so host software can tell the releases apart: on 1.x, fall
+reads 0x0201, and release 3.0.1 reads 0x0300 (as does release 3.0, whose
+GDS release 3.0.1's replaces and which is not to be made). A part that
+reads 0 at 0x08 is a release 1.x part, so host software can tell the releases apart: on 1.x, fall
 back to reading RESULT after every block_drained instead of enabling
 block_failed, and on 0x0200 read RESULT to find UNVERIFIED blocks instead of
 enabling block_unverified. On parts before 0x0300 a decoder_reset that
@@ -628,7 +633,7 @@ arrives right after a drain's end can leave neither block_drained nor
 drain_abandoned set, so a host that resets the decoder should not wait for
 either bit on those parts.
 
-A later metal-only revision keeps every cell of release 3.0 in its place
+A later metal-only revision keeps every cell of release 3.0.1 in its place
 and changes metal and via layers alone. It raises the metal revision by
 rewiring the eight revision bits, each of which has a tie-high and a
 tie-low cell fixed side by side beside the register block, and it builds
@@ -880,10 +885,11 @@ Views and how they were made
 ``build/handoff`` and copies the views into it, and writes the manifest
 ``MANIFEST``, which gives the SHA-256 checksum, size and path of every file.
 It prints the commit that it was built from, marked when the checkout has
-changes, and writes it to ``SOURCE``. For release 3.0 the chip's files come
-from build/hawfinch_chip and the partition's from build/hawfinch_decoder of
-the same build; in run release-9 it wrote the 31 files below and their
-manifest, with SOURCE "hawfinch-ecc 6dad1ac". Release 2.1's hand-off (run release-8)
+changes, and writes it to ``SOURCE``. For release 3.0.1 the chip's files
+come from build/hawfinch_chip and the partition's from build/hawfinch_decoder
+of the same build; in run release-10 it wrote the 31 files below and their
+manifest, with SOURCE "hawfinch-ecc e6f0584". Release 3.0's hand-off (run
+release-9, SOURCE "hawfinch-ecc 6dad1ac") had the same files. Release 2.1's hand-off (run release-8)
 had the same files, with the chip's taken from the metal-only ECO's chip
 (build/eco/hawfinch_chip), and so had release 2.0's (run release-7). Release 1.1's
 hand-off (run release-5) took the chip's files from the ECO chip

@@ -537,14 +537,18 @@ has CORRECTED at 0.
    * - 7:0
      - Metal revision, 0x00 in releases 2.0 and 3.0 and 0x01 in release 2.1
    * - 15:8
-     - Base revision, 0x02 in releases 2.0 and 2.1 and 0x03 in release 3.0
+     - Base revision, 0x02 in releases 2.0 and 2.1 and 0x03 in releases 3.0
+       and 3.0.1
 
 REVISION tells you which mask set a part was made from. The base revision
 changes with a new set of all layers, and the metal revision with a change
 of metal and via layers alone on the same base. Release 2.0 reads 0x0200,
-release 2.1 reads 0x0201 and release 3.0 reads 0x0300. Releases 1.0 and
-1.1 have no REVISION register and read 0 at 0x08, so a host that reads 0
-there has a release 1.x part. Writes to REVISION are ignored.
+release 2.1 reads 0x0201 and release 3.0 reads 0x0300. Release 3.0.1 lays
+release 3.0's RTL out again and reads 0x0300 too: its layout replaces
+release 3.0's, which is not to be made, so only one mask set reads 0x0300.
+Releases 1.0 and 1.1 have no REVISION register and read 0 at 0x08, so a
+host that reads 0 there has a release 1.x part. Writes to REVISION are
+ignored.
 
 .. list-table:: What a host reads, by release
    :header-rows: 1
@@ -564,7 +568,7 @@ there has a release 1.x part. Writes to REVISION are ignored.
    * - 2.1
      - 0x0201
      - 7:0, with block_failed and block_unverified
-   * - 3.0
+   * - 3.0 and 3.0.1
      - 0x0300
      - 7:0, with block_failed and block_unverified
 

@@ -2,6 +2,82 @@
 Hawfinch-ECC release notes
 ==========================
 
+Release 3.0.1
+=============
+
+Release 3.0.1 is release 3.0's RTL laid out again with the core ring's VDD
+and VSS lines 9 um wide and 5 um apart. Release 3.0's ring, 10 um lines 3 um
+apart, broke the kit's recommended rule TM2.bR along the north and south
+sides: a TopMetal2 line wider than 5 um keeps 5 um from other TopMetal2 over
+a parallel run of more than 50 um. Release 3.0.1's GDS replaces release
+3.0's, which is not to be made. REVISION reads 0x0300, as in release 3.0.
+The RTL, pads, ports, outline, floorplan and placement are release 3.0's,
+and the partition is release 3.0's, rebuilt byte for byte.
+
+What changed
+------------
+
+- The core ring takes the same 27 um between the core and the pad cells: a
+  4 um offset, two 9 um lines and 5 um between them (Hawfinch-ECC
+  specification, section Power grid).
+- The chip's sign-off runs a KLayout deck of the project's for rule TM2.bR
+  in its drc check. The kit's deck, which the sign-off command runs,
+  measures TopMetal2 against its own wide parts and so leaves out two wide
+  lines side by side, as the core ring's were. The project's deck finds
+  both of release 3.0's markers, at (1639.92, 336.04) and (1639.92,
+  2937.44), and none on release 3.0.1.
+- The clock tree, repair, routing and ECO stages ran again on the new ring,
+  so cells and wires differ from release 3.0's after placement (run record
+  Release 3.0.1 runs, section Layout run r3-10).
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 (dev-9)
+     - Release 3.0.1 (dev-10)
+   * - TM2.bR markers (the project's deck)
+     - 2
+     - 0
+   * - Core ring lines, width and space
+     - 10 um, 3 um
+     - 9 um, 5 um
+   * - Worst setup and hold slack, chip sign-off
+     - +0.409 ns, +0.065 ns
+     - +0.680 ns, +0.058 ns
+   * - Flat timing across both levels
+     - +0.219 ns, +0.037 ns
+     - +0.214 ns, +0.009 ns
+   * - Static IR drop on the chip's VDD
+     - 0.465%
+     - 0.478%
+   * - Workload power, typical corner
+     - 67.67 mW
+     - 67.68 mW
+   * - Routed chip cells
+     - 19,566
+     - 19,564
+   * - Core clock insertion at the slow corner
+     - 3.263 ns
+     - 3.311 ns
+
+What was run and what was not
+-----------------------------
+
+Release 3.0.1 was built and signed off from a clean checkout of e6f0584
+(tag v3.0.1) in run release-10: one ``make signoff`` rebuilt both levels,
+whose final DEF files and netlists came out byte-equal to the development
+build's (dev-10), and gave SIGNOFF PASS for the partition (28 checks) and
+the chip (31), with nothing pending and every one of the project's scripts
+passing. ``make handoff`` then wrote release 3.0.1's views (run record
+Release 3.0.1 runs). The partition is release 3.0's. The kit's other wide-line spacing rules (M1.e, M1.f, Mn.e
+and Mn.f on Metal1 to Metal5) were measured for two wide lines side by side
+by hand only (``make wide-metal-pairs`` on dev-10's chip GDS: no pair), not
+in sign-off. Not run for release 3.0.1: a review of the ring change.
+
 Release 3.0
 ===========
 

@@ -439,7 +439,8 @@ From release 2.0 on, the read-only REVISION register at 0x08 gives the base
 revision in bits 15:8 and the metal revision in bits 7:0: 0x0200 in
 release 2.0, 0x0201 in release 2.1, which metal-only ECO 2 made by moving
 bit 0's read net to its tie-high cell, and 0x0300 in release 3.0, a new
-set of all layers.
+set of all layers, and in release 3.0.1, which lays the same RTL out again
+with a new core ring and replaces release 3.0's layout.
 The base revision is a constant of the RTL. Each metal revision bit comes
 from its own hawfinch_metal_bit cell
 (u_core/u_registers/g_metal_revision[N].u_metal_bit), which places a

@@ -106,3 +106,47 @@ rst_n's chain at 0.052 ns of test-mode hold in the flow's view, and the chip's s
 same removal check at +0.084 ns (its shift-mode hold report at the fast corner). Flat timing reads
 the flow's extraction of both levels; why it reads this path 0.075 ns below sign-off was not
 analysed.
+
+Wide lines on the routing layers
+--------------------------------
+
+The kit's deck checks M1.e and M1.f (Metal1) and Mn.e and Mn.f (Metal2 to Metal5) in the same form
+as TM2.bR, so it would not measure two wide lines side by side there either. ``make
+wide-metal-pairs`` (47e34c5) measures exactly such pairs on a whole GDS, flat, with the kit's
+rule values. It is run by hand, outside CI and make signoff:
+
+- on release 3.0's chip GDS rebuilt at f86d595: FAIL, the two TM2.bR pairs, 3.000 um apart at
+  (1639.92, 336.04) and (1639.92, 2937.44), and no pair on Metal1 to Metal5;
+- on dev-10's chip GDS (the partition and the SRAM layouts included): PASS, no pair on any of the
+  11 rules, Metal1 taking 3 of its 6 minutes.
+
+Run release-10
+--------------
+
+Run release-10 rebuilt release 3.0.1 from a clean clone of e6f0584 beside the project's working
+folder, so that the lock check finds the locked limits, with the build folder linked to an empty
+folder, an empty HOME and only PATH, PDK_ROOT, PDK, FLOW_HOME and PYTHON_EXE set::
+
+   make signoff && make handoff
+
+``make signoff`` started at 18:07 and ended at 19:35 (1 h 28 min) and exited 0. Nothing was
+copied into the clone. Both levels' final DEF files and the chip's netlist came out byte-equal to
+dev-10's (chip DEF SHA-256 beginning 2f2878abdd41, partition 8991e4a3a293); the GDS files differ
+from dev-10's only in their date records. Its summary::
+
+   PASS  signoff-hawfinch_decoder: SIGNOFF PASS hawfinch_decoder: 28 passed; not applicable: frozen, macros,
+         rebuilt, levels, goals, faults
+   PASS  signoff-hawfinch_chip: SIGNOFF PASS hawfinch_chip: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  clock-report, test-clock-report, test-clock-sram, check-floorplan, equiv, four-state, loop-latency,
+         check-pad-list, bus-report, test-extract, pin-edge-jogs, spare-reach, test-spare-reach,
+         test-topmetal2-wide, flat-timing, scan-shift, test-scan-trace-spare
+
+The record checks passed (22 of 22 items for the partition, 23 of 23 for the chip), so the
+figures are dev-10's. The chip's drc check took 2,576 s with its four items (the kit's deck, the
+GDS held to the database twice, and own/topmetal2_wide), and the partition's 1,263 s.
+
+``make handoff`` then wrote 31 files and their manifest into build/handoff, with SOURCE
+"hawfinch-ecc e6f0584" and the chip's GDS byte-equal to build/hawfinch_chip/final.gds (SHA-256
+beginning 9cdca53cb398). Each hand-off SDC file matched the project's constraints within 1 ps.
+Release 3.0.1 is tagged v3.0.1 on e6f0584; the commits after it change documents, records and the
+hand-run script ``make wide-metal-pairs`` only.
