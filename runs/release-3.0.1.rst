@@ -150,3 +150,7 @@ GDS held to the database twice, and own/topmetal2_wide), and the partition's 1,2
 beginning 9cdca53cb398). Each hand-off SDC file matched the project's constraints within 1 ps.
 Release 3.0.1 is tagged v3.0.1 on e6f0584; the commits after it change documents, records and the
 hand-run script ``make wide-metal-pairs`` only.
+
+Run ci-13 ran ``.ci/run`` on a clean clone of 18f5f00 with an empty HOME, alone on the machine:
+``CI PASS`` in 36 minutes, the chip's function checks taking 912 s of it, the TopMetal2 deck's
+drawn cases 3 s, and the 15 hand mutants, all caught, 229 s.
